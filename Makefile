@@ -1,0 +1,39 @@
+# Fieldfare-HPF build and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+SIGNOFF_CONFIG := signoff/fieldfare_hpf.toml
+VARIANT ?= base
+
+include flow/flow.mk
+
+.PHONY: help lint bench mutants model ci early check-floorplan signoff signoff-base signoff-reduced handoff clean
+
+help:
+	@echo "targets: lint bench mutants model ci place early check-floorplan signoff handoff"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --timing --top-module fieldfare_hpf \
+	  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $$(python3 scripts/design_files.py rtl)
+
+# Function checks on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run_models.sh build/model
+
+# Placement-level checks of one outline
+early: place
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED_ODB) --out build/signoff/early-$(VARIANT)
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK) $(PLACED_ODB)
+
+ci: mutants
+	$(MAKE) VARIANT=base early check-floorplan

@@ -1,0 +1,176 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work started, from the requirements and
+the plan alone. Each row gives the failing case that was shown, its
+severity, the fix that went into the plan or the specification, and the
+test or run that covers it. A second review of the plan added the rows
+R2-1 to R2-5, and the protocol models added M-1. "Open" in the last column
+means the covering test or run has not passed yet; the README lists what is
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The pair's round robin sat beside the macro, so both ports' words and
+       two grants crossed the columns and the west-column cut rose from
+       about 280 to 450 signals, more than the reduced outline's tracks.
+     - serious
+     - ``hpf_pair_arbiter`` sits in the west strip between its two ingress
+       units, and one 34-bit write bus leaves for each bank.
+       ``hpf_bank_write`` keeps only the region address counters.
+     - Global-route congestion at the west-column cut in both outlines;
+       latency run.
+   * - DR-2
+     - Writing the port into a 9-bit channel field changed every channel of
+       32 or more (port 5, channel 100 came out as 164).
+     - serious
+     - The input channel is 5 bits (18:14). Bits 22:19 are reserved on input
+       and carry the port on output, so the output channel is
+       {port, channel}.
+     - Testbench run ``throttle``: reserved bits set on input, every output
+       word's port and channel checked against the model.
+   * - DR-3
+     - West pins spread over 70% of the base edge sit above 70% of the
+       reduced edge, and they may not move after base sign-off.
+     - serious
+     - West and east pins stay below 70% of the reduced core height.
+     - The floorplan check on both placed outlines; the reduced outline's
+       pin comparison with the base.
+   * - DR-4
+     - Sized from the first synthesis, the reduced outline could lose its
+       north strip or no longer fit the north row.
+     - serious
+     - The outline is sized from the reduced outline's macro stack and
+       channels, with the aspect between 1.55 and 1.65.
+     - Outline derivation in the specification, section Floorplan;
+       placement of both outlines.
+   * - DR-5
+     - The 30 um S and N strips carried three write buses (102 signals)
+       against about 90 usable tracks.
+     - serious
+     - Channel heights are set from each channel's own worst cut, write
+       buses may reach a write corner through a gap, and rows may be
+       staggered.
+     - Global-route overflow and congestion per channel in both outlines.
+   * - DR-6
+     - The hub held 78 to 84% placed density before taps, repair and the
+       clock tree.
+     - serious
+     - The east column's read controls, head buffers and level-1 nodes move
+       to the east strip. Every logic region is budgeted at 60% placed, with
+       soft blockages at the channel mouths.
+     - Placement density map; global-route congestion.
+   * - DR-7
+     - ``addr1[7:8]`` sit on the write side's long edge, so twelve
+       read-address signals were missing from the S and N budgets and from
+       the read-address timing.
+     - moderate
+     - Every control pin's side is listed and counted in the budgets.
+     - Placed and routed timing of the read-address path to the far macros.
+   * - DR-8
+     - A pair conflict delays a write by up to two edges, and the order
+       contract needs the subtree flag to lag by at most one register a
+       level.
+     - moderate
+     - The latency table allows two edges, and the flag has at most one
+       register a level and none before level 1.
+     - Testbench runs ``latency`` (busy partner, both phases) and ``order``;
+       pipeline model.
+   * - DR-9
+     - A downlink reset shortly after a trigger reached the FIFO cleared the
+       FIFO's core side, so an event was lost without trace.
+     - moderate
+     - Only the core reset clears the FIFO. The downlink reset clears the
+       decoder and stops writes, and the frame is flagged.
+     - Testbench run ``reset_dl`` (reset across every cycle of a trigger's
+       transfer, header flag).
+   * - DR-10
+     - Reserving time bin 511 for padding dropped valid clusters on every
+       port.
+     - moderate
+     - Padding stays 0xFFFFFFFF, and only a port-15 word equal to it is
+       dropped and flagged.
+     - Testbench run ``throttle``: time bin 511 on every port, the padding
+       word on port 15.
+   * - DR-11
+     - Triggers 1,024 crossings apart with busy ports filled the four-entry
+       boundary queues, so accepted triggers were merged.
+     - minor
+     - Superseded by R2-4: a trigger is merged exactly when four frames are
+       held, whatever the spacing, and flagged.
+     - Testbench run ``frames`` (1,024-crossing spacing with busy ports);
+       message model.
+   * - DR-12
+     - The cell ceiling of 76,000 lets synthesis reach three times the
+       planned size before the size check fails.
+     - moderate
+     - None to the limit, which is a ceiling against runaway synthesis. The
+       planned size is held by ``HEAD_DEPTH`` against the placed cell count.
+     - Placed cell count in the run table at every placement.
+   * - DR-13
+     - Static drop was judged at the typical corner.
+     - minor
+     - Power and drop are judged at ``ss_100C_1v60``.
+     - Sign-off ``ir`` check.
+   * - R2-1
+     - An asynchronous downlink reset changed the decoder's event inside the
+       setup window of FIFO flip-flops that are not reset, so a half-written
+       event could be stored.
+     - serious
+     - ``dl_rst_n`` is synchronized into ``dl_clk`` on both edges and clears
+       the decoder and the FIFO write request synchronously.
+     - Testbench run ``reset_dl`` (reset falling at every point of a
+       trigger's and a configuration write's decode).
+   * - R2-2
+     - With the crossing counter in ``core_clk``, the FIFO's one-cycle
+       jitter made the header's bunch crossing wrong by one.
+     - serious
+     - The bunch-crossing and orbit counters run in ``dl_clk``, outside the
+       decoder's reset, and each trigger carries its numbers through the
+       FIFO.
+     - Testbench run ``header`` (triggers at known distances from an orbit
+       sync, with the clocks drifting).
+   * - R2-3
+     - At 60% density the west and east strips and the hub of the reduced
+       outline cannot hold 0.46 mm2 of cells (about 74% needed).
+     - serious
+     - Bank-local read controls, head buffers and level-1 nodes may be
+       placed in channels A and B, which take the spare S and N height. The
+       budget is set per region from the first synthesis.
+     - Placement density per region in both outlines.
+   * - R2-4
+     - The merge rule did not bound the closed frames waiting for their
+       headers (20 could queue along one path), and the merge point
+       depended on ``HEAD_DEPTH``.
+     - serious
+     - A four-entry frame-record store in the timing unit, released when a
+       frame's stop page ends. A trigger is merged exactly when it is full.
+     - Testbench run ``frames`` (a trigger every 100 core cycles, no
+       clusters); message model.
+   * - R2-5
+     - A 10% derate does not turn the macro's typical view into a slow one.
+     - serious
+     - The typical-to-slow delay ratio measured on the standard-cell
+       libraries is applied to the macro's delays as a late derate in the
+       constraints, ahead of OCV.
+     - Placed and routed timing of the read-data path.
+   * - M-1
+     - The plan claimed the order is exactly sorted for every cluster
+       accepted before the ones that passed it. A cluster that a lower node
+       forwards while its sibling subtree is briefly empty can wait at the
+       upper node while later, smaller keys from the other side pass, and
+       an earlier-accepted cluster is stuck behind it.
+     - moderate
+     - The order contract is restated in three parts (no interleaving,
+       per-port order, exact order of a frame that was complete before the
+       tree started on it).
+     - Pipeline model property; testbench run ``order``.

@@ -1,0 +1,342 @@
+===========================================
+Fieldfare-HPF Specification
+===========================================
+
+Fieldfare-HPF is the heartbeat packet former of the TPC front-end link ASIC.
+It takes zero-suppressed clusters from the chip's 16 digitizer groups and
+turns them into the fiber's continuous-readout stream. Every cluster is
+written into its port's region of an SRAM bank, read back into a small head
+buffer, merged in time order by a four-level tree and packed into fixed
+8 KB link pages that leave at one 32-bit word per core cycle. A timing unit
+closes a heartbeat frame on every downlink trigger, and the downlink also
+carries the configuration.
+
+The block is one flat level, ``fieldfare_hpf``, in sky130hd at 80.16 MHz.
+It is implemented twice from one frozen netlist: in the base outline, and
+in a reduced outline whose north edge is about a twentieth of the height
+lower. What is seen at the ports is specified in the Fieldfare-HPF Interface
+Specification. This document is the plan of the implementation.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Job
+     - Region
+   * - ``hpf_ingress``
+     - 16
+     - input register, port number into the word, drop rules, two-word
+       skid, occupancy and throttle, accepted count and boundary queue
+     - west strip
+   * - ``hpf_pair_arbiter``
+     - 8
+     - round robin of a port pair and its data select, one 34-bit write
+       bus to each bank
+     - west strip, between the pair's ingress units
+   * - ``hpf_bank_write``
+     - 8
+     - the two region address counters, stepped by the write strobe
+     - beside the bank's write pins
+   * - ``hpf_bank_ram``
+     - 8
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - macro
+   * - ``hpf_read_control``
+     - 8
+     - read pointers, frame-end queues, read scheduling between the pair's
+       head buffers, markers, leaf subtree flags
+     - hub, channels A and B, or east strip for the east column
+   * - ``hpf_head_buffer``
+     - 16
+     - ``HEAD_DEPTH`` entries of 33 bits, one clock gate per entry
+     - with its read control
+   * - ``hpf_merge_node``
+     - 15
+     - two-entry output buffer, compare, select and pop, subtree flag
+     - level 1 with its bank, levels 2 to 4 in the hub
+   * - ``hpf_page_packer``, ``hpf_crc32``
+     - 1
+     - header, payload, padding and trailer, CRC-32, output register
+     - east strip
+   * - ``hpf_timing_unit``
+     - 1
+     - frame-record store, frame close, page and frame numbers
+     - east strip
+   * - ``hpf_downlink_rx``, ``hpf_downlink_fifo``
+     - 1
+     - word decode, bunch-crossing and orbit counters in ``dl_clk``,
+       dual-clock FIFO of events into ``core_clk``
+     - north-west
+   * - ``hpf_config``
+     - 1
+     - link ID, port enables, watermarks
+     - north-west
+   * - ``hpf_sync``, ``hpf_reset_sync``, ``hpf_clock_gate``
+     - many
+     - wrappers of the synchronizers, reset synchronizers and clock gates
+     -
+
+Ports 2b and 2b+1 form pair b and share bank b. Each pair has its own
+write bus, read control and level-1 merge node, so a bank is a slice of the
+design from the west strip to the first merge level.
+
+Latency
+-------
+
+Latency is counted in core clock edges from the edge that samples a
+cluster on ``cl_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ingress input register
+   * - 1
+     - SRAM write; the pair's round robin and data select sit in the west
+       strip before it, and a pair conflict adds up to two edges
+   * - 2
+     - write event registered at the read control
+   * - 3
+     - SRAM read address
+   * - 4
+     - head buffer
+   * - 5 to 8
+     - merge levels 1 to 4
+   * - 9
+     - packer
+   * - 10
+     - output register, so the word is sampled at edge 11
+
+The specification's bound is 13 edges, so a pair conflict uses the whole
+margin. No register can be added for wire delay without taking the
+conflict case over the bound, so the long paths (west strip to the
+macros, macros to the hub, hub to the east strip) must close as single
+register-to-register paths.
+
+Memories
+========
+
+Each bank is one ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 of the
+macro only writes (``wmask0`` tied high, ``dout0`` unused) and port 1 only
+reads. Address bit 8 selects the port's region (port 2b+1 has region 1)
+and bits 7:0 index a circular buffer of 256 clusters.
+
+A port sends at most one word per bunch crossing, so a pair needs at most
+one write a cycle on average. Two words of one port can still arrive on
+consecutive edges across a crossing boundary, and the partner can do the
+same, so each ingress holds its input register and a two-word skid. The
+worst case is both ports sending at the second half of one crossing and the
+first half of the next: four words in two cycles, written over four edges,
+so the last waits two edges and the skid never holds more than one word
+while the rule is kept. A port that breaks the rule fills its skid, and the
+word that finds it full is dropped and flagged.
+
+The macro latches its inputs at the rising edge and writes on the falling
+edge. Its read data leaves after the falling edge and is captured by the
+head buffer on the next rising edge, which leaves half a period (6.24 ns)
+for the macro's access, the wire to the head buffer and its setup. The
+macro has only a typical timing view, so the constraints derate its delays
+by the typical-to-slow ratio of the standard cells as well as the 10%
+typical-view derate, to avoid closing the read path on a fast model.
+
+The read control issues a read only for an entry whose write event it has
+registered (edge 2), and the write completed at the falling edge after
+edge 1, so a region is never read in the cycle its entry is written.
+
+Frames and order
+================
+
+Frame close and boundaries
+--------------------------
+
+A cluster belongs to the frame that is open at the edge that accepts it.
+The timing unit registers the frame close once and sends it to all 16
+ingress units, so they all see it at the same edge. Each ingress records
+its accepted count in a four-entry boundary queue. When all words up to
+that boundary have been written to the SRAM, the ingress sends a frame-end
+strobe to the read control, in order with its write strobes. The read
+control keeps its own queue of frame ends (its write count at each
+strobe) and, when its read pointer reaches the next one, pushes a marker
+entry into the head buffer instead of a read. The marker travels with the
+same one-cycle delay as read data, so it stays in order.
+
+Frame-record store
+------------------
+
+The timing unit holds a record for the open frame and for up to three
+closed frames whose stop pages have not finished: orbit and bunch crossing
+of the opening trigger, frame number, drop flags, merged-trigger and
+downlink-reset flags, accepted cluster count and a closed bit. A trigger
+that finds four records held is merged into the open frame and flagged. A
+record is released when its frame's stop page trailer leaves. Since at most
+three closed frames are held, no boundary queue, head buffer or merge node
+ever holds more than three markers, and the four-entry boundary queue
+cannot overflow. The merge point depends only on the pages sent, not on
+``HEAD_DEPTH``.
+
+Merge node
+----------
+
+A node compares the keys {time bin, port} (word bits 31:19) of the heads of
+its two inputs. Ports are unique, so keys never tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left head
+     - Right head
+     - Action
+   * - cluster
+     - cluster
+     - forward the smaller key
+   * - marker
+     - cluster
+     - forward the cluster
+   * - marker
+     - marker
+     - forward one marker and pop both
+   * - none
+     - cluster
+     - forward the cluster if the left subtree flag is high, else wait
+   * - none
+     - marker
+     - wait
+
+The same holds with the sides swapped. A node pushes only when its own
+two-entry buffer holds fewer than two entries, judged from its registered
+count and never from its parent's pop. The loop of compare, select and pop
+is then one node deep and the tree still moves one entry a cycle.
+
+The subtree flag says that a subtree holds no cluster of the current
+frame. At a leaf it is combinational: the port has no unread cluster before
+its next frame end (or its write count when no frame end is queued), no
+read in flight and no cluster in its head buffer. A node registers its
+flag once: its own buffer holds no cluster, and each input either has a
+marker at its head or has no head and a high flag. The flag therefore
+reaches the root in four registers while the data needs eight, so it runs
+ahead of the data, and a lone cluster on an idle tree is never held back.
+
+Order contract
+--------------
+
+The tree merges what has arrived. A node may forward a cluster while its
+sibling subtree is briefly empty, and that cluster can then wait at the
+next node while smaller keys that arrived later pass it, with an earlier
+cluster of its own port stuck behind it. The order is therefore stated in
+the Interface Specification as three rules: frames never interleave, each
+port keeps its acceptance order, and a frame that was complete in the
+regions before the tree started on it leaves in exact key order when each
+port's time bins are non-decreasing. A frame that is sent while the one
+before it still drains is complete in this sense, which is the normal case
+at load.
+
+Page packer
+===========
+
+The packer starts a page when the root offers a cluster of the current
+frame or its marker. It sets the stop bit when the frame's record is
+closed and the frame's clusters not yet sent fit in one payload of 2,031.
+The record shows closed only after its accepted count is final, to avoid a
+stop page whose clusters overflow. A page without the stop bit that meets
+the frame's marker is padded to the end and followed by an empty stop
+page. The marker is popped, and the record released, when the stop page's
+trailer leaves. The CRC-32 is computed 32 bits a cycle over the header,
+payload and padding.
+
+Downlink and timing
+===================
+
+The downlink receiver samples ``dl_data`` at every ``dl_clk`` edge and
+decodes idle words, triggers, orbit syncs and configuration writes (an
+address word and a data word). The bunch-crossing and orbit counters run
+in ``dl_clk``, so each trigger carries the exact numbers of its own edge
+through the FIFO. Counting them in ``core_clk`` after the FIFO would make
+the crossing number wrong by one whenever the FIFO's one-cycle jitter
+changes with the clock phase.
+
+The FIFO holds eight events in flip-flops written in ``dl_clk``. Its Gray
+pointers cross through two-flop synchronizers, and the read side takes a
+word only when the synchronized write pointer shows it. At most one event
+is written every two ``dl_clk`` cycles (a configuration write takes two
+words) and the core reads one a cycle at twice the rate, so the FIFO cannot
+overflow.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup, hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 12.475 ns (80.16 MHz)
+     - 0.35, 0.05 ns
+   * - ``dl_clk``
+     - ``dl_clk``
+     - 24.95 ns (40.08 MHz), asynchronous to ``core_clk``
+     - 0.75, 0.05 ns
+   * - both in shift
+     - same ports
+     - 40 ns (25 MHz)
+     - as above
+
+The clock domains meet only at the downlink FIFO and at the status of the
+downlink reset. Every crossing and asynchronous input is bounded by
+``set_max_delay`` of one ``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - FIFO write pointer (Gray)
+     - ``dl_clk``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - FIFO read pointer (Gray)
+     - ``core_clk``
+     - ``dl_clk``
+     - two-flop synchronizer
+   * - FIFO words
+     - ``dl_clk``
+     - ``core_clk``
+     - qualified by the synchronized write pointer
+   * - downlink reset status
+     - ``dl_clk``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - ``core_rst_n``
+     - pin
+     - ``core_clk`` and ``dl_clk``
+     - reset synchronizer in each domain
+   * - ``dl_rst_n``
+     - pin
+     - ``dl_clk``
+     - two-flop synchronizer, used as a synchronous clear
+
+The core reset is asserted asynchronously and released through a
+two-flop reset synchronizer in ``core_clk``. It also clears the FIFO's
+write side, the decoder and the counters through a second reset
+synchronizer in ``dl_clk``. The downlink reset is synchronized on both
+edges and clears only the decoder and the FIFO's write request, at edges,
+so the FIFO's write side never changes between edges. Each reset's minimum
+length is eight ``dl_clk`` cycles, which covers both synchronizers and the
+FIFO's pointer synchronizers.
+
+The modes are ``func`` and ``shift``. Full scan uses 16 chains, 15 in
+``core_clk`` and one in ``dl_clk``, so no chain crosses clocks. ``scan_en``
+selects shift and also enables every ``sky130_fd_sc_hd__sdlclkp`` clock
+gate, and ``test_mode`` bypasses the reset synchronizers. No chain ends on a
+synchronizer's first stage.

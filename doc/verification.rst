@@ -1,0 +1,314 @@
+==========================
+Fieldfare-HPF Verification
+==========================
+
+The top-level testbench ``fieldfare_hpf_tb`` drives ``fieldfare_hpf``
+through its ports alone and checks every output in every core cycle against
+a reference model, the package ``hpf_ref_pkg``. Both were written from the
+Fieldfare-HPF Interface Specification, without reference to the RTL. A run
+is chosen by ``+test=NAME`` and ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. Every mismatch prints what was expected and what was seen.
+It is also counted, so one failing check fails the run.
+
+Testbench
+=========
+
+Clocks and stimulus
+-------------------
+
+``core_clk`` runs at ``+period_ns``, which sign-off sets to 12.475 ns.
+``dl_clk`` runs at 24.95 ns in some runs and at 25.05 ns in others. The
+slower clock drifts by 100 ps a cycle against ``core_clk``, so a run sees
+every phase between the two clocks. The start phase of ``dl_clk`` comes
+from the seed and never puts the two clocks' edges at the same instant.
+Inputs change at the falling edge of their own clock. The outputs are
+sampled half a core period after each rising edge, so "edge n" in a message
+is the n-th rising edge of ``core_clk`` since time zero.
+
+Clusters come from two sources: words planned for given edges, and a
+background generator. The generator lets each port send at most one word a
+bunch crossing, at a chosen or random half of it, and stop while its
+throttle is high when the run says so. Crossings are counted from the third
+edge after the core reset's release, as the specification defines them.
+Each word carries a 14-bit tag in its charge and flags, so a word of a port
+is unique among those that can be in flight, and the model finds it again
+on ``ser_data``. Ports without a word carry random data with ``cl_valid``
+low. ``scan_in`` carries random data throughout, and ``scan_en`` and
+``test_mode`` stay low. A xorshift generator in the package makes all the
+stimulus from the test name and ``+seed``, so a run is the same on the RTL
+and on a netlist.
+
+Every run starts with a few cycles that are not judged. ``reset_core``,
+``reset_both`` and ``random`` fill them with random inputs while both resets
+are high, so a gate-level run leaves an arbitrary state when the reset
+acts. Checking starts when ``core_rst_n`` first falls.
+
+Reference model
+---------------
+
+The model predicts exactly what the specification fixes and holds the rest
+to its bounds, because the design's internal timing is free. It learns each
+word's fate from the output. When a port's word leaves, the port's earlier
+words that never left are dropped, and each such drop must be legal at its
+own edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - Serializer idle and page shape
+     - ``ser_data`` zero and ``ser_start`` low whenever ``ser_valid`` is
+       low. ``ser_start`` with the first header word only. 16 header words
+       on consecutive edges, 2,031 payload words, padding on consecutive
+       edges once it starts, the trailer on the next edge. Outputs change
+       only at a rising edge of ``core_clk``, or when the core reset falls.
+   * - Header
+     - Version 0x01, length 16, zero fields, link ID in force at the first
+       header word, page and frame sequence numbers from 0 after the core
+       reset, page count, and the orbit and crossing equal on every page of
+       a frame. Frame 0 reports orbit 0 and crossing 0.
+   * - Trailer
+     - CRC-32 of the first 2,047 words. The model checks itself against the
+       specification's check value 0x2144DF1C at the start of every run.
+   * - Words
+     - Every word leaves with the port number in bits 22:19 and every other
+       bit unchanged. Each port's words leave in the order they were
+       accepted, exactly once, in the frame that was open at their edge.
+   * - Acceptance
+     - Ignored in reset, at the first two edges after the release and while
+       the port is disabled. The padding word on port 15 is dropped and
+       flagged. Any other word may be missing only if its port's accepted
+       words minus the words already on ``ser_data`` were at least 256 at
+       its edge.
+   * - Frame boundaries
+     - Each frame boundary is one core edge E with t < E <= t + 250 ns for
+       the trigger sampled at t, the same edge for all 16 ports.
+   * - Frame store
+     - A trigger opens a frame unless four frames are held, counting a
+       frame as held until its stop page's trailer has left. Merged
+       triggers set the flag.
+   * - Stop bit
+     - Set only after the frame can have closed. It must be set once the
+       frame has surely closed and 2,031 clusters or fewer are left. A page
+       without it carries at least one cluster and pads only after the frame
+       closed, and an empty stop page then follows.
+   * - Flags
+     - Drop, merged-trigger and downlink-reset flags never set without a
+       possible cause before the page's first header word, never lost from
+       one page to the next, and present on the stop page wherever the cause
+       is certain.
+   * - Throttle
+     - High in reset and after the first two edges after the release, low
+       after the third for an enabled port. Afterwards high only if the port
+       may be disabled or its occupancy may have reached the watermark,
+       within two edges. Low only if the port may be enabled and its
+       occupancy may be under the watermark.
+   * - Downlink
+     - Words decoded by the rules of the specification, including the
+       configuration data word whatever its code, the downlink reset's
+       first and second edges after the fall and after the rise, the core
+       reset's first four ``dl_clk`` edges, the crossing and orbit numbers
+       exact after an orbit sync, and configuration writes taking effect
+       within 250 ns.
+   * - Order
+     - A frame leaves in exact key order {time bin, port} when all its
+       clusters were in before the tree could start on it (see below).
+
+Most frame-level checks run when an epoch ends. An epoch ends at a core
+reset, where frames that were cut short are checked only as far as they
+went, or at the end of the run, after the testbench has closed the open
+frame and waited for its last page. The trigger that opened each frame is
+found from the orbit and crossing in its header. So a lost trigger or a
+false one shows up as a frame that should not exist or a merge that four
+held frames do not explain.
+
+The specification leaves some quantities open. The model uses the bounds
+below for them, and each one only widens what it accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Bound
+     - Value
+     - Use
+   * - Words of one port between its SRAM read and ``ser_data``
+     - 32
+     - Lower bound on occupancy, against a throttle that stays low while a
+       region is nearly full. Also the premise of the exact-order check: a
+       frame is in order if, when its last cluster was accepted, some port
+       still had 32 or more clusters of earlier frames waiting, so the tree
+       cannot have started on it. In the Fieldfare-HPF Specification the
+       deepest path (12-entry head buffer, four merge buffers, packer) holds
+       about 24.
+   * - Release of a frame after its trailer
+     - 2 edges
+     - A trigger within 2 edges of a trailer may see the frame as held or as
+       released.
+   * - Frame close seen by the packer
+     - 4 edges
+     - The stop bit is required only from 4 edges after the latest possible
+       boundary edge.
+   * - Crossing 0 after the core reset
+     - 1 before to 5 after
+     - Until the first orbit sync, the crossing number of a trigger may count
+       from any ``dl_clk`` edge in this range around the first one after the
+       release.
+
+Runs
+====
+
+Each run is named after its plusargs. All twelve take about 5 s on the RTL
+together (Verilator, one thread).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 7 40 40
+
+   * - Run
+     - ``dl_clk``
+     - Drives
+     - Checks, and where the rule or finding is
+   * - ``test=workload``
+     - 24.95
+     - Every port sends every crossing and obeys its throttle, time bins
+       rising through each frame, a trigger every 7,000 core cycles, 30,000
+       cycles in all.
+     - Everything above, and the throughput figure (section Throughput).
+   * - ``test=latency``
+     - 24.95
+     - One cluster opens a page, then a lone cluster on every port in both
+       halves of the crossing, alone, with the pair's partner at the same
+       edge, at the edge before, and at both.
+     - The latency figure (section Latency; DR-1, DR-8).
+   * - ``test=order``
+     - 25.05
+     - Two rounds of a frame of 100 clusters on every port, then a frame
+       sent in full while it drains: equal time bins on all ports, then
+       six ports with time bins 0, 7, 300 and 511 repeated.
+     - Exact key order of both late frames, per-port order, frames never
+       interleaved (section Order within a frame; DR-8, M-1).
+   * - ``test=frames``
+     - 24.95
+     - 45 triggers 100 core cycles apart with no clusters; a frame of 3,040
+       clusters; a frame that ends in the middle of its first page; busy
+       ports with triggers 1,024 crossings apart.
+     - One stop page for each empty frame, with its own numbers; merges
+       exactly when four frames are held, with the flag (at least one
+       certain merge is required); page count and stop bit; padding and
+       the empty stop page (sections Pages, Frames; DR-11, R2-4).
+   * - ``test=throttle``
+     - 25.05
+     - Watermarks 0, 257, 256, 1, 20, 100 and 255 on ports 0 to 6; every
+       port sends every crossing without regard to its throttle until the
+       regions are full; then time bin 511 on every port, channels 0 and
+       31, reserved bits set, the padding word twice on port 15, and the
+       word of port 5 with time bin 7 and bits 22:19 at 1111; then the same
+       without padding words.
+     - Throttle bounds, legal drops and drop flags, port number in every
+       word, a drop flag for port 15 alone (sections Throttle, Acceptance
+       and drops, Cluster word; DR-2, DR-10).
+   * - ``test=config``
+     - 24.95
+     - Writes during traffic: link ID, port enables off and on (one port
+       while it sends every crossing), watermarks under load, reserved
+       words, unused addresses, address bits 11:8 and high data bits set,
+       data words coded as a trigger and as an address, and an address that
+       ends a burst and takes the next idle word as its data. Idle words
+       carry random low bits.
+     - Section Configuration registers, and the link ID in every header.
+   * - ``test=header``
+     - 25.05
+     - A trigger before any orbit sync; triggers 1, 2, 3, 3,563 and 3,564
+       crossings after a sync; a second sync mid-orbit and triggers 5, 69
+       and 71 crossings after it, each burst starting with one frame held.
+     - Orbit and crossing of every frame exact, the wrap from 3,563 to 0
+       without a sync, header fields and CRC (sections Header,
+       Bunch-crossing and orbit numbers; R2-2).
+   * - ``test=reset_core``
+     - 24.95
+     - From random inputs, the core reset alone. Then the core reset alone
+       in the middle of a page, during a header, and between a
+       configuration address and its data. Every release has a cluster on
+       every port at the first three edges and a trigger at the first
+       ``dl_clk`` edge.
+     - Only the third edge's clusters accepted, throttles high and
+       ``ser_valid`` low during the reset and from 0.5 ns after the fall,
+       throttles low after the third edge, configuration back to its reset
+       values, sequence numbers from 0, the interrupted write lost (section
+       Core reset).
+   * - ``test=reset_dl``
+     - 25.05
+     - The downlink reset alone, at eight periods, falling 1 ns before
+       ``dl_clk`` edges 2 to 5 around a trigger at edge 4, and around a
+       configuration address and data at edges 3 and 4. It also puts an
+       address or a trigger at the first and second edges after the fall
+       and after the rise. Watermark writes of 0 make each write visible on
+       the throttle.
+     - Events decoded before the reset delivered, no other event, the
+       decoder cleared, the open frame carried on, the downlink-reset flag
+       on every frame open during a reset and on none that closed before or
+       opened well after (section Downlink reset; DR-9, R2-1).
+   * - ``test=reset_both``
+     - 24.95
+     - From random inputs, both resets together; then together in traffic,
+       core first, and downlink first, each overlap three periods apart,
+       with accesses after every release.
+     - As the two runs above, for each order (section Resets).
+   * - ``test=random +seed=1``, ``+seed=2``
+     - 25.05, 24.95
+     - Mixed traffic at random rates, with throttles obeyed or not, and
+       random triggers, syncs, watermarks, link IDs, port enables, reserved
+       words, downlink resets and padding words, for 16,000 cycles.
+     - Everything above.
+
+The directed cases asked for by the design review are in these runs:
+
+* A downlink reset that falls just before a ``dl_clk`` edge while a trigger
+  or a configuration write is being decoded: ``reset_dl``.
+* A trigger exactly N crossings after an orbit sync reports crossing N, for
+  several N and clock phases: ``header``.
+* Triggers every 100 core cycles with no clusters: ``frames``.
+* Port 5 with reserved bits set on input: ``throttle``.
+
+Figures
+=======
+
+``FIGURE clusters_per_kcycle N`` comes from the workload run. N is 1,000
+times the clusters over the payload slots of the pages that start at least
+800 cycles after traffic begins and end before it stops. A payload slot is
+a cycle after a page's header and before its first padding word or its
+trailer. The run fails under 1,000.
+
+``FIGURE latency_cycles N`` comes from the latency run. N is the worst
+count of edges from the edge that samples a probe cluster on ``cl_data``
+to the edge at which it can be sampled on ``ser_data``. The run fails above
+13.
+
+Running
+=======
+
+Sign-off builds the testbench with Verilator (``--binary --timing``) from
+the RTL, the SRAM model ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``,
+``tb/hpf_ref_pkg.sv`` and ``tb/fieldfare_hpf_tb.sv``, with the time scale
+1ns/1ps. It runs each entry from the project root with
+``+period_ns=12.475`` added.
+
+Not checked
+===========
+
+* The skid-buffer drop: no run sends two words of one port in one crossing,
+  because the specification leaves open whether the skid is then full.
+* The claim that triggers one orbit apart never merge at any load, which
+  would need several orbits of full traffic.
+* Exact key order outside frames that meet the premise above. Other frames
+  are held to per-port order only.
+* Latency with a header in the way, and the time from the tree's offer to
+  a page start, except through the throughput figure.
+* The orbit counter beyond a few orbits and the sequence numbers beyond a
+  few hundred, so their upper bits are never seen set.
+* The bank write and read round robins, which the specification leaves
+  free.
+* Scan shift and ``test_mode``.

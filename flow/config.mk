@@ -1,0 +1,101 @@
+# OpenROAD-flow-scripts configuration of fieldfare_hpf; VARIANT is base or reduced
+
+export DESIGN_NAME = fieldfare_hpf
+export DESIGN_NICKNAME = fieldfare_hpf
+export PLATFORM = sky130hd
+
+export VARIANT ?= base
+export FLOW_VARIANT = $(VARIANT)
+ifeq ($(filter $(VARIANT),base reduced),)
+  $(error VARIANT must be base or reduced, not '$(VARIANT)')
+endif
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export NUM_CORES ?= 8
+export OR_SEED = 7
+
+# Macro views: antenna and slew copies made by scripts/views/sram_views.py
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Corners as sign-off times them; the SRAM has its typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Constraints: the functional SDC with scan_en and test_mode left free, so
+# that shift paths are repaired too. The hooks read it again under its own name.
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FIELDFARE_SDC = $(SDC_FILE)
+export FLOW_FREE_TEST_PINS = 1
+
+# Synthesis
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+  $(error no RTL files: design.json is missing or lists none)
+endif
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+# Yosys maps against the typical library, so ABC gets the period scaled by
+# the slow-to-typical delay ratio (1.68, see constraints/func.sdc): 12.475 / 1.68.
+export ABC_CLOCK_PERIOD_IN_PS = 7425
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Enable flops would become sedfxtp at scan replacement, which costs about
+# twice the setup time of sdfxtp; a mux ahead of a plain flop scans better
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Hierarchy keeps bank-local registers apart and gives cells their unit's
+# name; units under 400 NAND2 equivalents are flattened into their parent
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# The reduced outline implements the frozen base netlist
+ifeq ($(VARIANT),reduced)
+  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow-base/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+endif
+
+# Floorplan: sizes come from flow/outline.tcl alone
+export DIE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(VARIANT) die_area)
+export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(VARIANT) core_area)
+ifeq ($(strip $(DIE_AREA)),)
+  $(error flow/outline.tcl gave no outline; run 'tclsh flow/outline.tcl $(VARIANT) summary')
+endif
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 12.65 4.08
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+
+# Placement: 0.55 leaves room in every region for the tree and repair
+# buffers under the 60% budget
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/density.tcl
+
+# Clock tree: timing is repaired in POST_CTS_TCL once port budgets follow the tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing: signals on met1 to met4, the grid on met4 and met5
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl

@@ -1,0 +1,41 @@
+# Flow targets; every run of an outline builds into build/flow-$(VARIANT)
+
+VARIANT ?= base
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS = 8
+
+FLOW_WORK = $(CURDIR)/build/flow-$(VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/fieldfare_hpf/$(VARIANT)
+SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FLOORPLAN_CHECK = VARIANT=$(VARIANT) scripts/checks/floorplan.tcl
+
+SRAM_VIEWS = build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	VARIANT=$(VARIANT) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: views synth floorplan place cts route finish flow-clean
+
+# Run-time copies of the kit's SRAM views
+views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: scripts/views/sram_views.py
+	python3 scripts/views/sram_views.py build/views
+
+# The reduced outline starts from the frozen base netlist
+ifeq ($(VARIANT),reduced)
+FROZEN_NETLIST = build/flow-base/results/sky130hd/fieldfare_hpf/base/1_2_yosys.v
+
+$(FROZEN_NETLIST):
+	$(MAKE) --no-print-directory VARIANT=base synth
+endif
+
+synth floorplan place cts route finish: views $(FROZEN_NETLIST)
+	$(ORFS) $@
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

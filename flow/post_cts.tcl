@@ -1,0 +1,12 @@
+# Timing repair after the tree, with port budgets against the built tree
+
+# The SDC measures the registers' mean clock arrival once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(FIELDFARE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,44 @@
+# Scan flops for every register but the synchronizers; chains are stitched after placement
+
+# Both stages of each synchronizer stay plain flops, so that no scan mux
+# sits in a crossing and no chain can end on a first stage. The second stage
+# is the flop whose D the first stage drives.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match "*first_stage*" [$inst getName]]} continue
+    lappend kept $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+                lappend kept [$load getInst]
+            }
+        }
+    }
+}
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+
+scan_replace
+
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+
+set scan 0
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    if {[regexp {__s(e)?df|__sdlclkp_} [$master getName]]} {
+        incr scan
+    } elseif {[lsearch -exact $kept $inst] < 0} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain]} {
+    utl::error FLW 931 "[llength $plain] flops have no scan twin, for example [lrange $plain 0 4]"
+}
+utl::info FLW 932 "$scan scan cells; [llength $kept] synchronizer flops kept plain"
