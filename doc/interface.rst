@@ -125,6 +125,11 @@ order of precedence:
 
 Every accepted word leaves on ``ser_data`` exactly once, in its frame.
 
+A port that keeps to the one-word-per-crossing rule never drops a word for a
+full skid buffer, even when its partner breaks the rule. After a port breaks
+it, its skid buffer is empty again once neither port of its pair has
+presented a word for 8 edges.
+
 Throttle
 --------
 
@@ -165,7 +170,8 @@ A page has exactly 2,048 words with ``ser_valid`` high: a 16-word header,
 consecutive edges. Payload words are clusters and padding. Between pages,
 and inside a page's payload while the merge tree has nothing to give,
 ``ser_valid`` is low. Once padding starts, it fills the rest of the payload
-on consecutive edges, and the trailer follows on the next edge.
+on consecutive edges. The trailer follows the last payload word, cluster or
+padding, on the next edge.
 
 A page carries clusters of one frame only, and the frames leave in order.
 A page starts when the merge tree offers the first cluster of the current
@@ -173,6 +179,8 @@ frame, or the end of the frame when no cluster is left.
 
 * A page starts with its stop bit set when its frame has closed and all of
   the frame's clusters not yet sent fit in one payload (2,031 or fewer).
+  For this decision a frame counts as closed from the fourth edge after
+  the edge E at which its trigger took effect.
   It carries them, then padding.
 * Otherwise the page starts without the stop bit and fills its payload with
   clusters of the frame as they come. If the frame ends before the payload
@@ -270,10 +278,13 @@ have delivered, so the contract is stated in three parts:
 2. The clusters of one port leave in the order they were accepted.
 3. When the clusters of a frame were all accepted before the merge tree took
    the first of them, and each port's time bins are non-decreasing within
-   the frame, the frame leaves in exact key order. The tree starts on a
-   frame only after every port has delivered all clusters of the frames
-   before it, so a frame that is sent in full while an earlier frame with
-   clusters on every port is still draining meets this condition.
+   the frame, the frame leaves in exact key order. A level-1 node can take
+   the first cluster of a frame as soon as its own two ports have delivered
+   the frames before it, so the condition is met when every port still had
+   more than 11 clusters of earlier frames not yet on ``ser_data`` until 5
+   edges after the frame's last cluster was sampled. A cluster counts as on
+   ``ser_data`` from the edge after which it is driven. A frame that is sent
+   in full while an earlier, larger frame is still draining meets it.
 
 A cluster that arrives after a larger key of its frame has left still
 leaves in its frame, later than its key alone would place it. The order is
@@ -285,16 +296,25 @@ Throughput
 A payload slot is a core cycle inside a page, after its header and before
 its first padding word or its trailer. When every enabled port is
 backlogged, every payload slot carries a cluster, so the merge tree
-sustains one cluster per cycle.
+sustains one cluster per cycle. Backlogged means that the port's region
+holds a cluster of the current frame at every cycle. A port whose time bins
+lag behind the others' is drained at up to one word a cycle but refilled at
+one word a crossing, so with uneven time bins a region can run dry and a
+slot can go empty.
 
 Latency
 -------
 
 With no contention and outside a header, a cluster sampled on ``cl_data`` at
-edge n can be sampled on ``ser_data`` at edge n+11. When the other port of
-its pair sent a word at the same edge or one edge before, the word can wait
-up to two more edges for the bank's write port. The specification's bound
-is 13.
+edge n can be sampled on ``ser_data`` at edge n+11. No contention means that
+no other cluster is in the block and no other port's cluster is sampled
+from edge n-1 to n+2. When the other port of its pair sent a word at the
+same edge or one edge before, the word can wait up to two more edges for
+the bank's write port. The specification's bound is 13.
+
+Between the SRAM read of a cluster and its word on ``ser_data`` fewer than
+32 clusters of the same port are held, so a port's occupancy is at least
+its accepted words less its words sent, less 32.
 
 Downlink port
 =============
@@ -349,7 +369,9 @@ trigger takes the numbers of the edge at which it is sampled. So a trigger
 sampled n edges after an orbit sync (n below 3,564) reports crossing n and
 the orbit number that the sync set. The counters are cleared by the core
 reset only and keep counting through a downlink reset. After the core
-reset the orbit number is 0, so the first orbit sync makes it 1.
+reset the orbit number is 0, so the first orbit sync makes it 1. Before
+the first orbit sync, a word sampled at the k-th ``dl_clk`` edge after
+``core_rst_n`` rises (k of 2 or more) has crossing k-1 and orbit 0.
 
 Frames
 ------
@@ -363,7 +385,9 @@ and those sampled at E or later to the new one.
 Up to four frames can be held at once: the open frame and up to three
 closed frames whose stop pages have not finished. A frame is released when
 its stop page's trailer has left. A trigger that finds four frames held is
-merged: the open frame stays open and its merged-trigger flag is set. At
+merged: the open frame stays open and its merged-trigger flag is set. A
+trigger that reaches the core at the edge at which a frame is released is
+still merged. At
 the nominal spacing of one orbit (3,564 crossings) no trigger is merged at
 any load.
 
@@ -416,9 +440,10 @@ While ``core_rst_n`` is low, every ``cl_throttle`` is high, ``ser_valid``
 and ``ser_start`` are low, no cluster is accepted and the downlink takes no
 event. These hold from the moment ``core_rst_n`` falls. The core reset
 empties every region, head buffer and merge node, drops every held frame,
-clears the page and frame sequence numbers and the bunch-crossing and
-orbit counters, and returns the configuration registers to their reset
-values.
+clears the page and frame sequence numbers, the downlink word decoder
+(including a configuration address waiting for its data) and the
+bunch-crossing and orbit counters, and returns the configuration registers
+to their reset values.
 
 When ``core_rst_n`` rises between two edges, clusters sampled at the first
 two core edges after it are ignored and a cluster sampled at the third is
@@ -469,7 +494,8 @@ Scan and test
      - out
      - Chain outputs.
 
-In functional mode ``scan_en`` and ``test_mode`` are low. There are 16
+In functional mode ``scan_en`` and ``test_mode`` are low, and ``scan_out``
+follows the last flip-flop of each chain, so its value has no meaning. There are 16
 chains: chains 0 to 14 are clocked by ``core_clk`` and chain 15 by
 ``dl_clk``, so no chain crosses clocks. Chain lengths and order are given
 with the hand-off netlist.

@@ -4,8 +4,8 @@ Fieldfare-HPF Verification
 
 The top-level testbench ``fieldfare_hpf_tb`` drives ``fieldfare_hpf``
 through its ports alone and checks every output in every core cycle against
-a reference model, the package ``hpf_ref_pkg``. Both were written from the
-Fieldfare-HPF Interface Specification, without reference to the RTL. A run
+a reference model, the package ``hpf_ref_pkg``. Every check in both follows
+from the Fieldfare-HPF Interface Specification and never from the RTL. A run
 is chosen by ``+test=NAME`` and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``. Every mismatch prints what was expected and what was seen.
 It is also counted, so one failing check fails the run.
@@ -32,11 +32,12 @@ throttle is high when the run says so. Crossings are counted from the third
 edge after the core reset's release, as the specification defines them.
 Each word carries a 14-bit tag in its charge and flags, so a word of a port
 is unique among those that can be in flight, and the model finds it again
-on ``ser_data``. Ports without a word carry random data with ``cl_valid``
-low. ``scan_in`` carries random data throughout, and ``scan_en`` and
-``test_mode`` stay low. A xorshift generator in the package makes all the
-stimulus from the test name and ``+seed``, so a run is the same on the RTL
-and on a netlist.
+on ``ser_data``. The tag is a count scrambled by an odd multiplier, so every
+charge bit toggles early in a run. Ports without a word carry random data
+with ``cl_valid`` low. ``scan_in`` carries random data throughout, and
+``scan_en`` and ``test_mode`` stay low. A xorshift generator in the
+package makes all the stimulus from the test name and ``+seed``, so a run
+is the same on the RTL and on a netlist.
 
 Every run starts with a few cycles that are not judged. ``reset_core``,
 ``reset_both`` and ``random`` fill them with random inputs while both resets
@@ -81,7 +82,10 @@ own edge.
        the port is disabled. The padding word on port 15 is dropped and
        flagged. Any other word may be missing only if its port's accepted
        words minus the words already on ``ser_data`` were at least 256 at
-       its edge.
+       its edge, or if its port broke the one-word-per-crossing rule at or
+       before that edge and its skid buffer may still be full (see below).
+       A word that is surely dropped must be flagged on its frame's stop
+       page.
    * - Frame boundaries
      - Each frame boundary is one core edge E with t < E <= t + 250 ns for
        the trigger sampled at t, the same edge for all 16 ports.
@@ -104,7 +108,8 @@ own edge.
        after the third for an enabled port. Afterwards high only if the port
        may be disabled or its occupancy may have reached the watermark,
        within two edges. Low only if the port may be enabled and its
-       occupancy may be under the watermark.
+       occupancy may be under the watermark, taking the occupancy as at
+       least the accepted words less those sent, less 32.
    * - Downlink
      - Words decoded by the rules of the specification, including the
        configuration data word whatever its code, the downlink reset's
@@ -113,8 +118,12 @@ own edge.
        exact after an orbit sync, and configuration writes taking effect
        within 250 ns.
    * - Order
-     - A frame leaves in exact key order {time bin, port} when all its
-       clusters were in before the tree could start on it (see below).
+     - A frame leaves in exact key order {time bin, port} when each port's
+       time bins are non-decreasing in it and every port still had more than
+       11 clusters of earlier frames not yet on ``ser_data`` 5 edges after
+       its last cluster was sampled. The model counts only clusters that
+       leave after that edge, so a cluster on ``ser_data`` right at it does
+       not count.
 
 Most frame-level checks run when an epoch ends. An epoch ends at a core
 reset, where frames that were cut short are checked only as far as they
@@ -134,15 +143,11 @@ below for them, and each one only widens what it accepts.
    * - Bound
      - Value
      - Use
-   * - Words of one port between its SRAM read and ``ser_data``
-     - 32
-     - Lower bound on occupancy, against a throttle that stays low while a
-       region is nearly full. Also the premise of the exact-order check: a
-       frame is in order if, when its last cluster was accepted, some port
-       still had 32 or more clusters of earlier frames waiting, so the tree
-       cannot have started on it. In the Fieldfare-HPF Specification the
-       deepest path (12-entry head buffer, four merge buffers, packer) holds
-       about 24.
+   * - Skid buffer after a rule break
+     - 8 edges
+     - A port that sent two words in one crossing may find its skid buffer
+       full from that edge until neither port of its pair has sent a word
+       for 8 edges.
    * - Release of a frame after its trailer
      - 2 edges
      - A trigger within 2 edges of a trailer may see the frame as held or as
@@ -206,10 +211,15 @@ together (Verilator, one thread).
        regions are full; then time bin 511 on every port, channels 0 and
        31, reserved bits set, the padding word twice on port 15, and the
        word of port 5 with time bin 7 and bits 22:19 at 1111; then the same
-       without padding words.
+       without padding words. Last, words on eight consecutive edges from
+       both ports of pairs 0 to 3 and from one port of each other pair
+       (ports 8, 11, 12 and 15), whose partner sends one word a crossing.
      - Throttle bounds, legal drops and drop flags, port number in every
        word, a drop flag for port 15 alone (sections Throttle, Acceptance
-       and drops, Cluster word; DR-2, DR-10).
+       and drops, Cluster word; DR-2, DR-10). In the burst, drops only on
+       the ports that broke the rule, each flagged, and every accepted word
+       intact and in order. At least one word must find its skid buffer
+       full, or the run fails.
    * - ``test=config``
      - 24.95
      - Writes during traffic: link ID, port enables off and on (one port
@@ -296,11 +306,51 @@ the RTL, the SRAM model ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``,
 1ns/1ps. It runs each entry from the project root with
 ``+period_ns=12.475`` added.
 
+Surviving mutants
+=================
+
+Two mutants of the sign-off draw survive every run. We looked at both in
+the RTL and found no input sequence within the specification that makes
+them visible at the ports, so they are listed here rather than answered by
+a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``read_strobe`` of ``hpf_read_control`` loses its reset (drawn in
+       bank 5)
+     - The strobe only lowers the port's occupancy, which the core reset
+       holds at zero. The strobe's input, the read grant, is low in reset
+       because the read pointer, the write count and the frame-end queue are
+       cleared, so the strobe is cleared by the first core edge inside the
+       reset anyway. The internal reset ends at least two core edges after
+       ``core_rst_n`` rises, and the minimum reset of 199.6 ns spans 16 core
+       cycles. Only a reset in test mode with no core edge in it could
+       leave a stale strobe.
+   * - ``holds_cluster`` stuck at 0 in the subtree flag of
+       ``hpf_merge_node`` (drawn in level-2 node 1), so the flag ignores a
+       cluster in the node's own output buffer
+     - A parent reads a child's flag only while the child's output buffer
+       is empty. The term for the child's own buffer then matters for one
+       cycle, right after the parent took the child's last cluster, and
+       that cluster is already in the parent's buffer. Without the term the
+       parent can take a lone cluster from its other input one cycle
+       earlier. In a frame that meets the exact-order premise no cluster of
+       the frame can enter the child's subtree in that cycle, because every
+       flag below already reports its subtree done, so the order is the
+       same and only later words move one cycle earlier. The specification
+       leaves that timing free, and outside the premise it leaves the order
+       free.
+
 Not checked
 ===========
 
-* The skid-buffer drop: no run sends two words of one port in one crossing,
-  because the specification leaves open whether the skid is then full.
+* Which word of a rule-breaking port is dropped. That depends on the bank
+  write round robin, which the specification leaves free, so the model
+  accepts any such word as dropped within the window above.
 * The claim that triggers one orbit apart never merge at any load, which
   would need several orbits of full traffic.
 * Exact key order outside frames that meet the premise above. Other frames

@@ -72,7 +72,6 @@ ifeq ($(strip $(DIE_AREA)),)
 endif
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO = 12.65 4.08
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
@@ -83,6 +82,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/synchronizers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/density.tcl
 

@@ -5,10 +5,10 @@
 
 namespace eval outline {
     # Final standard-cell area: logic, taps, clock and repair buffers, no fill
-    # or decap. Until a placed and routed run gives it, it is the synthesized
-    # area times 1.35 (scan about 12%, taps, tree and repair about 20%). The
-    # first synthesis at HEAD_DEPTH 8 gave 426,085 um2 of cells.
-    variable cell_area 575000.0
+    # or decap. The first synthesis at HEAD_DEPTH 8 gave 426,085 um2, and its
+    # base run held 627,379 um2 after the clock tree and hold repair (1.47
+    # times). Another 2% is kept for global-route repair and antenna diodes.
+    variable cell_area 640000.0
 
     # Utilization of the free area (core minus macros) in each outline
     variable utilization {base 0.40 reduced 0.47}
@@ -103,6 +103,7 @@ namespace eval outline {
         variable halo_x
         variable halo_y
         variable pin_share
+        variable top_grid
         variable slots
         variable orientation
         variable geometry
@@ -112,7 +113,6 @@ namespace eval outline {
         set free_base [expr {$cell_area / [dict get $utilization base]}]
         set free_reduced [expr {$cell_area / [dict get $utilization reduced]}]
         lassign [rows] bottoms least
-        variable top_grid
 
         # Base outline at the aspect target, unless the reduced outline then
         # cannot hold the macro stack and its channels: the reduced height is

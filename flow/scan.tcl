@@ -21,6 +21,17 @@ foreach inst $kept {
     $inst setDoNotTouch 1
 }
 
+# No buffer may sit between two stages, so each first stage's output net is
+# left alone by every repair from here on
+foreach inst $kept {
+    if {![string match "*first_stage*" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 scan_replace
 
 foreach inst $kept {

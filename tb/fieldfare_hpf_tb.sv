@@ -103,10 +103,15 @@ module fieldfare_hpf_tb;
   endfunction
 
   // words
+  // The count is scrambled by an odd multiplier, a bijection on 14 bits, so that the high
+  // charge bits toggle early in a run. 0x3FFF is skipped because it could form padding.
   function automatic int next_tag(int port);
-    tag[port] = (tag[port] + 1) & 16'h3FFF;
-    if (tag[port] == 16'h3FFF) tag[port] = 0;
-    return tag[port];
+    int value;
+    do begin
+      tag[port] = (tag[port] + 1) & 16'h3FFF;
+      value = (tag[port] * 16'h2A5B) & 16'h3FFF;
+    end while (value == 16'h3FFF);
+    return value;
   endfunction
 
   function automatic logic [31:0] make_word(int port, int time_bin, int channel, int reserved);
@@ -692,6 +697,24 @@ module fieldfare_hpf_tb;
     cycles(30);
     trigger_and_wait();
     cycles(30);
+    wait_quiet(300);
+
+    // Words on eight consecutive edges: both ports of pairs 0 to 3, and one port of each other
+    // pair while its partner keeps to one word a crossing. Only the breaking ports may drop.
+    model.breaks_allowed = 1;
+    first = phase_edge(4, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 8 || (p & 1) == ((p >> 1) & 1)) begin
+        for (int i = 0; i < 8; i++) schedule(p, first + i, random_word(p, 100 + i));
+      end else begin
+        for (int i = 0; i < 4; i++) schedule(p, first + 2 * i + 1, random_word(p, 100 + 2 * i));
+      end
+    end
+    plans_flush();
+    model.breaks_allowed = 0;
+    cycles(30);
+    trigger_and_wait();
+    cycles(30);
     drain();
   endtask
 
@@ -1136,15 +1159,17 @@ module fieldfare_hpf_tb;
     end
     if (test_name == "frames" && model.merges_definite == 0)
       model.fail("no trigger was surely merged, so the frame-store limit was not exercised");
+    if (test_name == "throttle" && model.skid_drops == 0)
+      model.fail("no word found its skid buffer full, so the skid drop was not exercised");
     if (test_name == "latency") begin
       $display("FIGURE latency_cycles %0d", model.latency_max);
       if (model.latency_count == 0) model.fail("no latency probe left the block");
       else if (model.latency_max > LATENCY_BOUND)
         model.fail($sformatf("worst latency %0d edges over %0d probes, bound %0d", model.latency_max, model.latency_count, LATENCY_BOUND));
     end
-    $display("summary: %0d core edges, %0d pages, %0d frames, %0d clusters out, %0d drops, %0d merged triggers, %0d frames in exact order, worst probe latency %0d",
-             edge_count, model.pages_checked, model.frames_checked, model.words_sent, model.drops_definite, model.merges_definite,
-             model.exact_frames, model.latency_max);
+    $display("summary: %0d core edges, %0d pages, %0d frames, %0d clusters out, %0d drops (%0d at a full skid), %0d merged triggers, %0d frames in exact order, worst probe latency %0d",
+             edge_count, model.pages_checked, model.frames_checked, model.words_sent, model.drops_definite, model.skid_drops,
+             model.merges_definite, model.exact_frames, model.latency_max);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d mismatches", model.errors);

@@ -40,11 +40,18 @@ package hpf_ref_pkg;
   localparam int THROTTLE_LAG_EDGES = 2;
   localparam int RELEASE_DL_EDGES = 4;
 
-  // Bench assumptions that the specification leaves open. Each one only widens a bound.
-  // At most this many words of one port sit between the SRAM read and ser_data (head buffer,
-  // merge node buffers and packer). Used for the lower bound on occupancy and for the premise
-  // of the exact-order check.
+  // Fewer than this many words of one port sit between the SRAM read and ser_data, so the
+  // occupancy is at least the accepted words less those sent, less this bound.
   localparam int READ_AHEAD_BOUND = 32;
+  // A frame is in exact key order when every port still had more than ORDER_BACKLOG clusters of
+  // earlier frames not yet on ser_data, ORDER_MARGIN edges after the frame's last cluster.
+  localparam int ORDER_BACKLOG = 11;
+  localparam int ORDER_MARGIN = 5;
+
+  // Bench assumptions that the specification leaves open. Each one only widens a bound.
+  // After a port breaks the one-word-per-crossing rule, its skid buffer counts as possibly full
+  // until neither port of its pair has sent a word for this many edges.
+  localparam int SKID_DRAIN_EDGES = 8;
   // A frame counts as surely released this many edges after its trailer left, and as surely
   // known to the packer as closed this many edges after its boundary edge.
   localparam int RELEASE_MARGIN = 2;
@@ -247,6 +254,7 @@ package hpf_ref_pkg;
     int pages_checked;
     int words_sent;
     int drops_definite;
+    int skid_drops;
 
     // reset state of the core side
     bit judging;
@@ -254,12 +262,15 @@ package hpf_ref_pkg;
     bit epoch_open;
     int accept_edge;
     int last_present[PORTS];
+    bit breaks_allowed;
 
     // epoch records
     word_t words[$];
     int pending[PORTS][$];
     int accepted_edges[PORTS][$];
     int sent_edges[PORTS][$];
+    int presented_edges[PORTS][$];
+    int break_edges[PORTS][$];
     drop_t drops[$];
     trigger_t triggers[$];
     config_t configs[$];
@@ -431,6 +442,8 @@ package hpf_ref_pkg;
         pending[p].delete();
         accepted_edges[p].delete();
         sent_edges[p].delete();
+        presented_edges[p].delete();
+        break_edges[p].delete();
         last_present[p] = -10;
       end
       drops.delete();
@@ -587,11 +600,14 @@ package hpf_ref_pkg;
       int enable;
       logic [31:0] out_word;
       if (in_reset || !epoch_open || at_edge < accept_edge) return;
-      if (at_edge - last_present[port] < 2 && ((at_edge - accept_edge) >> 1) == ((last_present[port] - accept_edge) >> 1))
-        fail($sformatf("BENCH: port %0d sent two words in one crossing (edges %0d and %0d)", port, last_present[port], at_edge));
+      if (at_edge - last_present[port] < 2 && ((at_edge - accept_edge) >> 1) == ((last_present[port] - accept_edge) >> 1)) begin
+        if (breaks_allowed) break_edges[port].push_back(at_edge);
+        else fail($sformatf("BENCH: port %0d sent two words in one crossing (edges %0d and %0d)", port, last_present[port], at_edge));
+      end
       last_present[port] = at_edge;
       enable = enable_state(port, at_edge);
       if (enable == 0) return;
+      presented_edges[port].push_back(at_edge);
       out_word = with_port(data, port);
       if (port == PORTS - 1 && out_word == PADDING) begin
         drops.push_back('{port: port, at_edge: at_edge, definite: enable == 1});
@@ -615,21 +631,46 @@ package hpf_ref_pkg;
       return count_lt(accepted_edges[port], at_edge) - count_le(sent_edges[port], at_edge);
     endfunction
 
+    // The skid buffer may be full at an edge when the port broke the rule at or before it and
+    // its pair has not been quiet for SKID_DRAIN_EDGES since.
+    function bit skid_may_be_full(int port, int at_edge);
+      int from;
+      int previous;
+      int times[$];
+      from = -1;
+      foreach (break_edges[port][i]) if (break_edges[port][i] <= at_edge) from = break_edges[port][i];
+      if (from < 0) return 0;
+      foreach (presented_edges[port][i])
+        if (presented_edges[port][i] >= from && presented_edges[port][i] <= at_edge) times.push_back(presented_edges[port][i]);
+      foreach (presented_edges[port ^ 1][i])
+        if (presented_edges[port ^ 1][i] >= from && presented_edges[port ^ 1][i] <= at_edge) times.push_back(presented_edges[port ^ 1][i]);
+      times.sort();
+      previous = from;
+      foreach (times[i]) begin
+        if (times[i] - previous >= SKID_DRAIN_EDGES) return 0;
+        previous = times[i];
+      end
+      return 1;
+    endfunction
+
     // a presented word that did not leave before a later word of its port
     function void skip_word(int index);
       int bound;
+      bit skid_full;
       bound = occupancy_bound(words[index].port, words[index].at_edge);
+      skid_full = skid_may_be_full(words[index].port, words[index].at_edge);
       if (words[index].kind == KIND_MAYBE) begin
         words[index].state = STATE_IGNORED;
-        if (bound >= REGION_SIZE) drops.push_back('{port: words[index].port, at_edge: words[index].at_edge, definite: 0});
+        if (bound >= REGION_SIZE || skid_full) drops.push_back('{port: words[index].port, at_edge: words[index].at_edge, definite: 0});
         return;
       end
       words[index].state = STATE_DROPPED;
-      if (bound >= REGION_SIZE) begin
+      if (bound >= REGION_SIZE || skid_full) begin
         drops.push_back('{port: words[index].port, at_edge: words[index].at_edge, definite: 1});
         drops_definite++;
+        if (bound < REGION_SIZE) skid_drops++;
       end else
-        fail($sformatf("port %0d word 0x%08h presented at edge %0d is missing, yet the port had at most %0d words in its region (expected it in order before the next word of the port)",
+        fail($sformatf("port %0d word 0x%08h presented at edge %0d is missing, yet the port had at most %0d words in its region and its skid buffer cannot have been full (expected it in order before the next word of the port)",
                        words[index].port, words[index].word, words[index].at_edge, bound));
     endfunction
 
@@ -1141,12 +1182,12 @@ package hpf_ref_pkg;
           previous_bin[words[index].port] = time_bin_of(words[index].word);
         end
         position = frames[f].first_output - 1;
-        while (position >= 0 && words[outputs[position]].out_edge > last_edge_in + 1) begin
+        while (position >= 0 && words[outputs[position]].out_edge > last_edge_in + ORDER_MARGIN) begin
           behind[words[outputs[position]].port]++;
           position--;
         end
-        premise = 0;
-        for (int p = 0; p < PORTS; p++) if (behind[p] >= READ_AHEAD_BOUND) premise = 1;
+        premise = 1;
+        for (int p = 0; p < PORTS; p++) if (behind[p] <= ORDER_BACKLOG) premise = 0;
         if (premise && monotone) begin
           exact_frames++;
           previous = -1;

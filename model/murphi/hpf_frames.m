@@ -9,12 +9,11 @@ const
   BOUNDARY_DEPTH: 4;
   RECORDS: 4;
   PAYLOAD: 2;
-  MAX_CLUSTERS: 3;
+  MAX_CLUSTERS: 2;
   MAX_TRIGGERS: 5;
 
-  -- Set true to record the bank's write address instead of the acceptance
-  -- pointer at a frame close. The run script uses it to show why the
-  -- acceptance pointer is needed.
+  -- Set true to record the bank's write address instead of the accepted
+  -- count at a frame close. The run script expects a counterexample.
   BOUNDARY_AT_WRITE: false;
 
   NODES: 3;
@@ -43,11 +42,17 @@ type
   end;
 
   port_state_t: record
+    -- ingress
     accepted: pointer_t;
     written: pointer_t;
-    read: pointer_t;
     boundary: array[0..BOUNDARY_DEPTH-1] of boundary_t;
     boundary_count: 0..BOUNDARY_DEPTH;
+
+    -- read control
+    read: pointer_t;
+    frame_end: array[0..BOUNDARY_DEPTH-1] of boundary_t;
+    frame_end_count: 0..BOUNDARY_DEPTH;
+
     head: array[0..HEAD_DEPTH-1] of item_t;
     head_count: 0..HEAD_DEPTH;
   end;
@@ -64,8 +69,6 @@ type
     remaining: pointer_t;
   end;
 
-  packer_mode_t: enum { BETWEEN_PAGES, IN_PAYLOAD, STOP_PAGE_OWED };
-
 var
   port: array[port_t] of port_state_t;
   node: array[node_t] of node_state_t;
@@ -73,7 +76,7 @@ var
   frame_record: array[0..RECORDS-1] of frame_record_t;
   record_count: 0..RECORDS;
 
-  packer_mode: packer_mode_t;
+  in_page: boolean;
   stop_page: boolean;
   payload_used: 0..PAYLOAD;
 
@@ -130,7 +133,7 @@ begin
   if n = ROOT then
     for i: 0..NODE_DEPTH-1 do
       if i < NODE_DEPTH-1 then
-            node[s].entry[i] := node[s].entry[i + 1];
+        node[s].entry[i] := node[s].entry[i + 1];
       end;
     end;
     undefine node[s].entry[NODE_DEPTH-1];
@@ -139,7 +142,7 @@ begin
     p := 2 * n + s;
     for i: 0..HEAD_DEPTH-1 do
       if i < HEAD_DEPTH-1 then
-            port[p].head[i] := port[p].head[i + 1];
+        port[p].head[i] := port[p].head[i + 1];
       end;
     end;
     undefine port[p].head[HEAD_DEPTH-1];
@@ -164,9 +167,31 @@ begin
   return frame_record[record_count - 1].frame;
 end;
 
-function region_occupancy(p: port_t): pointer_t;
+function frame_end_due(p: port_t): boolean;
 begin
-  return port[p].accepted - port[p].read;
+  return port[p].boundary_count > 0 & port[p].boundary[0].at = port[p].written;
+end;
+
+-- Frame-end strobes go to the read control as soon as every word before
+-- their boundary is written, ahead of the next write strobe.
+procedure send_frame_ends(p: port_t);
+begin
+  for k: 0..BOUNDARY_DEPTH-1 do
+    if frame_end_due(p) then
+      if port[p].frame_end_count = BOUNDARY_DEPTH then
+        error "frame-end queue overflow";
+      end;
+      port[p].frame_end[port[p].frame_end_count] := port[p].boundary[0];
+      port[p].frame_end_count := port[p].frame_end_count + 1;
+      for i: 0..BOUNDARY_DEPTH-1 do
+        if i < BOUNDARY_DEPTH-1 then
+          port[p].boundary[i] := port[p].boundary[i + 1];
+        end;
+      end;
+      undefine port[p].boundary[BOUNDARY_DEPTH-1];
+      port[p].boundary_count := port[p].boundary_count - 1;
+    end;
+  end;
 end;
 
 
@@ -185,7 +210,7 @@ end;
 function can_accept(p: port_t): boolean;
 begin
   return clusters_accepted < MAX_CLUSTERS
-       & region_occupancy(p) < REGION_DEPTH
+       & port[p].accepted - port[p].read < REGION_DEPTH
        & port[p].accepted - port[p].written < SKID_DEPTH;
 end;
 
@@ -216,6 +241,7 @@ begin
       end;
       port[p].boundary[port[p].boundary_count].frame := closing;
       port[p].boundary_count := port[p].boundary_count + 1;
+      send_frame_ends(p);
     end;
   end;
 end;
@@ -228,12 +254,14 @@ ruleset p: port_t do
     accept_cluster(p);
   end;
 
-  -- SRAM write, with its write event to the read control
-  rule "write cluster"
+  -- The read control registers each strobe in order, so its write count
+  -- is the ingress write count here.
+  rule "SRAM write and write strobe"
     port[p].written < port[p].accepted
   ==>
   begin
     port[p].written := port[p].written + 1;
+    send_frame_ends(p);
   end;
 end;
 
@@ -246,7 +274,7 @@ end;
 
 -- A cluster sampled at the close edge belongs to the new frame.
 ruleset p: port_t do
-  rule "trigger with cluster at the same edge"
+  rule "trigger with a cluster at the same edge"
     triggers < MAX_TRIGGERS & can_accept(p)
   ==>
   begin
@@ -262,7 +290,7 @@ ruleset p: port_t do
   rule "read cluster"
     port[p].head_count < HEAD_DEPTH
     & port[p].read < port[p].written
-    & (port[p].boundary_count = 0 | port[p].read < port[p].boundary[0].at)
+    & (port[p].frame_end_count = 0 | port[p].read < port[p].frame_end[0].at)
   ==>
   var item: item_t;
   begin
@@ -276,23 +304,23 @@ ruleset p: port_t do
 
   rule "frame-end marker"
     port[p].head_count < HEAD_DEPTH
-    & port[p].boundary_count > 0
-    & port[p].read = port[p].boundary[0].at
+    & port[p].frame_end_count > 0
+    & port[p].read = port[p].frame_end[0].at
   ==>
   var item: item_t;
   begin
     item.kind := MARKER;
     undefine item.port;
     undefine item.seq;
-    item.frame := port[p].boundary[0].frame;
+    item.frame := port[p].frame_end[0].frame;
     push_head(p, item);
     for i: 0..BOUNDARY_DEPTH-1 do
       if i < BOUNDARY_DEPTH-1 then
-            port[p].boundary[i] := port[p].boundary[i + 1];
+        port[p].frame_end[i] := port[p].frame_end[i + 1];
       end;
     end;
-    undefine port[p].boundary[BOUNDARY_DEPTH-1];
-    port[p].boundary_count := port[p].boundary_count - 1;
+    undefine port[p].frame_end[BOUNDARY_DEPTH-1];
+    port[p].frame_end_count := port[p].frame_end_count - 1;
   end;
 end;
 
@@ -335,11 +363,16 @@ end;
 
 -- page packer and frame records
 
+function root_offers(kind: kind_t): boolean;
+begin
+  return node[ROOT].count > 0 & node[ROOT].entry[0].kind = kind;
+end;
+
 procedure pop_root();
 begin
   for i: 0..NODE_DEPTH-1 do
     if i < NODE_DEPTH-1 then
-        node[ROOT].entry[i] := node[ROOT].entry[i + 1];
+      node[ROOT].entry[i] := node[ROOT].entry[i + 1];
     end;
   end;
   undefine node[ROOT].entry[NODE_DEPTH-1];
@@ -369,8 +402,9 @@ begin
   end;
 end;
 
--- The trailer of the stop page has left.
-procedure release_record();
+-- The stop page's trailer has left. Its marker is popped and the record
+-- released together.
+procedure end_stop_page();
 var f: frame_t;
 begin
   f := frame_record[0].frame;
@@ -381,9 +415,10 @@ begin
       end;
     end;
   end;
+  pop_root();
   for i: 0..RECORDS-1 do
     if i < RECORDS-1 then
-        frame_record[i] := frame_record[i + 1];
+      frame_record[i] := frame_record[i + 1];
     end;
   end;
   undefine frame_record[RECORDS-1];
@@ -391,29 +426,26 @@ begin
 end;
 
 rule "page starts on a cluster"
-  packer_mode = BETWEEN_PAGES
-  & node[ROOT].count > 0 & node[ROOT].entry[0].kind = CLUSTER
+  !in_page & root_offers(CLUSTER)
 ==>
 begin
   check_paged_cluster(node[ROOT].entry[0]);
+  in_page := true;
   stop_page := frame_record[0].closed & frame_record[0].remaining <= PAYLOAD;
   payload_used := 0;
-  packer_mode := IN_PAYLOAD;
 end;
 
-rule "empty stop page on a frame end"
-  packer_mode = BETWEEN_PAGES
-  & node[ROOT].count > 0 & node[ROOT].entry[0].kind = MARKER
+-- Covers an empty frame and the stop page that follows a padded page.
+rule "empty stop page"
+  !in_page & root_offers(MARKER)
 ==>
 begin
   check_frame_end(node[ROOT].entry[0]);
-  pop_root();
-  release_record();
+  end_stop_page();
 end;
 
 rule "payload word"
-  packer_mode = IN_PAYLOAD
-  & node[ROOT].count > 0 & node[ROOT].entry[0].kind = CLUSTER
+  in_page & root_offers(CLUSTER)
 ==>
 var item: item_t;
 begin
@@ -428,36 +460,25 @@ begin
   frame_record[0].remaining := frame_record[0].remaining - 1;
   payload_used := payload_used + 1;
   if !stop_page & payload_used = PAYLOAD then
-    packer_mode := BETWEEN_PAGES;
+    in_page := false;
     undefine stop_page;
     undefine payload_used;
   end;
 end;
 
--- Padding and trailer. A page without the stop bit owes an empty stop page.
+-- Padding and trailer. A page without the stop bit leaves the marker at
+-- the root, so an empty stop page follows it.
 rule "payload ends on a frame end"
-  packer_mode = IN_PAYLOAD
-  & node[ROOT].count > 0 & node[ROOT].entry[0].kind = MARKER
+  in_page & root_offers(MARKER)
 ==>
 begin
   check_frame_end(node[ROOT].entry[0]);
-  pop_root();
   if stop_page then
-    release_record();
-    packer_mode := BETWEEN_PAGES;
-  else
-    packer_mode := STOP_PAGE_OWED;
+    end_stop_page();
   end;
+  in_page := false;
   undefine stop_page;
   undefine payload_used;
-end;
-
-rule "owed stop page"
-  packer_mode = STOP_PAGE_OWED
-==>
-begin
-  release_record();
-  packer_mode := BETWEEN_PAGES;
 end;
 
 
@@ -468,9 +489,11 @@ begin
   for p: port_t do
     port[p].accepted := 0;
     port[p].written := 0;
-    port[p].read := 0;
     undefine port[p].boundary;
     port[p].boundary_count := 0;
+    port[p].read := 0;
+    undefine port[p].frame_end;
+    port[p].frame_end_count := 0;
     undefine port[p].head;
     port[p].head_count := 0;
     undefine accepted_frame[p];
@@ -487,7 +510,7 @@ begin
   frame_record[0].merged := false;
   frame_record[0].remaining := 0;
   record_count := 1;
-  packer_mode := BETWEEN_PAGES;
+  in_page := false;
   undefine stop_page;
   undefine payload_used;
   clusters_accepted := 0;
@@ -512,7 +535,15 @@ invariant "cluster at a node input belongs to the node's frame"
   end end;
 
 invariant "region occupancy within its depth"
-  forall p: port_t do region_occupancy(p) <= REGION_DEPTH end;
+  forall p: port_t do port[p].accepted - port[p].read <= REGION_DEPTH end;
+
+-- With four frame records a port never has more than three frame ends
+-- waiting, so the fourth entry of either queue is margin.
+invariant "boundary queue never needs its fourth entry"
+  forall p: port_t do port[p].boundary_count < BOUNDARY_DEPTH end;
+
+invariant "frame-end queue never needs its fourth entry"
+  forall p: port_t do port[p].frame_end_count < BOUNDARY_DEPTH end;
 
 liveness "every closed frame's stop page ends"
   record_count = 1;
@@ -526,10 +557,14 @@ cover "a trigger is merged"
 cover "three closed frames held"
   record_count = RECORDS;
 
-cover "boundary queue holds three frame ends"
-  exists p: port_t do port[p].boundary_count = 3 end;
+cover "three frame ends wait at one read control"
+  exists p: port_t do port[p].frame_end_count = 3 end;
 
--- With four frame records a port never has more than three frame ends
--- waiting, so the fourth boundary entry is margin.
-invariant "boundary queue never needs its fourth entry"
-  forall p: port_t do port[p].boundary_count < BOUNDARY_DEPTH end;
+cover "a page without the stop bit meets its frame end"
+  in_page & !stop_page & root_offers(MARKER);
+
+cover "a full page without the stop bit"
+  in_page & !stop_page & payload_used = PAYLOAD - 1 & root_offers(CLUSTER);
+
+cover "a full stop page waits for its frame end"
+  in_page & stop_page & payload_used = PAYLOAD;

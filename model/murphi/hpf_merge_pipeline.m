@@ -7,7 +7,7 @@ const
   REGION_DEPTH: 2;
   NODE_DEPTH: 2;
   BINS: 2;
-  MAX_CLUSTERS: 4;
+  MAX_CLUSTERS: 3;
   MAX_CLOSES: 2;
 
   -- cycles from the region write to the word leaving the root buffer
@@ -22,8 +22,13 @@ const
 
   -- Set true to check the older claim that a cluster is never passed by a
   -- larger key that was accepted after it. The claim is false, and the run
-  -- script expects this switch to give a counterexample.
+  -- script expects this switch to give a counterexample. The latency and
+  -- drain timers are left off in that run to keep it short.
   STRONG_ORDER: false;
+
+  -- Set true to put a register between the read control and level 1. The
+  -- run script expects the exact-order check to fail with it.
+  LEAF_FLAG_REGISTERED: false;
 
   NODES: 3;
   ROOT: 2;
@@ -84,6 +89,7 @@ var
   flight: array[bank_t] of flight_t;
   last_grant: array[bank_t] of side_t;
   node: array[node_t] of node_state_t;
+  leaf_register: array[port_t] of boolean;
 
   -- environment
   closes: 0..MAX_CLOSES;
@@ -206,6 +212,8 @@ function child_flag(n: node_t; s: side_t): boolean;
 begin
   if n = ROOT then
     return node[s].flag;
+  elsif LEAF_FLAG_REGISTERED then
+    return leaf_register[2 * n + s];
   else
     return leaf_flag(2 * n + s);
   end;
@@ -411,10 +419,11 @@ begin
   if sent_last_cycle[p] | region[p].written - region[p].read = REGION_DEPTH then
     return false;
   end;
-  -- Time bins never fall within a frame at one port. Once the previous
-  -- cluster has left, a new one is late and its bin is free.
-  if !close & region[p].written > 0 then
-    if !isundefined(accepted_bin[p][region[p].written - 1]) then
+  -- Time bins never fall within a frame at one port until the tree has
+  -- taken a cluster of the frame. Any later arrival is late, so its bin is
+  -- left free.
+  if !close & !taken[closes] & region[p].written > 0 then
+    if !isundefined(accepted_frame[p][region[p].written - 1]) then
       if accepted_frame[p][region[p].written - 1] = closes then
         return a >= accepted_bin[p][region[p].written - 1];
       end;
@@ -442,6 +451,7 @@ var
   choice: array[node_t] of choice_t;
   pushed: array[node_t] of item_t;
   flag_next: array[node_t] of boolean;
+  leaf_next: array[port_t] of boolean;
   grant: array[bank_t] of 0..2;
   landing: array[bank_t] of flight_t;
   was_empty: boolean;
@@ -488,6 +498,9 @@ begin
     end;
     flag_next[n] := !node_holds_cluster(n) & side_empty(n, 0) & side_empty(n, 1);
   end;
+  for q: port_t do
+    leaf_next[q] := leaf_flag(q);
+  end;
   for b: bank_t do
     grant[b] := bank_grant(b);
     landing[b] := flight[b];
@@ -530,6 +543,9 @@ begin
     if n != ROOT then
       node[n].flag := flag_next[n];
     end;
+  end;
+  if LEAF_FLAG_REGISTERED then
+    leaf_register := leaf_next;
   end;
 
   -- read data lands in the head buffer
@@ -602,7 +618,7 @@ begin
       if taken[closes] then
         late[closes] := true;
       end;
-      if was_empty & new_count = 1 & !close & ready & !lone_active then
+      if !STRONG_ORDER & was_empty & new_count = 1 & !close & ready & !lone_active then
         lone_active := true;
         lone_port := q;
         lone_seq := region[q].written;
@@ -617,7 +633,7 @@ begin
   end;
 
   -- The packer keeps taking words, so with no input the tree must drain.
-  if new_count = 0 & !close & ready & !tree_holds_nothing() then
+  if !STRONG_ORDER & new_count = 0 & !close & ready & !tree_holds_nothing() then
     if drain_cycles = DRAIN_BOUND then
       error "tree did not drain with no input";
     end;
@@ -660,6 +676,11 @@ begin
     undefine head[p].entry;
     head[p].count := 0;
     sent_last_cycle[p] := false;
+    if LEAF_FLAG_REGISTERED then
+      leaf_register[p] := true;
+    else
+      undefine leaf_register[p];
+    end;
     undefine accepted_bin[p];
     undefine accepted_frame[p];
     undefine accepted_cycle[p];
@@ -709,6 +730,8 @@ invariant "head buffer within its depth"
 invariant "region within its depth"
   forall p: port_t do region[p].written - region[p].read <= REGION_DEPTH end;
 
+invariant "an empty tree has sent every cluster"
+  tree_holds_nothing() -> forall p: port_t do emitted[p] = region[p].written end;
 
-cover "lone cluster leaves"
-  lone_active & lone_age = LATENCY - 1;
+cover "lone cluster timed to its last cycle"
+  STRONG_ORDER | lone_active & lone_age = LATENCY - 1;

@@ -170,11 +170,15 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia]} { dict set grid_layers [[$wire getTechLayer] getName] 1 }
+            if {![$wire isVia]} { dict set grid_layers [$wire getWireShapeType] [[$wire getTechLayer] getName] 1 }
         }
     }
 }
-verdict [expr {[lsort [dict keys $grid_layers]] eq {met1 met4 met5}}] "grid on [lsort [dict keys $grid_layers]]"
+set straps [expr {[dict exists $grid_layers STRIPE] ? [lsort [dict keys [dict get $grid_layers STRIPE]]] : {}}]
+set rails [expr {[dict exists $grid_layers FOLLOWPIN] ? [lsort [dict keys [dict get $grid_layers FOLLOWPIN]]] : {}}]
+set other [lsort [lsearch -all -inline -not -regexp [dict keys $grid_layers] {^(STRIPE|FOLLOWPIN|DRCFILL)$}]]
+verdict [expr {$straps eq {met4 met5} && $rails eq {met1} && ![llength $other]}] \
+    "grid straps on {$straps}, rails on {$rails}[expr {[llength $other] ? ", other shapes: $other" : ""}]"
 
 # Scan: every flop a scan flop, but the synchronizers' first stages and the
 # flops that a first stage drives directly
