@@ -180,6 +180,30 @@ ever holds more than three markers, and the four-entry boundary queue
 cannot overflow. The merge point depends only on the pages sent, not on
 ``HEAD_DEPTH``.
 
+Rules settled by the protocol models
+------------------------------------
+
+The protocol models (see Fieldfare-HPF Protocol Models) needed these rules,
+and the RTL keeps them:
+
+* A boundary is the port's accepted count at the close edge, never its write
+  address. A word that waits in the skid at the close belongs to the closing
+  frame, and a boundary taken from the write address moved it into the next.
+* A merged trigger is decided at the close edge and records no boundary at
+  any port.
+* The frame-end strobe follows the write strobe of the frame's last word and
+  comes before the next one.
+* At most three frame ends wait in a boundary queue or a frame-end queue, so
+  the fourth entry of each is margin.
+* A trigger that reaches the timing unit at the edge at which a record is
+  released is merged, because the decision uses the registered count of
+  held records.
+* Subtree flags are high after reset, markers take the bank's action slot
+  and use the same one-cycle path as read data, and the leaf flag counts
+  clusters only.
+* Head-buffer credit counts the registered entries plus the action in
+  flight, with no bypass of a pop in the same cycle.
+
 Merge node
 ----------
 

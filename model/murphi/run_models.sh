@@ -4,7 +4,7 @@ set -u
 
 source_dir=$(cd "$(dirname "$0")" && pwd)
 repo_dir=$(cd "$source_dir/../.." && pwd)
-build_dir=${MODEL_BUILD_DIR:-$repo_dir/build/model}
+build_dir=${1:-$repo_dir/build/model}
 time_limit=300
 threads=2
 
@@ -16,6 +16,7 @@ for tool in rumur cc timeout; do
 done
 
 mkdir -p "$build_dir"
+build_dir=$(cd "$build_dir" && pwd)
 failures=0
 
 # run_model NAME SOURCE EXPECT [SED_EDIT...]
