@@ -14,15 +14,16 @@ help:
 
 # RTL
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --timing --top-module fieldfare_hpf \
-	  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $$(python3 scripts/design_files.py rtl)
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+	  read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  --top fieldfare_hpf; hierarchy -check -top fieldfare_hpf" 
 
 # Function checks on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # Protocol models, outside CI
 model:

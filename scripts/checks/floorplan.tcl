@@ -45,10 +45,12 @@ set base_aspect [expr {$width / [dict get $geometry base_height]}]
 verdict [expr {$base_aspect >= 1.55 && $base_aspect <= 1.65}] "base core aspect [format %.3f $base_aspect] within 1.55 to 1.65"
 
 # Utilization: standard cells with taps and buffers, no fill or decap, over
-# the core minus the macros. Placement comes before the tree and hold
-# buffers, so the window reaches 4 points below the target and 2 above.
+# the core minus the macros. Before the clock tree, its buffers and the hold
+# buffers are still to come (9% of the cell area in the first runs), so the
+# window then lies 6 to 0 points below the target; after it, 2 either way.
 set cells 0.0
 set macros 0.0
+set tree 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -57,12 +59,14 @@ foreach inst [$block getInsts] {
     } elseif {![string match "*__fill_*" [$master getName]] && ![string match "*__decap_*" [$master getName]]} {
         set cells [expr {$cells + $area}]
     }
+    if {[string match "clkbuf_*" [$inst getName]]} { incr tree }
 }
 set core_area [expr {$width * ([um [$core yMax]] - [um [$core yMin]])}]
 set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
 set target [expr {100.0 * [dict get $geometry utilization]}]
-verdict [expr {$utilization >= $target - 4.0 && $utilization <= $target + 2.0}] \
-    "utilization [format %.1f $utilization]% for a target of [format %.0f $target]% (window -4/+2 points; cells [format %.0f $cells] um2)"
+lassign [expr {$tree ? {-2.0 2.0} : {-6.0 0.0}}] below above
+verdict [expr {$utilization >= $target + $below && $utilization <= $target + $above}] \
+    "utilization [format %.1f $utilization]% for a target of [format %.0f $target]%, [expr {$tree ? "with" : "before"}] the clock tree (window $below/+$above points; cells [format %.0f $cells] um2)"
 
 # Macros: slot, orientation, grid and fixed status
 set banks 0
