@@ -14,7 +14,7 @@ help:
 
 # RTL
 lint:
-	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib; \
 	  read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  --top fieldfare_hpf; hierarchy -check -top fieldfare_hpf" 
 

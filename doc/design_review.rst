@@ -6,7 +6,7 @@ The plan was reviewed before design work started, from the requirements and
 the plan alone. Each row gives the failing case that was shown, its
 severity, the fix that went into the plan or the specification, and the
 test or run that covers it. A second review of the plan added the rows
-R2-1 to R2-5, and the protocol models added M-1. "Open" in the last column
+R2-1 to R2-5, and the protocol models added M-1 and M-2. "Open" in the last column
 means the covering test or run has not passed yet; the README lists what is
 open.
 
@@ -83,8 +83,11 @@ open.
      - moderate
      - The latency table allows two edges, and the flag has at most one
        register a level and none before level 1.
-     - Testbench runs ``latency`` (busy partner, both phases) and ``order``;
-       pipeline model.
+     - Testbench runs ``latency`` (busy partner, both phases) and ``order``
+       (cases with the leaf flag's timing); pipeline model. A registered
+       leaf flag or a missing read-in-flight term is not visible at the
+       ports while the exact-order premise holds, so that part rests on the
+       pipeline model alone.
    * - DR-9
      - A downlink reset shortly after a trigger reached the FIFO cleared the
        FIFO's core side, so an event was lost without trace.
@@ -163,6 +166,14 @@ open.
        libraries is applied to the macro's delays as a late derate in the
        constraints, ahead of OCV.
      - Placed and routed timing of the read-data path.
+   * - M-2
+     - A frame boundary taken from the write address instead of the
+       accepted count moved a word that waited in the skid at the close
+       into the next frame.
+     - serious
+     - The boundary is the accepted count at the close edge.
+     - Message model; testbench runs ``order`` (boundary case), ``frames``
+       and ``random``.
    * - M-1
      - The plan claimed the order is exactly sorted for every cluster
        accepted before the ones that passed it. A cluster that a lower node
@@ -173,4 +184,6 @@ open.
      - The order contract is restated in three parts (no interleaving,
        per-port order, exact order of a frame that was complete before the
        tree started on it).
-     - Pipeline model property; testbench run ``order``.
+     - Pipeline model property; testbench run ``order`` (the model's
+       counterexample at full size, whose order is printed and not
+       checked).

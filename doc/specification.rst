@@ -364,3 +364,139 @@ The modes are ``func`` and ``shift``. Full scan uses 16 chains, 15 in
 selects shift and also enables every ``sky130_fd_sc_hd__sdlclkp`` clock
 gate, and ``test_mode`` bypasses the reset synchronizers. No chain ends on a
 synchronizer's first stage.
+
+Size
+====
+
+``HEAD_DEPTH`` is the sizing parameter of the design. Each step of depth
+adds 16 head-buffer entries of 33 bits, about 576 flip-flops and 1,000 to
+1,100 cells. The synthesis settings moved the count far more than the
+depth did, so they were settled first, at depth 8 and 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC script
+     - Adder map
+     - ``-noabc``
+     - Depth
+     - Cells
+     - Worst core_clk slack, no wires, ss
+   * - area
+     - none
+     - yes
+     - 8
+     - 54,546
+     - not measured
+   * - speed
+     - platform's
+     - no
+     - 8
+     - 32,529
+     - -1.17 ns (32-bit counters as ripple chains)
+   * - speed
+     - platform's
+     - yes
+     - 10
+     - 38,968
+     - +0.76 ns
+   * - speed
+     - none
+     - yes
+     - 10
+     - 37,604
+     - +4.59 ns
+
+The area script's buffering and sizing break the logic into small gates
+(17,256 ``nand2_1`` in the first run). The flow uses the speed script with
+``-noabc`` and no adder map, which is also the fastest. Placement, scan,
+repair and the clock tree added about 3,300 cells in the first runs, so
+depth 8 (35,793 cells after synthesis) comes nearest the planned 38,000
+placed cells, and the depth is set once, to 8, in ``fieldfare_hpf``.
+
+Floorplan
+=========
+
+All sizes are computed in one place, ``flow/outline.tcl``, which the flow's
+hooks and the floorplan check read. Utilization is the final standard-cell
+area (logic, taps, clock and repair buffers, no fill or decap) over the core
+area less the macros.
+
+Outline
+-------
+
+The eight macros (683.1 by 416.54 um each, 2.276 mm2 together) sit in three
+rows with the centre slot of the middle row left empty as the hub. The
+outline is sized from the final cell area, which the first base run put at
+627,379 um2 after the clock tree and hold repair, 1.47 times its
+synthesized area. With 2% more for route repair and antenna diodes we plan
+on 640,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Reduced
+   * - free area at 40% and 47%
+     - 1.600 mm2
+     - 1.362 mm2
+   * - core width x height
+     - 2,490.44 x 1,555.84 um
+     - 2,490.44 x 1,460.64 um
+   * - die width x height
+     - 2,510.68 x 1,577.60 um
+     - 2,510.68 x 1,482.40 um
+   * - aspect of the core
+     - 1.601
+     - 1.705
+   * - channels S, A, B, N
+     - 21.88, 80.26, 80.26, 123.82 um
+     - 21.88, 80.26, 80.26, 28.62 um
+
+The base core is the one that gives 40% at an aspect of 1.6. The reduced
+core keeps the width and loses 95.2 um at the north edge (6.1% of the
+height), which gives 47%. The least height that holds the macro stack with
+its least channels (S and N 20 um, A and B 45 um) is 1,383.02 um, so the
+reduced outline has 77.6 um to spare, and that spare height goes to
+channels A and B. The reduced outline's west and east strips and the hub
+cannot hold all the logic at 60% density (the second review showed about
+74%), so channels A and B hold bank-local logic as well as the read buses.
+
+Macros
+------
+
+Rows, from south to north, are the S channel, the south row (R0, writes
+south and reads north), channel A, the middle row (MX, reads south and
+writes north), channel B, the north row (MX) and the N channel. Each row's
+top edge sits 0.8 um above a multiple of 6.9 um. Columns leave a west strip
+of 195.5 um, gaps of 25.3 um for the macros' short-edge pins, and an east
+strip of 195.0 um. Banks follow the port order from the south-west: banks
+0, 1 and 2 in the south row, 3 and 4 in the middle row, 5, 6 and 7 in the
+north row. The macro positions are measured from the south edge and are
+the same in both outlines.
+
+Each macro has a keep-out of 12.65 um east and west and 4.08 um north and
+south, and soft placement blockages cover the mouths of the channels and
+gaps, where global routing otherwise overflows.
+
+Pins
+----
+
+West pins carry, from the south, port 0's ``cl_valid``, ``cl_data`` bits and
+``cl_throttle`` together, then port 1, and so on to port 15. They stay below
+1,037.68 um, 70% of the reduced core height, so they are the same in both
+outlines. The serializer pins sit on the east edge beside the packer, under
+the same line. Downlink, resets, test and scan pins are on the north edge
+at its west end, with ``core_clk`` above the west gap. The flow writes the
+pin file with every pin's edge, layer and position in order, which is the
+order the neighbours must follow.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps running north-south and met5 straps
+running east-west. The met5 straps cross every macro and drop vias onto its
+met4 ring. The block's supply pins are the met5 strap ends on the west and
+east edges, and static drop is judged from those feed points at
+``ss_100C_1v60`` with 3 mW for each SRAM.

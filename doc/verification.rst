@@ -165,8 +165,8 @@ below for them, and each one only widens what it accepts.
 Runs
 ====
 
-Each run is named after its plusargs. All twelve take about 5 s on the RTL
-together (Verilator, one thread).
+Each run is named after its plusargs. All twelve take about 6 s on the RTL
+together (Verilator, one thread), of which ``order`` takes 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -187,14 +187,18 @@ together (Verilator, one thread).
      - One cluster opens a page, then a lone cluster on every port in both
        halves of the crossing, alone, with the pair's partner at the same
        edge, at the edge before, and at both.
-     - The latency figure (section Latency; DR-1, DR-8).
+     - The latency figure, and 11 edges for a cluster with no contention
+       (section Latency; DR-1, DR-8).
    * - ``test=order``
      - 25.05
      - Two rounds of a frame of 100 clusters on every port, then a frame
        sent in full while it drains: equal time bins on all ports, then
-       six ports with time bins 0, 7, 300 and 511 repeated.
-     - Exact key order of both late frames, per-port order, frames never
-       interleaved (section Order within a frame; DR-8, M-1).
+       six ports with time bins 0, 7, 300 and 511 repeated. Then the cases
+       from the protocol models (see below).
+     - Exact key order of both late frames and of every directed frame that
+       meets the premise, per-port order, frames never interleaved, each
+       word in the frame open at its edge (sections Order within a frame,
+       Frames; DR-8, M-1).
    * - ``test=frames``
      - 24.95
      - 45 triggers 100 core cycles apart with no clusters; a frame of 3,040
@@ -283,6 +287,82 @@ The directed cases asked for by the design review are in these runs:
 * Triggers every 100 core cycles with no clusters: ``frames``.
 * Port 5 with reserved bits set on input: ``throttle``.
 
+Cases from the protocol models
+------------------------------
+
+Each counterexample of the Frame-order protocol models (section
+Counterexamples) is a directed case. The ``order`` run names the frame
+that each directed trigger opens, and fails when such a trigger opens no
+frame, or when no frame of an order case meets the exact-order premise.
+It prints how many did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Counterexample
+     - Case
+     - Checks
+   * - Boundary from the write address
+     - Eight triggers, each at a ``dl_clk`` edge whose phase to
+       ``core_clk`` moves by an eighth of a core period from one to the
+       next. Both ports of every pair send at the same edge, so one of them
+       waits for the bank's write port. Pair j sends at edges e + j + 8k
+       for k of 0 to 3, where e is the core edge before the trigger is
+       sampled, so a waiting word sits at every edge of the 250 ns window.
+     - Every word in the frame open at its own edge, and one boundary edge
+       for all 16 ports inside the window. Every trigger must open a frame.
+   * - Older order claim
+     - Two empty frames, then two clusters of bin 0 on port 0, then X
+       (port 0, bin 1), L (port 1, bin 0) 8 edges later and Y (port 8,
+       bin 0) 4 edges after L.
+     - Frames, ownership and per-port order only. Nothing drains ahead of
+       the frame, so its order is free. The run prints it, and on the RTL
+       Y leaves before X and X before L, which the older claim forbids.
+   * - Register before level 1
+     - A (port 0, bin 0), a close, then B (port 1, bin 1) at the last edge
+       of the close's window and C (port 0, bin 0) 0, 1, 2, 3, 5 or 8 edges
+       after B. Each point follows a frame of 40 clusters a port and starts
+       once the smallest backlog of any port (its clusters not yet on
+       ``ser_data``) is down to 20. Two more points, with C 1 and 3 edges
+       after B, start at 14 and 13.
+     - C leaves before B wherever the premise holds. On the RTL it holds
+       at seven of the eight points, and not at the last.
+   * - Read in flight
+     - Behind the same kind of frame, a cluster on port 0, then port 3 0,
+       1 or 2 edges later, then port 2 two edges after port 3, all with one
+       time bin, from a backlog of 20. Two more points start at 14 and 12.
+     - Port 2's cluster leaves before port 3's wherever the premise holds.
+       On the RTL it holds at all five points.
+   * - Lone cluster latency
+     - The lone probes of the ``latency`` run, on every port in both halves
+       of the crossing.
+     - At most 11 edges. The run prints the worst, which is 11 on the RTL.
+
+The recipe of the protocol models for the older claim names only the two
+empty frames. In the block, X then still reaches the root before L and Y
+arrive, and the frame leaves as X, L, Y. The two clusters ahead of X keep
+the root busy, so that X waits one level below it, where Y overtakes it.
+
+We ran each order case against copies of the RTL with the fault of its
+model run put in by hand. The boundary taken from the write address fails
+the ``order`` run with a boundary error at each of the eight points, and
+also fails ``frames`` and ``random`` with seed 2. A register in the leaf flag, and the leaf flag without its
+read-in-flight term, pass all twelve runs. Both faults do reorder the
+same frames when they are sent into an empty tree (B before C, and port 3
+before port 2), but there the order is free. Under the premise they did not
+show, and we do not expect them to. A port that still has more than 11
+clusters of earlier frames not yet on ``ser_data`` has at least two of them
+at or below its level-1 node, because the nodes and the packer above hold
+at most 10. So the level-1 node is still in the earlier frame 5 edges after
+the new frame's last cluster was sampled. By then every cluster of the new
+frame has reached its read control, so a flag that is one cycle late is
+already right. The new clusters are also read in right behind the earlier
+frame's end, before the node can pass it, which hides the missing
+read-in-flight term. That second argument is not a proof: a head buffer
+that runs dry at the end of the earlier frame while its partner wins the
+read port could still show the fault.
+
 Figures
 =======
 
@@ -295,7 +375,7 @@ trailer. The run fails under 1,000.
 ``FIGURE latency_cycles N`` comes from the latency run. N is the worst
 count of edges from the edge that samples a probe cluster on ``cl_data``
 to the edge at which it can be sampled on ``ser_data``. The run fails above
-13.
+13, or when a probe with no contention takes more than 11.
 
 Running
 =======
@@ -354,7 +434,9 @@ Not checked
 * The claim that triggers one orbit apart never merge at any load, which
   would need several orbits of full traffic.
 * Exact key order outside frames that meet the premise above. Other frames
-  are held to per-port order only.
+  are held to per-port order only. So a register in the leaf flag, or a
+  leaf flag without its read-in-flight term, would pass every run (see
+  Cases from the protocol models).
 * Latency with a header in the way, and the time from the tree's offer to
   a page start, except through the throughput figure.
 * The orbit counter beyond a few orbits and the sequence numbers beyond a

@@ -45,8 +45,12 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Yosys maps against the typical library, so ABC gets the period scaled by
 # the slow-to-typical delay ratio (1.68, see constraints/func.sdc): 12.475 / 1.68.
+# The speed script leaves fewer and larger cells than the area script, whose
+# buffering and sizing broke the logic into 17,000 nand2_1 (54,546 cells
+# against 35,500 at HEAD_DEPTH 8). Without -noabc and with the platform's
+# adder map, the 32-bit sequence counters became ripple chains 1.2 ns short.
 export ABC_CLOCK_PERIOD_IN_PS = 7425
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
@@ -85,6 +89,10 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/synchronizers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/density.tcl
+
+# Scan chains are stitched by location after global placement, so that
+# repair_design buffers the new nets and detailed placement legalizes them
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree: timing is repaired in POST_CTS_TCL once port budgets follow the tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl

@@ -91,6 +91,9 @@ foreach inst [$block getInsts] {
         lappend plain [$inst getName]
         continue
     }
+    if {[$inst findITerm Q] eq "NULL"} {
+        utl::error FLW 960 "scan flop [$inst getName] ([$master getName]) has no Q output to drive the chain"
+    }
     set clock [$inst findITerm CLK]
     set source [expr {$clock eq "NULL" ? {} : [driving_port $clock]}]
     lassign $source port inverted
@@ -151,8 +154,7 @@ foreach gate $gates {
 # Stitching
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set removed 0
-set wire 0
-set lengths {}
+set total_wire 0
 set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 puts $chain_file "# chain position clock instance"
 set index 0
@@ -172,7 +174,27 @@ foreach chain $chains {
         set previous [odb::dbNet_create $block "scan_in\[$index\]"]
         $input connect $previous
     }
-    lassign [$input getFirstPinLocation] from_x from_y
+    # Each chain's shift enable gets its own buffer at the chain's centre, so
+    # that repair_design builds a local tree for each chain. One net to all
+    # 10,000 SCE pins came out as a daisy chain of buffers some 20 ns long.
+    set enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set enable_buffer [odb::dbInst_create $block $enable_master "scan_enable_buffer_$index"]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $chain {
+        set sum_x [expr {$sum_x + [lindex $flop 1]}]
+        set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set centre_x [expr {round($sum_x / double([llength $chain]))}]
+    set centre_y [expr {round($sum_y / double([llength $chain]))}]
+    $enable_buffer setLocation $centre_x $centre_y
+    $enable_buffer setPlacementStatus PLACED
+    [$enable_buffer findITerm A] connect $enable
+    set chain_enable [odb::dbNet_create $block "scan_enable_$index"]
+    [$enable_buffer findITerm X] connect $chain_enable
+
+    lassign [$input getFirstPinLocation] placed from_x from_y
+    set wire 0
     set position 0
     foreach flop $chain {
         lassign $flop inst x y
@@ -182,7 +204,7 @@ foreach chain $chains {
             }
         }
         [$inst findITerm SCD] connect $previous
-        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCE] connect $chain_enable
         set wire [expr {$wire + abs($x - $from_x) + abs($y - $from_y)}]
         set q [$inst findITerm Q]
         set previous [$q getNet]
@@ -190,12 +212,14 @@ foreach chain $chains {
             set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
             $q connect $previous
         }
-        lassign [list $x $y] from_x from_y
+        set from_x $x
+        set from_y $y
         puts $chain_file "$index $position $clock [$inst getName]"
         incr position
     }
 
-    # The tie cell that held scan_out low gives way to a buffer beside the last flop
+    # The tie cell that held scan_out low gives way to a buffer beside the
+    # last flop, which the detailed placement legalizes later
     set port_net [$output getNet]
     foreach pin [$port_net getITerms] {
         set tie [$pin getInst]
@@ -210,16 +234,18 @@ foreach chain $chains {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
-    lassign [$output getFirstPinLocation] to_x to_y
+    lassign [$output getFirstPinLocation] placed to_x to_y
     set wire [expr {$wire + abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    lappend lengths [llength $chain]
+    set xs [lmap flop $chain {lindex $flop 1}]
+    utl::info FLW 967 [format "chain %2d on %s: %d flops, x %.0f to %.0f um, scan wire %.1f mm" $index $clock [llength $chain] \
+        [expr {[tcl::mathfunc::min {*}$xs] / $dbu}] [expr {[tcl::mathfunc::max {*}$xs] / $dbu}] [expr {double($wire) / $dbu / 1000}]]
+    set total_wire [expr {$total_wire + $wire}]
     incr index
 }
 close $chain_file
 
 # Report
-utl::info FLW 967 "stitched [llength $chains] chains, lengths $lengths; removed $removed tie cells"
-utl::info FLW 968 "added scan wire about [format %.1f [expr {double($wire) / $dbu / 1000}]] mm (Manhattan, flop to flop and to the pins)"
+utl::info FLW 968 "[llength $chains] chains stitched, $removed tie cells removed, scan wire about [format %.1f [expr {double($total_wire) / $dbu / 1000}]] mm (Manhattan, flop to flop and to the pins)"
 if {[llength $plain]} {
     utl::info FLW 969 "[llength $plain] flops without scan stay off the chains: [join [lsort $plain] {, }]"
 }

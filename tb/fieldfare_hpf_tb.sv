@@ -61,11 +61,11 @@ module fieldfare_hpf_tb;
   typedef struct {
     int at_edge;
     logic [31:0] word;
-    bit probe;
+    byte probe;
   } planned_t;
 
   planned_t plan[PORTS][$];
-  bit drive_probe[PORTS];
+  byte drive_probe[PORTS];
 
   // background traffic
   bit traffic_on;
@@ -124,7 +124,7 @@ module fieldfare_hpf_tb;
     return make_word(port, time_bin, rng.below(32), rng.below(16));
   endfunction
 
-  function automatic void schedule(int port, int at_edge, logic [31:0] word, bit probe = 0);
+  function automatic void schedule(int port, int at_edge, logic [31:0] word, byte probe = PROBE_NONE);
     planned_t entry;
     int position;
     if (at_edge < edge_count + 2) $fatal(1, "BENCH: word for port %0d scheduled at edge %0d, now %0d", port, at_edge, edge_count);
@@ -294,7 +294,7 @@ module fieldfare_hpf_tb;
     valid = 0;
     for (int p = 0; p < PORTS; p++) begin
       data[32 * p +: 32] = noise.next();
-      drive_probe[p] = 0;
+      drive_probe[p] = PROBE_NONE;
       if (junk_on) begin
         valid[p] = noise.next() & 1;
         continue;
@@ -538,9 +538,9 @@ module fieldfare_hpf_tb;
         for (int busy = 0; busy < 4; busy++) begin
           if (busy == 3 && phase == 1) continue;
           at_edge = phase_edge(6, phase);
-          schedule(p, at_edge, random_word(p, 50), 1);
-          if (busy == 1 || busy == 3) schedule(partner, at_edge, random_word(partner, 50), 1);
-          if (busy == 2 || busy == 3) schedule(partner, at_edge - 1, random_word(partner, 50), 1);
+          schedule(p, at_edge, random_word(p, 50), busy == 0 ? PROBE_LONE : PROBE_PAIR);
+          if (busy == 1 || busy == 3) schedule(partner, at_edge, random_word(partner, 50), PROBE_PAIR);
+          if (busy == 2 || busy == 3) schedule(partner, at_edge - 1, random_word(partner, 50), PROBE_PAIR);
           cycles(40);
         end
       end
@@ -564,7 +564,139 @@ module fieldfare_hpf_tb;
     plans_flush();
   endtask
 
+  // dl_clk edge times, and their phase to the core_clk edges
+  function automatic longint dl_edge_time(int dl_edge);
+    return dl_phase_ps + longint'(dl_edge - 1) * dl_period_ps;
+  endfunction
+
+  function automatic longint core_phase(longint time_ps);
+    return (time_ps - core_low_ps) % core_period_ps;
+  endfunction
+
+  function automatic int least_pending();
+    int least;
+    least = NEVER;
+    for (int p = 0; p < PORTS; p++) if (model.pending[p].size() < least) least = model.pending[p].size();
+    return least;
+  endfunction
+
+  task automatic wait_backlog(int clusters);
+    while (least_pending() > clusters) @(negedge core_clk);
+  endtask
+
+  task automatic wait_for_edge(int at_edge);
+    while (edge_count < at_edge) @(negedge core_clk);
+  endtask
+
+  // Frame boundaries under pair conflicts. Both ports of every pair send at the same edge, so
+  // one word of the pair waits for the bank's write port. Pair j sends at edges first + j + 8k,
+  // which puts a waiting word at every edge of the trigger's 250 ns window, so whichever edge
+  // the close takes, some word is still waiting when it comes. The trigger's phase to core_clk
+  // moves by an eighth of a core period from point to point, using the drift of dl_clk.
+  task automatic boundary_sweep();
+    int dl_edge;
+    int limit;
+    int first;
+    longint target_ps;
+    for (int point = 0; point < 8; point++) begin
+      target_ps = 700 + point * (core_period_ps - 1400) / 8;
+      dl_edge = dl_edge_count + 6;
+      limit = dl_edge + 300;
+      while (dl_edge < limit && (core_phase(dl_edge_time(dl_edge)) < target_ps || core_phase(dl_edge_time(dl_edge)) >= target_ps + 200))
+        dl_edge++;
+      dl_at[dl_edge] = dl_word(DL_TRIGGER, 12'hB00 + point);
+      model.next_trigger_label = "boundary";
+      directed_points["boundary"]++;
+      first = model.edge_after(dl_edge_time(dl_edge)) - 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 4; k++) schedule(p, first + (p >> 1) + 8 * k, random_word(p, 40 + k));
+      plans_flush();
+      send_trigger();
+      dl_flush();
+      cycles(30);
+      drain();
+    end
+  endtask
+
+  // The older order claim fails here. Two empty frames hold the packer while their stop pages go
+  // out, and two clusters of bin 0 on port 0 fill the root, so X (port 0, bin 1) waits below the
+  // root. L (port 1, bin 0) follows once X has left its head buffer, and Y (port 8, bin 0) comes
+  // last. Y then meets X at the root and leaves first, ahead of L. With no earlier frame
+  // draining, the order of this frame is free, so only frames and per-port order are checked.
+  logic [31:0] free_order_words[$];
+  int directed_points[string];
+
+  task automatic free_order_case();
+    int first;
+    send_trigger();
+    send_idle(3);
+    send_trigger();
+    dl_flush();
+    wait_for_edge(model.triggers[model.triggers.size() - 1].hi + 12);
+    first = phase_edge(2, 0);
+    schedule(0, first, random_word(0, 0));
+    schedule(0, first + 2, random_word(0, 0));
+    first += 4;
+    free_order_words.push_back(with_port(random_word(0, 1), 0));
+    schedule(0, first, free_order_words[0]);
+    free_order_words.push_back(with_port(random_word(1, 0), 1));
+    schedule(1, first + 8, free_order_words[1]);
+    free_order_words.push_back(with_port(random_word(8, 0), 8));
+    schedule(8, first + 12, free_order_words[2]);
+    plans_flush();
+    trigger_and_wait();
+    cycles(30);
+    drain();
+  endtask
+
+  // A register in the leaf flag before level 1. A (port 0, bin 0) in one frame, then a close,
+  // then B (port 1, bin 1) and C (port 0, bin 0) in the next, C some edges after B. Each point
+  // starts behind a large frame once the smallest backlog of any port has fallen to a given
+  // count, so a low count puts the point at the edge of the exact-order premise. Wherever the
+  // premise holds, C must leave before B.
+  task automatic leaf_flag_case(int offset, int backlog);
+    int first;
+    send_frame(16'hFFFF, 40, 3, 1, 0);
+    trigger_and_wait();
+    wait_backlog(backlog);
+    schedule(0, phase_edge(2, 0), random_word(0, 0));
+    plans_flush();
+    model.next_trigger_label = "leaf_register";
+    directed_points["leaf_register"]++;
+    trigger_and_wait();
+    first = model.triggers[model.triggers.size() - 1].hi;
+    if (first < edge_count + 2) first = edge_count + 2;
+    schedule(1, first, random_word(1, 1));
+    schedule(0, first + offset, random_word(0, 0));
+    plans_flush();
+    trigger_and_wait();
+    cycles(30);
+    drain();
+  endtask
+
+  // No read-in-flight term in the leaf flag. In the frame after a large frame, port 0 starts the
+  // frame, then port 3 and, two edges later, port 2 send, all with one time bin. The backlog
+  // sets the start as above. Wherever the premise holds, port 2's cluster must leave before
+  // port 3's.
+  task automatic read_in_flight_case(int lead, int backlog);
+    int first;
+    send_frame(16'hFFFF, 40, 3, 1, 0);
+    model.next_trigger_label = "read_in_flight";
+    directed_points["read_in_flight"]++;
+    trigger_and_wait();
+    wait_backlog(backlog);
+    first = phase_edge(2, 0);
+    schedule(0, first, random_word(0, 200));
+    schedule(3, first + lead, random_word(3, 200));
+    schedule(2, first + lead + 2, random_word(2, 200));
+    plans_flush();
+    trigger_and_wait();
+    cycles(30);
+    drain();
+  endtask
+
   task automatic run_order();
+    int leaf_offsets[6] = '{0, 1, 2, 3, 5, 8};
     power_up(0, 1);
     send_sync();
     dl_flush();
@@ -599,6 +731,16 @@ module fieldfare_hpf_tb;
     end
     trigger_and_wait();
     cycles(22);
+    drain();
+
+    boundary_sweep();
+    free_order_case();
+    foreach (leaf_offsets[i]) leaf_flag_case(leaf_offsets[i], 20);
+    leaf_flag_case(1, 14);
+    leaf_flag_case(3, 13);
+    for (int lead = 0; lead < 3; lead++) read_in_flight_case(lead, 20);
+    read_in_flight_case(1, 14);
+    read_in_flight_case(2, 12);
     drain();
   endtask
 
@@ -1095,7 +1237,7 @@ module fieldfare_hpf_tb;
       send_edge[p] = -1;
       walk_bin[p] = 0;
       tag[p] = 0;
-      drive_probe[p] = 0;
+      drive_probe[p] = PROBE_NONE;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1120,6 +1262,7 @@ module fieldfare_hpf_tb;
       dl_phase_ps++;
     case (test_name)
       "frames", "workload", "header": watchdog_ns = 1_000_000;
+      "order": watchdog_ns = 3_000_000;
       default: watchdog_ns = 700_000;
     endcase
 
@@ -1159,13 +1302,37 @@ module fieldfare_hpf_tb;
     end
     if (test_name == "frames" && model.merges_definite == 0)
       model.fail("no trigger was surely merged, so the frame-store limit was not exercised");
+    if (test_name == "order") begin
+      foreach (free_order_words[i])
+        foreach (model.words[j])
+          if (model.words[j].word == free_order_words[i] && model.words[j].port == port_of(free_order_words[i]))
+            $display("free-order case: port %0d time bin %0d left at edge %0d in frame %0d", model.words[j].port,
+                     time_bin_of(model.words[j].word), model.words[j].out_edge, model.words[j].frame);
+      foreach (directed_points[label]) begin
+        if (!model.label_frames.exists(label)) begin
+          model.label_frames[label] = 0;
+          model.label_exact[label] = 0;
+        end
+        $display("directed case %s: %0d points, %0d frames opened, %0d in exact order", label, directed_points[label],
+                 model.label_frames[label], model.label_exact[label]);
+        if (model.label_frames[label] != directed_points[label])
+          model.fail($sformatf("%0d of the %0d triggers of the %s case opened no frame", directed_points[label] - model.label_frames[label],
+                               directed_points[label], label));
+        if (label != "boundary" && model.label_exact[label] == 0)
+          model.fail($sformatf("no frame of the %s case met the exact-order premise", label));
+      end
+    end
     if (test_name == "throttle" && model.skid_drops == 0)
       model.fail("no word found its skid buffer full, so the skid drop was not exercised");
     if (test_name == "latency") begin
       $display("FIGURE latency_cycles %0d", model.latency_max);
-      if (model.latency_count == 0) model.fail("no latency probe left the block");
+      $display("lone probes: worst latency %0d edges over %0d probes", model.lone_latency_max, model.lone_count);
+      if (model.latency_count == 0 || model.lone_count == 0) model.fail("no latency probe left the block");
       else if (model.latency_max > LATENCY_BOUND)
         model.fail($sformatf("worst latency %0d edges over %0d probes, bound %0d", model.latency_max, model.latency_count, LATENCY_BOUND));
+      else if (model.lone_latency_max > LONE_LATENCY_BOUND)
+        model.fail($sformatf("worst latency of a lone probe %0d edges over %0d probes, bound %0d with no contention",
+                             model.lone_latency_max, model.lone_count, LONE_LATENCY_BOUND));
     end
     $display("summary: %0d core edges, %0d pages, %0d frames, %0d clusters out, %0d drops (%0d at a full skid), %0d merged triggers, %0d frames in exact order, worst probe latency %0d",
              edge_count, model.pages_checked, model.frames_checked, model.words_sent, model.drops_definite, model.skid_drops,

@@ -15,6 +15,7 @@ package hpf_ref_pkg;
   localparam int FRAMES_HELD = 4;
   localparam int CROSSINGS_PER_ORBIT = 3564;
   localparam int LATENCY_BOUND = 13;
+  localparam int LONE_LATENCY_BOUND = 11;
   localparam logic [31:0] PADDING = 32'hFFFF_FFFF;
   localparam logic [7:0] VERSION = 8'h01;
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB8_8320;
@@ -63,6 +64,11 @@ package hpf_ref_pkg;
   localparam int BC_START_LATE = 5;
 
   localparam int NEVER = 32'h3FFF_FFFF;
+
+  // latency probes: a lone cluster, or one whose pair partner sent at or just before its edge
+  localparam byte PROBE_NONE = 0;
+  localparam byte PROBE_LONE = 1;
+  localparam byte PROBE_PAIR = 2;
 
   // CRC-32, reflected, bytes of a word from bits 7:0 up
   function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [31:0] word);
@@ -166,7 +172,7 @@ package hpf_ref_pkg;
     word_state_e state;
     int out_edge;
     int frame;
-    bit probe;
+    byte probe;
   } word_t;
 
   typedef struct {
@@ -188,6 +194,7 @@ package hpf_ref_pkg;
     int base_lo;
     int base_hi;
     bit exact_order;
+    string label;
   } trigger_t;
 
   typedef struct {
@@ -243,6 +250,8 @@ package hpf_ref_pkg;
     int printed_kinds[string];
     int latency_max;
     int latency_count;
+    int lone_latency_max;
+    int lone_count;
     longint payload_words;
     longint payload_slots;
     int measured_pages;
@@ -250,6 +259,8 @@ package hpf_ref_pkg;
     int measure_to;
     int merges_definite;
     int exact_frames;
+    int label_frames[string];
+    int label_exact[string];
     int frames_checked;
     int pages_checked;
     int words_sent;
@@ -278,6 +289,8 @@ package hpf_ref_pkg;
     int outputs[$];
     logic [15:0] throttle_log[$];
     bit next_trigger_exact;
+    // names the frame that the next trigger opens, so a run can count its directed frames
+    string next_trigger_label;
 
     // page monitor
     monitor_e monitor;
@@ -458,6 +471,7 @@ package hpf_ref_pkg;
       page = null;
       expect_empty_stop = 0;
       next_trigger_exact = 0;
+      next_trigger_label = "";
     endfunction
 
     // downlink reset, for the frame flag
@@ -553,7 +567,9 @@ package hpf_ref_pkg;
       entry.base_lo = base_lo;
       entry.base_hi = base_hi;
       entry.exact_order = next_trigger_exact;
+      entry.label = next_trigger_label;
       next_trigger_exact = 0;
+      next_trigger_label = "";
       triggers.push_back(entry);
     endfunction
 
@@ -595,7 +611,7 @@ package hpf_ref_pkg;
     endfunction
 
     // a word presented at a core edge
-    function void present(int at_edge, int port, logic [31:0] data, bit probe);
+    function void present(int at_edge, int port, logic [31:0] data, byte probe);
       word_t entry;
       int enable;
       logic [31:0] out_word;
@@ -709,10 +725,14 @@ package hpf_ref_pkg;
       current.words.push_back(index);
       outputs.push_back(index);
       words_sent++;
-      if (words[index].probe) begin
+      if (words[index].probe != PROBE_NONE) begin
         latency = latency_edges(words[index].at_edge, at_edge);
         latency_count++;
         if (latency > latency_max) latency_max = latency;
+        if (words[index].probe == PROBE_LONE) begin
+          lone_count++;
+          if (latency > lone_latency_max) lone_latency_max = latency;
+        end
       end
     endfunction
 
@@ -1163,7 +1183,16 @@ package hpf_ref_pkg;
       int position;
       int index;
       int previous;
+      string label;
       for (int f = 0; f < frame_count; f++) begin
+        label = frames[f].opener >= 0 ? triggers[frames[f].opener].label : "";
+        if (label != "") begin
+          if (!label_frames.exists(label)) begin
+            label_frames[label] = 0;
+            label_exact[label] = 0;
+          end
+          label_frames[label]++;
+        end
         if (!frames[f].complete || frames[f].words.size() < 2) begin
           if (frames[f].opener >= 0 && triggers[frames[f].opener].exact_order)
             fail($sformatf("frame %0d was meant for the exact-order check but is incomplete or has under two clusters", f));
@@ -1190,6 +1219,7 @@ package hpf_ref_pkg;
         for (int p = 0; p < PORTS; p++) if (behind[p] <= ORDER_BACKLOG) premise = 0;
         if (premise && monotone) begin
           exact_frames++;
+          if (label != "") label_exact[label]++;
           previous = -1;
           foreach (frames[f].words[i]) begin
             index = frames[f].words[i];
