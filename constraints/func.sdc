@@ -66,12 +66,20 @@ set dl_outside [at_mean_arrival dl_clk]
 set_input_delay {*}$dl_outside -max 12.5 [get_ports dl_data*]
 set_input_delay {*}$dl_outside -min 0.0 [get_ports dl_data*]
 
-# Test pins: static in this mode, given the whole cycle. Chain 15 runs on dl_clk.
+# Test pins: scan_en and test_mode are static in this mode. The scan ports
+# carry nothing while scan_en is low, and the tester times them like the
+# cluster inputs and the serializer word. Chain 15 runs on dl_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay {*}$core_outside 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$dl_outside 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$dl_outside 0.0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 4.4 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 5.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$dl_outside -max 4.4 [get_ports {scan_in[15]}]
+set_input_delay {*}$dl_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$dl_outside -max 5.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$dl_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous reset pins: each is bounded to one core_clk period into its
 # synchronizers, with no hold check since the release is synchronized. The
@@ -86,12 +94,11 @@ set_false_path -hold -from [get_ports {core_rst_n dl_rst_n}]
 # status into core_clk), and the FIFO words, which core_clk reads only once
 # the synchronized pointer covers them. Each is bounded to one core_clk
 # period. Hold does not apply, since the two clocks have no fixed phase.
-# The FIFO words are named by the gates that drive the read register, since
-# the flow's scan replacement renews the flops themselves, and OpenROAD
-# crashes on nets named in -through.
+# The FIFO words are named by the read register's D pins: every dl_clk path
+# into them starts at the FIFO storage.
 set sync_inputs [get_pins {u_downlink_fifo/u_write_pointer_sync.first_stage*/D u_timing_unit/u_downlink_reset_sync.first_stage*/D u_downlink_rx/u_downlink_reset_sync.first_stage*/D}]
 set_max_delay 12.475 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
-set fifo_read [get_pins -of_objects [get_nets -of_objects [get_pins u_downlink_fifo/event_word*/D]] -filter "direction == output"]
-set_max_delay 12.475 -ignore_clock_latency -from [get_clocks dl_clk] -through $fifo_read -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks dl_clk] -through $fifo_read -to [get_clocks core_clk]
+set fifo_read [get_pins u_downlink_fifo/event_word*/D]
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks dl_clk] -to $fifo_read
+set_false_path -hold -from [get_clocks dl_clk] -to $fifo_read

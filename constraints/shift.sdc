@@ -62,6 +62,6 @@ set_output_delay {*}$dl_outside -min 0.0 [get_ports {scan_out[15]}]
 set sync_inputs [get_pins {u_downlink_fifo/u_write_pointer_sync.first_stage*/D u_timing_unit/u_downlink_reset_sync.first_stage*/D}]
 set_max_delay 12.475 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
-set fifo_read [get_pins -of_objects [get_nets -of_objects [get_pins u_downlink_fifo/event_word*/D]] -filter "direction == output"]
-set_max_delay 12.475 -ignore_clock_latency -from [get_clocks dl_clk] -through $fifo_read -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks dl_clk] -through $fifo_read -to [get_clocks core_clk]
+set fifo_read [get_pins u_downlink_fifo/event_word*/D]
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks dl_clk] -to $fifo_read
+set_false_path -hold -from [get_clocks dl_clk] -to $fifo_read

@@ -427,14 +427,14 @@ left first. Earlier runs gave the mirror image, with X on port 1, L on port
 because L arrived in the cycle in which the tree took X, so frame 2 has a
 late cluster.
 
-In the full tree, X must wait below the node where Y joins. With the
-packer holding each marker at the root until its stop page's trailer
-leaves, two empty frames fill the root buffer. X on port 0 with bin 1
-climbs to level 3, L on port 1 with bin 0 follows after X has left its head
-buffer, and Y on port 8 with bin 0 comes after L. After the stop pages,
-we expect the frame to leave as Y, X, L. This translation has not been run
-at full size. The testbench must accept this order, since it is free
-there, and check only frames, ownership and each port's order.
+In the full tree, X must wait below the node where Y joins. The two stop
+page markers wait in the packer's own two-entry input buffer, not in the
+root, so the recipe of two empty frames and then X, L and Y leaves as X, L,
+Y at full size. With two more clusters of bin 0 on port 0 ahead of X, X
+waits one level below the root and the frame leaves as Y, X, L, as the
+model predicts. The testbench's ``order`` run holds this case, accepts the
+order, since it is free there, and checks only frames, ownership and each
+port's order.
 
 Register before level 1
 -----------------------

@@ -409,10 +409,17 @@ depth did, so they were settled first, at depth 8 and 10:
 
 The area script's buffering and sizing break the logic into small gates
 (17,256 ``nand2_1`` in the first run). The flow uses the speed script with
-``-noabc`` and no adder map, which is also the fastest. Placement, scan,
-repair and the clock tree added about 3,300 cells in the first runs, so
-depth 8 (35,793 cells after synthesis) comes nearest the planned 38,000
-placed cells, and the depth is set once, to 8, in ``fieldfare_hpf``.
+``-noabc`` and no adder map, which is also the fastest.
+
+The planned size is signoff's ``placed_cells`` on the final layout. At depth
+8 the base run r03 placed 40,502 cells and held 45,141 after the clock tree
+and hold repair (2,134 hold buffers, most on the scan shift paths), with
+routing repair still to come. Four steps of depth take about 4,200 cells
+away, so depth 4 comes nearest 38,000 on the final layout, at about 41,000.
+The depth is set once, to 4, in ``fieldfare_hpf``. It is the smallest depth
+allowed, and the read port's credit loop still keeps every head buffer fed
+at one cluster a cycle (the testbench's workload run gives 1,000 clusters
+per 1,000 payload slots at depth 4).
 
 Floorplan
 =========
@@ -427,10 +434,12 @@ Outline
 
 The eight macros (683.1 by 416.54 um each, 2.276 mm2 together) sit in three
 rows with the centre slot of the middle row left empty as the hub. The
-outline is sized from the final cell area, which the first base run put at
-627,379 um2 after the clock tree and hold repair, 1.47 times its
-synthesized area. With 2% more for route repair and antenna diodes we plan
-on 640,000 um2.
+outline is sized from the final cell area. At depth 8 the base run r03
+held 605,749 um2 after the clock tree and hold repair. Each step of depth
+is about 18,500 um2 with scan, so depth 4 should hold about 532,000 um2,
+and with 2% more for route repair and antenna diodes we plan on
+545,000 um2. Run r04 measures it, and the outline is derived again from
+that figure if it misses.
 
 .. list-table::
    :header-rows: 1
@@ -439,29 +448,32 @@ on 640,000 um2.
      - Base
      - Reduced
    * - free area at 40% and 47%
-     - 1.600 mm2
-     - 1.362 mm2
+     - 1.359 mm2
+     - 1.162 mm2
    * - core width x height
-     - 2,490.44 x 1,555.84 um
-     - 2,490.44 x 1,460.64 um
+     - 2,412.70 x 1,506.88 um
+     - 2,412.70 x 1,425.28 um
    * - die width x height
-     - 2,510.68 x 1,577.60 um
-     - 2,510.68 x 1,482.40 um
+     - 2,432.94 x 1,528.64 um
+     - 2,432.94 x 1,447.04 um
    * - aspect of the core
      - 1.601
-     - 1.705
+     - 1.693
    * - channels S, A, B, N
-     - 21.88, 80.26, 80.26, 123.82 um
-     - 21.88, 80.26, 80.26, 28.62 um
+     - 21.88, 66.46, 66.46, 102.46 um
+     - 21.88, 66.46, 66.46, 20.86 um
 
 The base core is the one that gives 40% at an aspect of 1.6. The reduced
-core keeps the width and loses 95.2 um at the north edge (6.1% of the
+core keeps the width and loses 81.6 um at the north edge (5.4% of the
 height), which gives 47%. The least height that holds the macro stack with
 its least channels (S and N 20 um, A and B 45 um) is 1,383.02 um, so the
-reduced outline has 77.6 um to spare, and that spare height goes to
-channels A and B. The reduced outline's west and east strips and the hub
-cannot hold all the logic at 60% density (the second review showed about
-74%), so channels A and B hold bank-local logic as well as the read buses.
+reduced outline has 42.3 um to spare, and that spare height goes to
+channels A and B. The smallest cell area that still fits is the one at
+which the reduced core reaches that least height: 0.442 mm2 at an aspect
+of 1.6, and less with the aspect lowered toward 1.55. The reduced outline's
+west and east strips and the hub cannot hold all the logic at 60% density
+(the second review showed about 74% at the plan's size), so channels A and
+B hold bank-local logic as well as the read buses.
 
 Macros
 ------
@@ -470,8 +482,8 @@ Rows, from south to north, are the S channel, the south row (R0, writes
 south and reads north), channel A, the middle row (MX, reads south and
 writes north), channel B, the north row (MX) and the N channel. Each row's
 top edge sits 0.8 um above a multiple of 6.9 um. Columns leave a west strip
-of 195.5 um, gaps of 25.3 um for the macros' short-edge pins, and an east
-strip of 195.0 um. Banks follow the port order from the south-west: banks
+of 156.9 um, gaps of 25.3 um for the macros' short-edge pins, and an east
+strip of 155.9 um. Banks follow the port order from the south-west: banks
 0, 1 and 2 in the south row, 3 and 4 in the middle row, 5, 6 and 7 in the
 north row. The macro positions are measured from the south edge and are
 the same in both outlines.
@@ -485,7 +497,7 @@ Pins
 
 West pins carry, from the south, port 0's ``cl_valid``, ``cl_data`` bits and
 ``cl_throttle`` together, then port 1, and so on to port 15. They stay below
-1,037.68 um, 70% of the reduced core height, so they are the same in both
+1,012.93 um, 70% of the reduced core height, so they are the same in both
 outlines. The serializer pins sit on the east edge beside the packer, under
 the same line. Downlink, resets, test and scan pins are on the north edge
 at its west end, with ``core_clk`` above the west gap. The flow writes the

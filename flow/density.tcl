@@ -14,3 +14,7 @@ dict for {name figures} [outline::densities $geometry] {
     }
 }
 close $report
+
+# Repair and legalization added cells since the grid was built: tie them to
+# the supplies now, so every placed database is complete
+global_connect

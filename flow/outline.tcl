@@ -5,10 +5,10 @@
 
 namespace eval outline {
     # Final standard-cell area: logic, taps, clock and repair buffers, no fill
-    # or decap. The first synthesis at HEAD_DEPTH 8 gave 426,085 um2, and its
-    # base run held 627,379 um2 after the clock tree and hold repair (1.47
-    # times). Another 2% is kept for global-route repair and antenna diodes.
-    variable cell_area 640000.0
+    # or decap. At HEAD_DEPTH 4 the base held 499,759 um2 after the clock tree
+    # and hold repair (run r04), and 2% more is kept for global-route repair
+    # and antenna diodes.
+    variable cell_area 510000.0
 
     # Utilization of the free area (core minus macros) in each outline
     variable utilization {base 0.40 reduced 0.47}

@@ -3,7 +3,7 @@ module fieldfare_hpf
   import hpf_pkg::*;
 #(
   // Head buffer entries a port, 4 to 12
-  parameter int HEAD_DEPTH = 8
+  parameter int HEAD_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         dl_clk,

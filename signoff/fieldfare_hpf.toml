@@ -68,3 +68,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops at the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# Scan ports in functional mode carry nothing, since scan_en = 0 deselects
+# every SCD pin; the tester times them like the cluster inputs and the
+# serializer outputs
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 5.0]

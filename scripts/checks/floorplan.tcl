@@ -212,6 +212,39 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$scan > 0 && ![llength $plain]}] "$scan scan cells, $kept synchronizer flops, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 
+# Chains: every scan flop shifts from somewhere and every scan port is used
+set open_scan 0
+foreach inst [$block getInsts] {
+    if {![regexp {__sdf} [[$inst getMaster] getName]]} continue
+    foreach pin {SCD SCE} {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} { incr open_scan }
+    }
+}
+set unused_ports {}
+for {set index 0} {$index < 16} {incr index} {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]]} {
+            lappend unused_ports $port
+        }
+    }
+}
+verdict [expr {!$open_scan && ![llength $unused_ports]}] "scan chains stitched: $open_scan open SCD or SCE pins, unused scan ports: [expr {[llength $unused_ports] ? $unused_ports : {none}}]"
+
+# Supplies: every cell's power and ground pins on a supply net
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict [expr {![llength $unpowered]}] "[llength $unpowered] supply pins off the supply nets[expr {[llength $unpowered] ? ": [lrange $unpowered 0 4]" : ""}]"
+
 # Density of each logic region and channel
 dict for {name figures} [outline::densities $geometry] {
     lassign $figures rows area density

@@ -1,0 +1,97 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is the
+flow's own report at ss unless the record says otherwise; WNS and TNS are
+setup, hold is the worst hold slack. "Cells" counts standard cells without
+taps or fill. Area is the flow's design area less the macros, after the
+clock tree. Overflow and DRC
+counts need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - variant
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01
+     - base
+     - clock tree
+     - +1.46
+     - 0
+     - +0.15
+     - not routed
+     - not routed
+     - 56,766 placed
+     - 627,379
+   * - r02
+     - base
+     - clock tree
+     - -5.95
+     - -7,944.5
+     - -5.00
+     - not routed
+     - not routed
+     - 34,573 synthesized
+     - not kept
+   * - r03
+     - base
+     - clock tree
+     - +1.20
+     - 0
+     - +0.15
+     - not routed
+     - not routed
+     - 45,141
+     - 605,749
+   * - r04
+     - base
+     - clock tree
+     - +0.80
+     - 0
+     - +0.14
+     - not routed
+     - not routed
+     - 38,644
+     - 499,759
+   * - r04
+     - reduced
+     - clock tree
+     - +0.78
+     - 0
+     - +0.11
+     - not routed
+     - not routed
+     - 38,486
+     - 497,298
+   * - r05
+     - base
+     - clock tree
+     - +1.22
+     - 0
+     - +0.15
+     - not routed
+     - not routed
+     - 38,694
+     - 499,460
+   * - r05
+     - reduced
+     - clock tree
+     - +0.94
+     - 0
+     - +0.11
+     - not routed
+     - not routed
+     - 38,673
+     - 496,754
+
+Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
+``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``.
