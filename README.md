@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline after the clock tree, run r05](runs/r05-base-cts.png)
 
-The block is not signed off. The RTL, its testbench, the protocol models and the flow to the clock tree are in place for both outlines, and no routing or whole sign-off run has been made yet. The figures below come from commit `FIGURES_COMMIT` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
+The block is not signed off. The RTL, its testbench, the protocol models and the flow to the clock tree are in place for both outlines, and no routing or whole sign-off run has been made yet. The figures below come from commit `0f8fd38` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
