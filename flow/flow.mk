@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	VARIANT=$(VARIANT) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: views synth floorplan place cts route finish flow-clean
+.PHONY: views synth floorplan place cts grt route finish flow-clean
 
 # Run-time copies of the kit's SRAM views
 views: $(SRAM_VIEWS)
@@ -34,7 +34,7 @@ $(FROZEN_NETLIST):
 	$(MAKE) --no-print-directory VARIANT=base synth
 endif
 
-synth floorplan place cts route finish: views $(FROZEN_NETLIST)
+synth floorplan place cts grt route finish: views $(FROZEN_NETLIST)
 	$(ORFS) $@
 
 flow-clean:
