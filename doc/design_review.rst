@@ -61,6 +61,8 @@ open.
        buses may reach a write corner through a gap, and rows may be
        staggered.
      - Global-route overflow and congestion per channel in both outlines.
+       Open: the base's first global route overflowed in every channel
+       and over the macros (run r06).
    * - DR-6
      - The hub held 78 to 84% placed density before taps, repair and the
        clock tree.

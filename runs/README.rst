@@ -93,5 +93,18 @@ counts need global and detailed routing, which no run has reached yet.
      - 38,673
      - 496,754
 
+   * - r06
+     - base
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 21,066 in 18,076 gcells
+     - not routed
+     - as r05
+     - as r05
+
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
-``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``.
+``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
+``r06-global-route.rst``.
+

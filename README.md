@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline after the clock tree, run r05](runs/r05-base-cts.png)
 
-The block is not signed off. The RTL, its testbench, the protocol models and the flow to the clock tree are in place for both outlines, and no routing or whole sign-off run has been made yet. The figures below come from commit `0f8fd38` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
+The block is not signed off. The RTL, its testbench, the protocol models and the flow to the clock tree are in place for both outlines. The first global route of the base outline did not converge (run r06), so the floorplan must be designed again before routing, and no whole sign-off run has been made yet. The figures below come from commit `0f8fd38` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
@@ -18,6 +18,7 @@ The block is not signed off. The RTL, its testbench, the protocol models and the
 | Cells | about 38,000 placed | 35,245 placed, 38,694 after the clock tree | r05 |
 | Utilization | 40% base, 47% reduced | 40.3% and 47.3% after the clock tree | r05, floorplan check |
 | Outline | about 1.6:1 | core 2,383.72 x 1,490.56 um (1.599), reduced 1,408.96 um high | `flow/outline.tcl` |
+| Global route | no overflow | 21,066 overflow in 18,076 gcells, stopped | r06 |
 | West and east pins | same in both outlines, southern 70% | identical, below 1,001.5 um | r05, `pins_match.tcl` |
 | Static IR drop | 3% per rail | not yet run | |
 | Sign-off | SIGNOFF PASS in both outlines | lock, design, bench, coverage, mutants pass; `--early` passes on the base placement; the rest not yet run | |
@@ -26,7 +27,7 @@ The block is not signed off. The RTL, its testbench, the protocol models and the
 
 Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98% line and branch coverage, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, and the flow to the clock tree in both outlines with scan chains stitched.
 
-Open, with the reasons in `signoff/pending`: the clock tree (root slew, skew, SRAM clock pins), the region density budget after the tree, global and detailed routing, the hand-off views, and a whole sign-off run of each outline. The design is one flat level, so there is no hierarchy to time flat.
+Open, with the reasons in `signoff/pending`: a floorplan that routes (the macros block every signal layer, and the channels and gaps lack capacity, run r06), the clock tree (root slew, skew, SRAM clock pins), the region density budget after the tree, detailed routing, the hand-off views, and a whole sign-off run of each outline. The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
