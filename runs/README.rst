@@ -104,7 +104,18 @@ counts need global and detailed routing, which no run has reached yet.
      - as r05
      - as r05
 
+   * - r07
+     - base
+     - detailed placement, failed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 611 cells not legalized
+     - not kept
+
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
-``r06-global-route.rst``.
+``r06-global-route.rst``, ``r07-channel-blockages.rst``.
 
