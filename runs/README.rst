@@ -115,7 +115,18 @@ counts need global and detailed routing, which no run has reached yet.
      - 611 cells not legalized
      - not kept
 
+   * - r08
+     - base
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 49,616 in 11,732 gcells
+     - not routed
+     - not kept
+     - not kept
+
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
-``r06-global-route.rst``, ``r07-channel-blockages.rst``.
+``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``.
 
