@@ -38,3 +38,24 @@ check-floorplan: place
 
 ci: mutants
 	$(MAKE) VARIANT=base early check-floorplan
+
+# Hand-off views of one routed outline: timing views and parasitics per
+# corner, each corner in a session of its own, then GDS, SDC and pin file
+HANDOFF = build/handoff-$(VARIANT)
+
+handoff: finish
+	for corner in slow typical fast; do \
+	  scripts/views/handoff.tcl $(FINAL_ODB) $(HANDOFF) $$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/fieldfare_hpf.gds
+	cp $(FLOW_RESULTS)/fieldfare_hpf_$(VARIANT).pins $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+# Everything from a clean checkout to the sign-off of the base outline, then
+# the reduced outline from the frozen base netlist
+signoff: signoff-base signoff-reduced
+
+signoff-base signoff-reduced: signoff-%:
+	$(MAKE) VARIANT=$* handoff
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --out build/signoff/$*; \
+	  verdict=$$?; scripts/own_checks $* && exit $$verdict

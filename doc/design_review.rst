@@ -6,7 +6,9 @@ The plan was reviewed before design work started, from the requirements and
 the plan alone. Each row gives the failing case that was shown, its
 severity, the fix that went into the plan or the specification, and the
 test or run that covers it. A second review of the plan added the rows
-R2-1 to R2-5, and the protocol models added M-1 and M-2. "Open" in the last column
+R2-1 to R2-5, and the protocol models added M-1 and M-2. F-1 is a change
+of the floorplan that the global-route runs forced; it is listed with its
+failing case and runs in the same form, and has had no separate review. "Open" in the last column
 means the covering test or run has not passed yet; the README lists what is
 open.
 
@@ -189,3 +191,16 @@ open.
      - Pipeline model property; testbench run ``order`` (the model's
        counterexample at full size, whose order is printed and not
        checked).
+   * - F-1
+     - With the hub in the centre column, 452 nets between the west strip
+       and the hub crossed a full column of three macros, whose LEF blocks
+       met1 to met4, against about 470 horizontal tracks in the reduced
+       outline. Global routing did not converge (21,066 overflow).
+     - serious
+     - The hub moves to the middle slot of the west column, open to the
+       west strip. Banks are paired by column (0 and 1 west, 2 to 4 centre,
+       5 to 7 east), channels A and B grow to 60 um, the gaps to 40 um, and
+       the channels hold wiring and repeaters only.
+     - Runs r06 to r10: global-route overflow from 21,066 (base after the
+       tree, r06) to 85 (reduced placement, r10); r11 for both outlines
+       after the tree.

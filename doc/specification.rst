@@ -49,7 +49,7 @@ Data flow
      - 8
      - read pointers, frame-end queues, read scheduling between the pair's
        head buffers, markers, leaf subtree flags
-     - hub, channels A and B, or east strip for the east column
+     - hub for the west and centre columns, east strip for the east column
    * - ``hpf_head_buffer``
      - 16
      - ``HEAD_DEPTH`` entries of 33 bits, one clock gate per entry
@@ -57,15 +57,16 @@ Data flow
    * - ``hpf_merge_node``
      - 15
      - two-entry output buffer, compare, select and pop, subtree flag
-     - level 1 with its bank, levels 2 to 4 in the hub
+     - level 1 with its read control, the rest in the hub, except where
+       both inputs come from the east column
    * - ``hpf_page_packer``, ``hpf_crc32``
      - 1
      - header, payload, padding and trailer, CRC-32, output register
-     - east strip
+     - hub, beside the root
    * - ``hpf_timing_unit``
      - 1
      - frame-record store, frame close, page and frame numbers
-     - east strip
+     - hub
    * - ``hpf_downlink_rx``, ``hpf_downlink_fifo``
      - 1
      - word decode, bunch-crossing and orbit counters in ``dl_clk``,
@@ -74,7 +75,7 @@ Data flow
    * - ``hpf_config``
      - 1
      - link ID, port enables, watermarks
-     - north-west
+     - west strip, north of the ports
    * - ``hpf_sync``, ``hpf_reset_sync``, ``hpf_clock_gate``
      - many
      - wrappers of the synchronizers, reset synchronizers and clock gates
@@ -429,17 +430,31 @@ hooks and the floorplan check read. Utilization is the final standard-cell
 area (logic, taps, clock and repair buffers, no fill or decap) over the core
 area less the macros.
 
-Outline
--------
+Arrangement
+-----------
 
 The eight macros (683.1 by 416.54 um each, 2.276 mm2 together) sit in three
-rows with the centre slot of the middle row left empty as the hub. The
-outline is sized from the final cell area. At depth 8 the base run r03
-held 605,749 um2 after the clock tree and hold repair. Each step of depth
-is about 18,500 um2 with scan, so depth 4 should hold about 532,000 um2,
-and with 2% more for route repair and antenna diodes we plan on
-545,000 um2. Run r04 measures it, and the outline is derived again from
-that figure if it misses.
+columns. The west column holds bank 0 in the south row and bank 1 in the
+north row, and its middle slot is the hub. The centre column holds banks 2,
+3 and 4 and the east column banks 5, 6 and 7, from the south. The hub is
+open to the west strip, so the ingress units, the downlink, the merge tree,
+the packer and the timing unit form one logic region on the west side,
+where the clusters arrive. The east strip holds the east column's read
+controls, head buffers and first merge levels. The channels east of the
+hub (S, A, B and N) carry wiring and repeaters only, under soft placement
+blockages.
+
+The plan first had the hub in the centre column, with the west column's
+read controls in it. A full column of three macros then stood between the
+west strip and the hub, and 452 nets crossed it in the channels at
+placement (run r05), against about 470 horizontal tracks in the reduced
+outline; global routing did not converge (runs r06 to r08). With the hub in
+the west column only the east column's traffic crosses a column of macros:
+its three write buses, the merged streams coming back from it and the
+serializer word. Banks 0 and 1 share a level-2 node in the hub, banks 2 and
+3 sit together in the centre column, and banks 6 and 7 in the east column,
+so that merged pairs rather than single banks cross the channels (runs r09
+and r10).
 
 .. list-table::
    :header-rows: 1
@@ -447,62 +462,73 @@ that figure if it misses.
    * -
      - Base
      - Reduced
-   * - free area at 40% and 47%
-     - 1.359 mm2
-     - 1.162 mm2
    * - core width x height
-     - 2,412.70 x 1,506.88 um
-     - 2,412.70 x 1,425.28 um
+     - 2,359.80 x 1,504.16 um
+     - 2,359.80 x 1,425.28 um
    * - die width x height
-     - 2,432.94 x 1,528.64 um
-     - 2,432.94 x 1,447.04 um
+     - 2,380.04 x 1,525.92 um
+     - 2,380.04 x 1,447.04 um
    * - aspect of the core
-     - 1.601
-     - 1.693
+     - 1.569
+     - 1.656
    * - channels S, A, B, N
-     - 21.88, 66.46, 66.46, 102.46 um
+     - 21.88, 66.46, 66.46, 99.74 um
      - 21.88, 66.46, 66.46, 20.86 um
+   * - west strip, gaps, east strip
+     - 138.46, 40.02, 92.00 um
+     - same
+   * - utilization by the rule
+     - 40%
+     - 47%
 
-The base core is the one that gives 40% at an aspect of 1.6. The reduced
-core keeps the width and loses 81.6 um at the north edge (5.4% of the
-height), which gives 47%. The least height that holds the macro stack with
-its least channels (S and N 20 um, A and B 45 um) is 1,383.02 um, so the
-reduced outline has 42.3 um to spare, and that spare height goes to
-channels A and B. The smallest cell area that still fits is the one at
-which the reduced core reaches that least height: 0.442 mm2 at an aspect
-of 1.6, and less with the aspect lowered toward 1.55. The reduced outline's
-west and east strips and the hub cannot hold all the logic at 60% density
-(the second review showed about 74% at the plan's size), so channels A and
-B hold bank-local logic as well as the read buses.
+Outline
+-------
+
+The outline is sized from the final cell area, planned at 510,000 um2 (run
+r04 held 499,759 um2 after the clock tree and hold repair, and 2% is kept
+for route repair and antenna diodes). At 40% that needs 1.275 mm2 of free
+area in the base and 1.085 mm2 at 47% in the reduced outline, which keeps
+the width and loses the north strip.
+
+The reduced core must hold the macro stack with its least channels (S and N
+20 um, A and B 60 um), with each row's top edge 0.8 um above a multiple of
+6.9 um, which is 1,424.42 um. At an aspect of 1.6 the reduced core would
+be 1,408.96 um tall, so the reduced height is held at its least value and
+the width follows from 47%. The base adds the 79 um strip on the north
+side, which gives 40%, and the aspect falls to 1.569, within the allowed
+1.55 to 1.65. The smallest cell area that still fits is 490,000 um2, where
+the aspect reaches 1.55. Below that the outline target is at risk.
 
 Macros
 ------
 
 Rows, from south to north, are the S channel, the south row (R0, writes
 south and reads north), channel A, the middle row (MX, reads south and
-writes north), channel B, the north row (MX) and the N channel. Each row's
-top edge sits 0.8 um above a multiple of 6.9 um. Columns leave a west strip
-of 156.9 um, gaps of 25.3 um for the macros' short-edge pins, and an east
-strip of 155.9 um. Banks follow the port order from the south-west: banks
-0, 1 and 2 in the south row, 3 and 4 in the middle row, 5, 6 and 7 in the
-north row. The macro positions are measured from the south edge and are
-the same in both outlines.
+writes north), channel B, the north row (MX, reads south and writes north)
+and the N channel. The macro positions are measured from the south edge and
+are the same in both outlines. Each macro has a keep-out of 12.65 um east
+and west and 4.08 um north and south, so the gaps between columns keep
+14.7 um of rows for the write counters and pin buffers.
 
-Each macro has a keep-out of 12.65 um east and west and 4.08 um north and
-south, and soft placement blockages cover the mouths of the channels and
-gaps, where global routing otherwise overflows.
+The gaps are 40 um wide because every write bus and read address of the
+south and north rows reaches its macro's short edge or corner through one:
+the write pins sit at the west end, and ``addr1[2:6]`` and ``csb1`` on the
+east edge, with ``addr1[7:8]`` on the write side. The gap east of the hub
+is also the hub's way into channels A and B. At 25 um the global route of
+the reduced outline left 66 overflow on the macro edges beside the gaps,
+most of it where the hub meets the centre column, and 9 at 40 um (run r10).
 
 Pins
 ----
 
 West pins carry, from the south, port 0's ``cl_valid``, ``cl_data`` bits and
 ``cl_throttle`` together, then port 1, and so on to port 15. They stay below
-1,012.93 um, 70% of the reduced core height, so they are the same in both
-outlines. The serializer pins sit on the east edge beside the packer, under
-the same line. Downlink, resets, test and scan pins are on the north edge
-at its west end, with ``core_clk`` above the west gap. The flow writes the
-pin file with every pin's edge, layer and position in order, which is the
-order the neighbours must follow.
+1,012.93 um, 70% of the reduced die height, so they are the same in both
+outlines. The serializer pins sit on the east edge, centred on the middle
+row and under the same line. Downlink, resets, test and scan pins are on
+the north edge at its west end, with ``core_clk`` above the gap east of the
+hub. The flow writes the pin file with every pin's edge, layer and position
+in order, which is the order the neighbours must follow.
 
 Power grid
 ----------
@@ -512,3 +538,29 @@ running east-west. The met5 straps cross every macro and drop vias onto its
 met4 ring. The block's supply pins are the met5 strap ends on the west and
 east edges, and static drop is judged from those feed points at
 ``ss_100C_1v60`` with 3 mW for each SRAM.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the north edge above the gap east of the hub and
+``dl_clk`` at the north-west corner. The tree builder grows the register
+tree of each clock from the centre of its sinks, which is the hub for
+``core_clk`` and the north of the west strip for ``dl_clk``. Three steps of
+our own surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
+``flow/clock_roots.tcl``):
+
+* The 16 SRAM clock pins are taken off the clock net before the tree is
+  built and put back on the nearest leaf net of the register tree after
+  it. The builder would otherwise give them a tree of their own, which
+  reached them between 0.7 ns before and 2 ns after the registers' mean
+  arrival at ss. On a leaf they are clocked like the registers around them.
+* The 64 head-buffer clock gates are clustered in groups of at most four
+  within 250 um, so that no wire of their tree breaks the 0.75 ns slew
+  limit.
+* A ``clkbuf_16`` is placed just inside the north edge at each clock pin.
+  Without it the port's driver saw the whole wire down to the tree's root
+  (1.29 ns of slew at ss in run r05).
+
+The clock tree check (``scripts/checks/clock_tree.tcl``) reads the slew
+at every pin of the tree against the SDC's limit and prints the arrival
+spread, the mean and the SRAM pins' arrivals at one corner.

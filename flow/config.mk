@@ -94,16 +94,35 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/density.tcl
 # repair_design buffers the new nets and detailed placement legalizes them
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Clock tree: timing is repaired in POST_CTS_TCL once port budgets follow the tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Clock tree: the stock builder for the registers, then the SRAM clock pins
+# on its leaves and a buffer at each clock pin; timing is repaired in
+# POST_CTS_TCL once port budgets follow the tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+# The 64 head-buffer clock gates form the builder's macro tree. Clustered
+# over the whole die (its default diameter here was 1,417 um) their wires
+# broke the 0.75 ns slew limit; groups of four within 250 um kept it at
+# 0.51 ns. Non-default rules on the tree nets blocked global routing where
+# gated leaves meet the SRAM read pins, so the tree takes the default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 250 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing: signals on met1 to met4, the grid on met4 and met5
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# Gcells that cross a macro's long edge have no vertical capacity, so each
+# net to a pin on that edge counts one overflow there (about 200 in both
+# outlines, run r11). The detailed router reaches those pins from outside
+# the macro, so global routing goes on with that residue.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The flow's repair after global routing reroutes incrementally, and with
+# that residue the incremental route ran for over 15 minutes without end.
+# Slew, capacitance and timing are repaired by the ECO stage instead, on
+# extracted parasitics of the routed block.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	VARIANT=$(VARIANT) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: views synth floorplan place cts grt route finish flow-clean
+.PHONY: views synth floorplan place cts grt route eco finish flow-clean
 
 # Run-time copies of the kit's SRAM views
 views: $(SRAM_VIEWS)
@@ -34,7 +34,21 @@ $(FROZEN_NETLIST):
 	$(MAKE) --no-print-directory VARIANT=base synth
 endif
 
-synth floorplan place cts grt route finish: views $(FROZEN_NETLIST)
+synth floorplan place cts grt route: views $(FROZEN_NETLIST)
+	$(ORFS) $@
+
+# ECO stage on the routed database: a hold round at the fast corner, then a
+# setup round at the slow corner, each on its own extraction. It reads the
+# router's database and writes the one that the finishing steps take.
+ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
+
+eco: route
+	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_hold.odb ECO_CORNER=fast \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_LOGS)/5_4_eco_hold.log 2>&1
+	ECO_IN=$(FLOW_RESULTS)/5_4_eco_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_CORNER=slow \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_LOGS)/5_5_eco_setup.log 2>&1
+
+finish: eco
 	$(ORFS) $@
 
 flow-clean:

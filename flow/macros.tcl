@@ -1,4 +1,4 @@
-# SRAM banks into their slots, with halos and soft blockages at the channel mouths
+# SRAM banks into their slots, with halos and soft blockages over the channels
 
 source $::env(FLOW_SCRIPTS)/outline.tcl
 set geometry [outline::compute $::env(VARIANT)]
@@ -32,33 +32,11 @@ dict for {bank inst} $banks {
     utl::info FLW 914 "bank $bank: [$inst getName] at $x $y $orient"
 }
 
-# Soft blockages where the channels open: both ends of each channel and
-# around each gap between columns
-set mouth 30.0
-set macro_width 683.1
-lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
-set bottoms [dict get $geometry bottoms]
-set tops [dict get $geometry tops]
-set columns [dict get $geometry columns]
-set bands [dict create \
-    S [list $core_y0 [dict get $bottoms south]] \
-    A [list [dict get $tops south] [dict get $bottoms middle]] \
-    B [list [dict get $tops middle] [dict get $bottoms north]] \
-    N [list [dict get $tops north] $core_y1]]
-set west_x [dict get $columns west]
-set east_x [expr {[dict get $columns east] + $macro_width}]
-set spans [list \
-    [list $west_x [expr {$west_x + $mouth}]] \
-    [list [expr {$east_x - $mouth}] $east_x] \
-    [list [expr {$west_x + $macro_width - $mouth}] [expr {[dict get $columns centre] + $mouth}]] \
-    [list [expr {[dict get $columns centre] + $macro_width - $mouth}] [expr {[dict get $columns east] + $mouth}]]]
+# Soft blockages over the channels outside the hub, so that global placement
+# leaves them to the wiring; repair buffers may still be legalized there
 set count 0
-dict for {channel band} $bands {
-    lassign $band y0 y1
-    foreach span $spans {
-        lassign $span x0 x1
-        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-        incr count
-    }
+foreach channel {S A B N} {
+    create_blockage -region [dict get $geometry regions $channel] -soft
+    incr count
 }
 utl::info FLW 915 "placed [dict size $banks] SRAMs and $count soft blockages"

@@ -33,16 +33,19 @@ namespace eval outline {
     variable top_grid 6.9
     variable top_offset 0.8
 
-    # Least channel heights in the reduced outline. S and N carry one write
-    # bus and pin access. A and B carry read data, events and the read buses,
-    # and also hold bank-local logic when the strips and hub run out of room.
-    variable channel_min {S 20.0 A 45.0 B 45.0 N 20.0}
+    # Least channel heights in the reduced outline. The channels hold wiring
+    # and repeaters only. S carries the south row's write buses to their
+    # corners and N the north row's; A and B carry read data, the east
+    # column's merge outputs and the middle row's write bus.
+    variable channel_min {S 20.0 A 60.0 B 60.0 N 20.0}
 
     # Gaps between columns serve the macros' short-edge pins only
-    variable gap 25.0
+    variable gap 40.0
 
-    # Share of the spare width given to the west strip; the east strip gets the rest
-    variable west_share 0.5
+    # Share of the spare width given to the west strip, which holds the 16
+    # ingress units and the downlink; the east strip gets the rest for the
+    # east column's read side and the packer
+    variable west_share 0.6
     variable strip_min 60.0
 
     # Keep-out around each macro: the gaps hold no rows, and the channels
@@ -50,14 +53,25 @@ namespace eval outline {
     variable halo_x 12.65
     variable halo_y 4.08
 
+    # Density budget of each logic region: standard-cell area over its row
+    # area, at placement and on a database with the clock tree, repair and
+    # hold buffers in. The channels hold no logic, so the west strip, the
+    # hub and the east strip carry every cell, and at 47% in the reduced
+    # outline they are placed at 61 to 64% (run r10). Tree and repair add
+    # about four points, and the routed block stays under 70%.
+    variable region_budget {placed 0.65 built 0.70}
+
     # West and east pins stay below this share of the reduced die's height
     variable pin_share 0.70
 
-    # Bank b goes to slot {row column}; banks follow the port order from the south
+    # Bank b goes to slot {row column}; banks follow the port order from the
+    # south. The west column holds two banks, and its middle slot is the hub,
+    # open to the west strip, so that the ingress traffic and the merge tree
+    # need not cross a column of macros.
     variable slots {
-        0 {south west} 1 {south centre} 2 {south east}
-        3 {middle west} 4 {middle east}
-        5 {north west} 6 {north centre} 7 {north east}
+        0 {south west} 1 {north west}
+        2 {south centre} 3 {middle centre} 4 {north centre}
+        5 {south east} 6 {middle east} 7 {north east}
     }
     variable orientation {south R0 middle MX north MX}
 
@@ -103,6 +117,7 @@ namespace eval outline {
         variable halo_x
         variable halo_y
         variable pin_share
+        variable region_budget
         variable top_grid
         variable slots
         variable orientation
@@ -171,18 +186,21 @@ namespace eval outline {
             B [expr {[dict get $bottoms north] - [dict get $top_of middle]}] \
             N [expr {[lindex $core 3] - [dict get $top_of north]}]]
 
-        # Logic regions for the density budget
+        # Logic regions for the density budget. Channels are named by the
+        # span east of the hub, where they carry the wiring to the centre and
+        # east columns, and S and N also run under and over the west column.
         set x0 [lindex $core 0]
         set x1 [lindex $core 2]
+        set hub_x1 [dict get $columns centre]
+        set east_x1 [expr {[dict get $columns east] + $macro_width}]
         set regions [dict create \
             west [list $x0 [lindex $core 1] [dict get $columns west] [lindex $core 3]] \
-            east [list [expr {[dict get $columns east] + $macro_width}] [lindex $core 1] $x1 [lindex $core 3]] \
-            hub [list [expr {[dict get $columns west] + $macro_width}] [dict get $bottoms middle] \
-                     [dict get $columns east] [dict get $top_of middle]] \
-            A [list [dict get $columns west] [dict get $top_of south] [expr {[dict get $columns east] + $macro_width}] [dict get $bottoms middle]] \
-            B [list [dict get $columns west] [dict get $top_of middle] [expr {[dict get $columns east] + $macro_width}] [dict get $bottoms north]] \
-            S [list [dict get $columns west] [lindex $core 1] [expr {[dict get $columns east] + $macro_width}] [dict get $bottoms south]] \
-            N [list [dict get $columns west] [dict get $top_of north] [expr {[dict get $columns east] + $macro_width}] [lindex $core 3]]]
+            east [list $east_x1 [lindex $core 1] $x1 [lindex $core 3]] \
+            hub [list [dict get $columns west] [dict get $top_of south] $hub_x1 [dict get $bottoms north]] \
+            A [list $hub_x1 [dict get $top_of south] $east_x1 [dict get $bottoms middle]] \
+            B [list $hub_x1 [dict get $top_of middle] $east_x1 [dict get $bottoms north]] \
+            S [list [dict get $columns west] [lindex $core 1] $east_x1 [dict get $bottoms south]] \
+            N [list [dict get $columns west] [dict get $top_of north] $east_x1 [lindex $core 3]]]
 
         set bottoms [dict map {row y} $bottoms { fixed $y }]
         set top_of [dict map {row y} $top_of { fixed $y }]
@@ -198,7 +216,7 @@ namespace eval outline {
             slots $placed regions $regions halo [list $halo_x $halo_y] \
             strips [list [fixed $west] [fixed $east]] gap [fixed [expr {$pitch - $macro_width}]] \
             pin_top [fixed [expr {$pin_share * $reduced_die}]] \
-            utilization [dict get $utilization $variant]]
+            utilization [dict get $utilization $variant] region_budget $region_budget]
         return $geometry
     }
 

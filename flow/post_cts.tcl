@@ -1,5 +1,9 @@
 # Timing repair after the tree, with port budgets against the built tree
 
+attach_sram_clocks
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/clock_roots.tcl
+
 # The SDC measures the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(FIELDFARE_SDC)

@@ -126,7 +126,39 @@ counts need global and detailed routing, which no run has reached yet.
      - not kept
      - not kept
 
+   * - r09
+     - base
+     - global route on the placement
+     - not timed
+     - not timed
+     - not timed
+     - 3,975
+     - not routed
+     - not kept
+     - not kept
+   * - r09
+     - reduced
+     - global route on the placement
+     - not timed
+     - not timed
+     - not timed
+     - 7,524
+     - not routed
+     - not kept
+     - not kept
+   * - r10
+     - reduced
+     - global route on the placement
+     - not timed
+     - not timed
+     - not timed
+     - 85 (v3, kept)
+     - not routed
+     - see record
+     - see record
+
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
-``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``.
+``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``,
+``r09-west-hub.rst``, ``r10-bank-pairs.rst``.
 

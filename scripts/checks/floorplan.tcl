@@ -109,11 +109,18 @@ foreach inst [$block getInsts] {
     verdict [expr {$intruders == 0}] "$name keep-out holds no standard cell ($intruders found)"
 }
 verdict [expr {$banks == 8}] "$banks SRAM macros placed, 8 planned"
-set soft 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { incr soft }
+# Each channel east of the hub lies under one soft blockage
+set dbu [$block getDbUnitsPerMicron]
+foreach channel {S A B N} {
+    lassign [lmap value [dict get $geometry regions $channel] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} { set covered 1 }
+    }
+    verdict $covered "channel $channel lies under a soft blockage"
 }
-verdict [expr {$soft >= 16}] "$soft soft blockages at the channel mouths, 16 planned"
 
 # Pins: sides, the 70% line, port order on the west edge, layers
 set pin_top [dict get $geometry pin_top]
@@ -245,10 +252,14 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $unpowered]}] "[llength $unpowered] supply pins off the supply nets[expr {[llength $unpowered] ? ": [lrange $unpowered 0 4]" : ""}]"
 
-# Density of each logic region and channel
+# Density of each logic region and channel, against the placement budget
+# or, once the clock tree is in, the budget of the built block
+set built [expr {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf_*]] > 0}]
+set stage [expr {$built ? "built" : "placed"}]
+set budget [dict get $geometry region_budget $stage]
 dict for {name figures} [outline::densities $geometry] {
     lassign $figures rows area density
-    verdict [expr {$density <= 0.60}] "region $name placed at [format %.1f [expr {100 * $density}]]% of [format %.0f $rows] um2 of rows (budget 60%)"
+    verdict [expr {$density <= $budget}] "region $name $stage at [format %.1f [expr {100 * $density}]]% of [format %.0f $rows] um2 of rows (budget [format %.0f [expr {100 * $budget}]]%)"
 }
 
 puts [expr {$misses ? "FLOORPLAN CHECK FAILED: $misses misses" : "FLOORPLAN CHECK PASSED"}]
