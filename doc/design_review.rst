@@ -63,16 +63,22 @@ open.
        buses may reach a write corner through a gap, and rows may be
        staggered.
      - Global-route overflow and congestion per channel in both outlines.
-       Open: the base's first global route overflowed in every channel
-       and over the macros (run r06).
+       The first global route overflowed in every channel and over the
+       macros (run r06), which led to F-1. After the tree the channels
+       hold 7 (S), 2 (A) and 1 (N) overflow in the base and similar
+       figures in the reduced outline (run r11); detailed routing is in
+       run r12.
    * - DR-6
      - The hub held 78 to 84% placed density before taps, repair and the
        clock tree.
      - serious
      - The east column's read controls, head buffers and level-1 nodes move
        to the east strip. Every logic region is budgeted at 60% placed, with
-       soft blockages at the channel mouths.
-     - Placement density map; global-route congestion.
+       soft blockages at the channel mouths. With F-1 the channels hold no
+       logic, so the budget became 65% placed and 70% with the tree in.
+     - Placement density map; global-route congestion. Base placed at
+       62.5% (west), 62.1% (hub) and 59.9% (east), 68.8%, 67.1% and
+       65.9% after the tree (runs r10, r11).
    * - DR-7
      - ``addr1[7:8]`` sit on the write side's long edge, so twelve
        read-address signals were missing from the S and N budgets and from
@@ -152,8 +158,10 @@ open.
      - serious
      - Bank-local read controls, head buffers and level-1 nodes may be
        placed in channels A and B, which take the spare S and N height. The
-       budget is set per region from the first synthesis.
-     - Placement density per region in both outlines.
+       budget is set per region from the first synthesis. Superseded by
+       F-1: the channels carry wiring only, and the regions' budget is
+       65% placed.
+     - Placement density per region in both outlines (runs r10, r11).
    * - R2-4
      - The merge rule did not bound the closed frames waiting for their
        headers (20 could queue along one path), and the merge point

@@ -1,11 +1,18 @@
-# ECO round on the routed database, at one corner: timing repair on
-# extracted parasitics, then incremental routing of what changed
-#   ECO_IN=... ECO_OUT=... ECO_CORNER=slow|fast openroad -exit flow/eco.tcl
+# ECO round on the routed database at one corner: timing repair on
+# extracted parasitics, and after the last round a new route of the block
+#   ECO_IN=... ECO_SPEF=... ECO_OUT=... ECO_CORNER=slow|fast openroad -exit flow/eco.tcl
+#
+# The slow round repairs slew, capacitance and setup and leaves the wires
+# as they were; the fast round repairs hold and then routes again. Routing
+# only the changed nets stopped on a pin that had lost its access point
+# (DRT-1231) after 20 minutes, so the block is routed again in full from a
+# new global route, which takes about as long as the first detailed route.
 
 # One corner a session, as sign-off times them: with both loaded, the
 # port budgets and the SRAM derates mix the corners, and hold misses at
 # the fast corner stay hidden.
 set root [file normalize [file join [file dirname [info script]] ..]]
+set ::env(FLOW_SCRIPTS) $root/flow
 set corner $::env(ECO_CORNER)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -28,9 +35,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source $root/flow/global_route.tcl
 set_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 *probe* *lpflow*}
 
-# Extracted parasitics for the repair
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Parasitics extracted by flow/extract.tcl from the same database
+read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -39,21 +45,23 @@ remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [$inst getMaster]
 }
 
-global_route -start_incremental
 if {$corner eq "fast"} {
     repair_timing -hold -hold_margin 0.03 -verbose
 } else {
     repair_design -verbose
-    repair_timing -setup -setup_margin 0.0 -verbose
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 }
 
 # New and resized cells are legalized; every other cell stays put
+set changed 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq [lindex [dict get $before [$inst getName]] 0]} {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getMaster]} {
         $inst setPlacementStatus LOCKED
+    } else {
+        incr changed
     }
 }
 source $root/flow/padding.tcl
@@ -61,27 +69,26 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+check_placement
+utl::info FLW 951 "$corner round: $changed cells new or resized"
 
-# Nets with a new, moved or resized cell lose their wires and are routed again
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+if {$corner eq "fast"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $::env(ECO_OUT).congestion.rpt
+    detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
+
+    # Antennas of the new wiring, as the flow repairs them after its route
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
     }
+    check_antennas
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 }
-utl::info FLW 951 "$touched nets unrouted for the ECO"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 0
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 write_db $::env(ECO_OUT)

@@ -2,6 +2,7 @@
 
 VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_THREADS = 8
 
 FLOW_WORK = $(CURDIR)/build/flow-$(VARIANT)
@@ -37,16 +38,24 @@ endif
 synth floorplan place cts grt route: views $(FROZEN_NETLIST)
 	$(ORFS) $@
 
-# ECO stage on the routed database: a hold round at the fast corner, then a
-# setup round at the slow corner, each on its own extraction. It reads the
-# router's database and writes the one that the finishing steps take.
+# ECO stage on the routed database: a setup round at the slow corner with
+# slew and capacitance repair, then a hold round at the fast corner, each on
+# its own extraction. It reads the router's database and writes the one
+# that the finishing steps take.
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 
 eco: route
-	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_hold.odb ECO_CORNER=fast \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_LOGS)/5_4_eco_hold.log 2>&1
-	ECO_IN=$(FLOW_RESULTS)/5_4_eco_hold.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_CORNER=slow \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_LOGS)/5_5_eco_setup.log 2>&1
+	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco_setup.spef \
+	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
+	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_setup.spef \
+	  ECO_OUT=$(FLOW_RESULTS)/5_4_eco_setup.odb ECO_CORNER=slow \
+	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_4_eco_setup.log 2>&1
+	EXTRACT_IN=$(FLOW_RESULTS)/5_4_eco_setup.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco_hold.spef \
+	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1
+	ECO_IN=$(FLOW_RESULTS)/5_4_eco_setup.odb ECO_SPEF=$(FLOW_RESULTS)/5_5_eco_hold.spef \
+	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_CORNER=fast \
+	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco_hold.log 2>&1
 
 finish: eco
 	$(ORFS) $@
