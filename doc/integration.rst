@@ -145,3 +145,38 @@ On the base placement with the chains stitched every chain returned the
 pattern at its length in the chain file (686, 687 and 436 flops), and a
 copy of that netlist with the scan input of one flop of chain 7 cut failed
 on chain 7 alone.
+
+Hand-off views
+==============
+
+``make handoff VARIANT=base`` (or ``reduced``) writes the views of a
+routed outline to ``build/handoff-VARIANT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fieldfare_hpf.gds``
+     - layout with fill, from the flow's final step
+   * - ``fieldfare_hpf.lef``
+     - abstract with pins and routing obstructions on met1 to met4
+   * - ``fieldfare_hpf.v``
+     - final netlist, with every buffer and scan connection
+   * - ``fieldfare_hpf_CORNER.lib``
+     - timing view at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``, each written in a session of its own
+   * - ``fieldfare_hpf_CORNER.spef``
+     - parasitics of each corner's session
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints by mode
+   * - ``fieldfare_hpf_VARIANT.pins``
+     - pin file, with each pin's edge, order, layer and centre
+
+Each timing view is written with only its own corner loaded, because with
+several corners in one session the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the top. The views carry
+no source latency and assume ideal input drive, so the integrator's own
+clock tree and drivers are counted once. The kit's extraction rules for
+this flow have one RC corner, so the three SPEF files have the same
+resistances and capacitances and differ only in name.

@@ -422,6 +422,24 @@ allowed, and the read port's credit loop still keeps every head buffer fed
 at one cluster a cycle (the testbench's workload run gives 1,000 clusters
 per 1,000 payload slots at depth 4).
 
+RTL freeze
+==========
+
+The RTL and the testbench are frozen at commit ``0f8fd38``, the last
+commit that changed ``rtl/`` or ``design.json``. Its synthesis (31,491
+cells) is the netlist that both outlines implement. After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
+The outline follows the final cell area. The first whole run of the base
+(r13) holds 495,331 um2 of standard cells, where the layout was sized for
+510,000 um2, so it sits at 38.9% instead of 40%. Derived again from
+495,331 um2 by the rule below, the base core is 2,337.72 x 1,504.16 um
+(aspect 1.554) and the die 2,357.96 x 1,525.92 um (3.598 mm2); the north
+strip is 78.88 um, and the reduced core is 2,337.72 x 1,425.28 um in a die
+of 2,357.96 x 1,447.04 um. The height is set by the reduced outline's
+least macro stack in both cases, so only the width changes. This is 0.5%
+above the 490,000 um2 at which the aspect reaches its floor of 1.55.
+
 Floorplan
 =========
 
@@ -564,3 +582,23 @@ our own surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
 The clock tree check (``scripts/checks/clock_tree.tcl``) reads the slew
 at every pin of the tree against the SDC's limit and prints the arrival
 spread, the mean and the SRAM pins' arrivals at one corner.
+
+Routing and ECO
+---------------
+
+Signals route on met1 to met4 and clock nets on met3 and met4. Global
+routing keeps the kit's 20% reserve on met1 and met2 and 10% on met3 and
+met4 (``flow/global_route.tcl``). The gcells that cross a macro's long
+edge count no vertical capacity, so each net to a pin on that edge adds one
+overflow there, about 200 in each outline. Global routing allows that
+residue and the detailed router reaches the pins from outside the macro.
+
+The flow's own repairs after global and detailed routing are off, because
+their incremental global routes looped on the residue. The ECO stage
+(``make eco``, ``flow/eco.tcl``) takes their place on the routed database.
+It extracts the parasitics in a session of its own (``flow/extract.tcl``),
+repairs slew, capacitance and setup at the slow corner, extracts again,
+repairs hold at the fast corner with the test pins free, and then routes
+the block again in full before the finishing steps add fill and write the
+GDS. Antennas are not repaired yet, because the diodes that the first
+attempts placed beside the gates in the dense hub stalled the router.

@@ -124,10 +124,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Slew, capacitance and timing are repaired by the ECO stage instead, on
 # extracted parasitics of the routed block.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antennas are repaired in the ECO stage, which routes the block again
-# after its repairs. After global routing, 1,924 diodes in the base sent
-# the incremental global route into a loop of over 15 minutes on the
-# macro-edge residue, and after detailed routing 1,407 diodes left over
+# Antennas are not repaired yet. After global routing, 1,924 diodes in the
+# base sent the incremental global route into a loop of over 15 minutes on
+# the macro-edge residue, and after detailed routing 1,407 diodes left over
 # 1,100 violations that the router's next rounds did not clear (run r12).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

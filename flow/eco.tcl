@@ -82,11 +82,9 @@ if {$corner eq "fast"} {
         -congestion_report_file $::env(ECO_OUT).congestion.rpt
     detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
 
-    # Antennas of the new wiring, as the flow repairs them after its route
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
-        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
-    }
+    # Antennas are reported, not repaired: 1,407 diodes in the base stalled
+    # the router near 1,100 violations (run r12), so their repair needs room
+    # in the logic regions first
     check_antennas
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 }

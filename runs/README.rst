@@ -6,8 +6,8 @@ Every run of the flow that decided something, newest last. Timing is the
 flow's own report at ss unless the record says otherwise; WNS and TNS are
 setup, hold is the worst hold slack. "Cells" counts standard cells without
 taps or fill. Area is the flow's design area less the macros, after the
-clock tree. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet.
+clock tree, or signoff's on the extracted layout from r13 on. Overflow is
+the global router's total; DRC counts the detailed router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +156,60 @@ counts need global and detailed routing, which no run has reached yet.
      - not routed
      - see record
      - see record
+   * - r11
+     - base
+     - global route
+     - +0.05 (placement RC)
+     - 0
+     - -0.03 at ff
+     - 414 (allowed)
+     - not routed
+     - not counted
+     - not counted
+   * - r11
+     - reduced
+     - global route
+     - +1.75 (placement RC)
+     - 0
+     - -0.05 at ff
+     - 651 (allowed)
+     - not routed
+     - not counted
+     - not counted
+   * - r12
+     - base
+     - detailed route
+     - see r13
+     - see r13
+     - see r13
+     - 414
+     - 4
+     - 38,246
+     - 495,331
+   * - r12
+     - reduced
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 651
+     - 319 at iteration 11
+     - not counted
+     - not counted
+   * - r13
+     - base
+     - GDS, whole sign-off
+     - -5.80
+     - signoff: 257 endpoints
+     - -0.39 ss, -0.22 ff
+     - 414
+     - 4 (shorts)
+     - 38,246
+     - 495,331
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
 ``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``,
-``r09-west-hub.rst``, ``r10-bank-pairs.rst``.
+``r09-west-hub.rst``, ``r10-bank-pairs.rst``, ``r11-tree-and-global-route.rst``,
+``r12-detailed-route.rst``, ``r13-first-signoff.rst``.
 

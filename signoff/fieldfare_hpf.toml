@@ -77,3 +77,18 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 5.0]
+
+# Reserved input bits
+[[allow]]
+what = "unread_input"
+names = [
+    "cl_data[19]", "cl_data[20]", "cl_data[21]", "cl_data[22]", "cl_data[51]", "cl_data[52]", "cl_data[53]", "cl_data[54]",
+    "cl_data[83]", "cl_data[84]", "cl_data[85]", "cl_data[86]", "cl_data[115]", "cl_data[116]", "cl_data[117]", "cl_data[118]",
+    "cl_data[147]", "cl_data[148]", "cl_data[149]", "cl_data[150]", "cl_data[179]", "cl_data[180]", "cl_data[181]", "cl_data[182]",
+    "cl_data[211]", "cl_data[212]", "cl_data[213]", "cl_data[214]", "cl_data[243]", "cl_data[244]", "cl_data[245]", "cl_data[246]",
+    "cl_data[275]", "cl_data[276]", "cl_data[277]", "cl_data[278]", "cl_data[307]", "cl_data[308]", "cl_data[309]", "cl_data[310]",
+    "cl_data[339]", "cl_data[340]", "cl_data[341]", "cl_data[342]", "cl_data[371]", "cl_data[372]", "cl_data[373]", "cl_data[374]",
+    "cl_data[403]", "cl_data[404]", "cl_data[405]", "cl_data[406]", "cl_data[435]", "cl_data[436]", "cl_data[437]", "cl_data[438]",
+    "cl_data[467]", "cl_data[468]", "cl_data[469]", "cl_data[470]", "cl_data[499]", "cl_data[500]", "cl_data[501]", "cl_data[502]",
+]
+reason = "Bits 22:19 of each port's cluster word are reserved on input and replaced by the port number in the ingress (Fieldfare-HPF Interface Specification, section Cluster word), so the 64 pins are never read."

@@ -31,6 +31,7 @@ UNITS = [
     ("packer", r"u_page_packer|u_timing_unit", "#d62728"),
     ("downlink", r"u_downlink|u_config|reset_sync", "#9467bd"),
     ("tap", r"^TAP_|tapvpwrvgnd", "#e0e0e0"),
+    ("fill", r"__fill_|__decap_", None),
     ("clock and repair", r".", "#8c564b"),
 ]
 
@@ -71,6 +72,8 @@ for name, master, x, y, orient in re.findall(pattern, components, re.M | re.S):
     left, bottom = int(x) / scale, int(y) / scale
     name = name.replace("\\", "")
     unit = "macro" if "sram" in master else next(unit for unit, rule, _ in UNITS if re.search(rule, f"{name} {master}"))
+    if unit == "fill":
+        continue
     canvas.shapes(layers[unit]).insert(db.DBox(left, bottom, left + w, bottom + h))
 
 view = lay.LayoutView()
@@ -79,6 +82,8 @@ view.set_config("grid-visible", "false")
 view.show_layout(drawing, False)
 view.clear_layers()
 for (unit, _, colour), index in zip(UNITS, range(len(UNITS))):
+    if colour is None:
+        continue
     props = lay.LayerPropertiesNode()
     props.source = f"{index + 1}/0"
     props.fill_color = int(colour[1:], 16)
@@ -96,4 +101,4 @@ view.zoom_box(db.DBox(top.dbbox()).enlarged(20, 20))
 box = top.dbbox()
 height = int(width * box.height() / box.width())
 view.save_image(picture, width, height)
-print(f"wrote {picture} ({width} x {height}); colours: " + ", ".join(f"{unit} {colour}" for unit, _, colour in UNITS))
+print(f"wrote {picture} ({width} x {height}); colours: " + ", ".join(f"{unit} {colour}" for unit, _, colour in UNITS if colour))

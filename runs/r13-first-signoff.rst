@@ -1,0 +1,70 @@
+===================================================
+r13: first whole sign-off run of the base outline
+===================================================
+
+The base outline was routed by the flow (r12, 4 router violations left),
+filled and written to GDS, and ``signoff run signoff/fieldfare_hpf.toml
+-D variant=base --record`` ran on it. This is the flow before the ECO
+stage: no repair after global or detailed routing and no antenna diodes.
+The GDS was written after the run had started, so drc and lvs stopped on
+a missing file and were run again on their own (``--only drc,lvs``, below).
+
+.. image:: r13-base-routed.png
+
+.. code-block:: text
+
+   PASS  lock design size bench grid placement crossings equiv macros coverage
+   PASS  parasitics corners gatesim power mutants exceptions constrained sdc ir rtl goals
+   FAIL  structure    64 unread inputs not listed under [[allow]] (cl_data bits 22:19 of each port)
+   FAIL  antenna      472 nets break an antenna rule
+   FAIL  electrical   slew: 1014 pins over at ss, worst g_bank[3].u_bank_ram/u_macro/addr1[0] 10.63 ns
+                      capacitance: 59 pins over at ss, worst g_level3[1].u_node/place9230/X 1182 fF
+   FAIL  slack        setup/func/ss -5.80 ns, 257 of 17320 endpoints (L3 node 0 to L3 node 1)
+                      hold/func/ss -0.39 ns, ff -0.22 ns (110 endpoints)
+                      removal/shift/ss -0.62 ns, core_rst_n to the reset synchronizer
+   FAIL  routing      4 met1 shorts between a level-3 net and bank 3's obstruction
+   FAIL  clocks       port_skew/func/ss: ser_data[23]'s register at 5.23 ns, mean 4.22 (at most 0.5)
+                      slew/func/tt: 502.71 ps, 54 of 8,439 clock pins over 150 ps
+   ERROR drc lvs      the GDS did not exist yet
+   SIGNOFF FAIL fieldfare_hpf-base (not signed off): 21 passed
+
+.. list-table:: Figures of the run (report.json)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells, cell area
+     - 38,246, 495,331 um2
+   * - die, core
+     - 2,380.04 x 1,525.92 um, 2,359.80 x 1,504.16 um
+   * - utilization by the plan's rule (cells over core less macros)
+     - 38.9%
+   * - wire length, vias
+     - 2.632 m, 335,314
+   * - power, macros' share, static drop
+     - 109.0 mW, 59.6 mW, 0.34% (5.5 mV)
+   * - clock latency, skew (core_clk, ss)
+     - 4.22 ns, 1.78 ns
+   * - throughput, latency
+     - 1,000 clusters per 1,000 slots, 13 cycles
+
+The picture shows the cause of the worst setup paths: the placer used the
+rows inside the 40 um gap between the centre and east columns for parts of
+the level-2 and level-3 merge nodes and of bank 3's read control, between
+the hub and the east strip. A merge node's compare, select and pop loop
+then crosses a column twice in one cycle, and without the flow's repair
+after routing the nets of 1 pF that result are driven by buf_4 cells
+(slew up to 10 ns). The shorts are a level-3 net that the router took
+through bank 3's edge, where global routing had counted overflow over the
+macro. The clock slew at the typical corner comes from the leaves that the
+SRAM clock pins were hung on, up to 150 um away, which slows every
+register on those leaves (the tree check limits the slew to 0.75 ns at ss
+and was met there, 0.649 ns at placement).
+
+Fixes taken into the next runs: the unread reserved bits are listed under
+``[[allow]]`` in ``signoff/fieldfare_hpf.toml``; the ECO stage repairs slew,
+capacitance, setup and hold on the routed block (r14). Open for the next
+floorplan run: soft blockages over the gap rows between columns, so that
+merge nodes stay in the hub or the east strip; SRAM clock pins on their
+own buffer instead of an existing leaf; delay on the ``core_rst_n`` path
+for removal in shift mode; and antenna repair with room for the diodes.

@@ -2,17 +2,38 @@
 
 Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It takes zero-suppressed clusters from 16 digitizer groups, stores them in eight 512x32 SRAM banks, merges them in time order through a four-level tree and sends fixed 8 KB link pages to the serializer at one 32-bit word per 80.16 MHz cycle. It is one flat block, `fieldfare_hpf`, in sky130hd, implemented in a base outline and in a reduced outline from the same frozen netlist.
 
-![Base outline after placement, run r09 floorplan](runs/r09-base-place.png)
+![Base outline as routed, run r13: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red](runs/r13-base-routed.png)
 
-The block is not signed off. STATUS_PARAGRAPH
+The block is not signed off. The base outline has been taken through the whole flow to GDS on a floorplan that routes, and `signoff` has run on it once (run r13, SIGNOFF FAIL): function, equivalence, crossings, placement, grid, power, static drop and the constraints pass, while timing, slew, clock slew, antennas and four router shorts fail. The reduced outline is placed, clocked and globally routed but not yet routed in detail. The figures below come from commit `COMMIT_PLACEHOLDER` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
-TARGET_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup -5.80 ns at ss (257 endpoints), +2.00 ns at tt | r13, `signoff` slack |
+| Hold | 50 ps uncertainty, at ss and ff | -0.39 ns at ss, -0.22 ns at ff; removal -0.62 ns in shift | r13 |
+| Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r13 |
+| Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r13, bench `test=workload` |
+| Latency | at most 13 core cycles | 13 (11 without contention) | r13, bench `test=latency` |
+| Cells | about 38,000 placed | 38,246 placed, 495,331 um2 | r13 |
+| Utilization | 40% base, 47% reduced | 38.9% of the base core less the macros | r13 |
+| Outline | about 1.6:1 | core 2,359.80 x 1,504.16 um (1.569), reduced 1,425.28 um high | `flow/outline.tcl`, r10 |
+| Global route | no overflow | 414 base, 651 reduced, about 200 of each on macro edges, allowed | r11 |
+| Detailed route | no violation | 4 met1 shorts (base); reduced stopped at 319 | r12, r13 |
+| Antennas | none | 472 nets, repair off | r13 |
+| Slew and capacitance | 0.75 ns, Liberty limits | 1,014 pins over slew, 59 over capacitance at ss | r13 |
+| Clock tree | sharp edges, registers at ports near the mean | clock slew 503 ps at tt (limit 150), one port register 1.0 ns late | r13 |
+| West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; compared on the placed databases | r10, floorplan check |
+| Static IR drop | 3% per rail at ss | 0.34% (5.5 mV) at 109.0 mW | r13 |
+| Sign-off | SIGNOFF PASS in both outlines | base: SIGNOFF FAIL, 21 checks pass; reduced: not run | r13 |
 
 ## Status
 
-STATUS_SECTION
+Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes (the hub in the west column, runs r09 to r11), the clock trees with the SRAM clock pins on the register tree, detailed routing and GDS of the base, the ECO stage and hand-off scripts, and the first whole sign-off run of the base.
+
+RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses of r13 come from placement and routing. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+
+Open, with figures and causes in `signoff/pending`: setup and hold after routing, slew and capacitance, clock slew at the typical corner, antennas, four router shorts, the reduced outline's detailed routing and sign-off, and the pin comparison on routed databases. The ECO stage (`make eco`) repairs timing, slew and capacitance on the routed database and routes it again; its run on the base is recorded in r14. The next floorplan run keeps the merge nodes out of the gaps between columns, gives each SRAM clock pin its own buffer and makes room for antenna diodes. The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
