@@ -430,15 +430,16 @@ commit that changed ``rtl/`` or ``design.json``. Its synthesis (31,491
 cells) is the netlist that both outlines implement. After freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The outline follows the final cell area. The first whole run of the base
-(r13) holds 495,331 um2 of standard cells, where the layout was sized for
-510,000 um2, so it sits at 38.9% instead of 40%. Derived again from
-495,331 um2 by the rule below, the base core is 2,337.72 x 1,504.16 um
-(aspect 1.554) and the die 2,357.96 x 1,525.92 um (3.598 mm2); the north
-strip is 78.88 um, and the reduced core is 2,337.72 x 1,425.28 um in a die
-of 2,357.96 x 1,447.04 um. The height is set by the reduced outline's
-least macro stack in both cases, so only the width changes. This is 0.5%
-above the 490,000 um2 at which the aspect reaches its floor of 1.55.
+The outline follows the final cell area (logic, taps, clock and repair
+buffers, no fill). The first whole run of the base (r13) holds 514,629 um2
+of it, against the 510,000 um2 that the layout was sized for, which puts
+the base at 40.4%. Derived again from 514,629 um2 by the rule below, the
+base core is 2,366.70 x 1,504.16 um (aspect 1.573) and the die 2,386.94 x
+1,525.92 um (3.642 mm2); the north strip is 78.88 um, and the reduced core
+is 2,366.70 x 1,425.28 um in a die of 2,386.94 x 1,447.04 um. The height
+is set by the reduced outline's least macro stack in both cases, so only
+the width follows the cell area. The ECO stage adds a few hundred cells,
+so the figure is taken again from the run that signs off.
 
 Floorplan
 =========

@@ -25,7 +25,7 @@ a missing file and were run again on their own (``--only drc,lvs``, below).
    FAIL  routing      4 met1 shorts between a level-3 net and bank 3's obstruction
    FAIL  clocks       port_skew/func/ss: ser_data[23]'s register at 5.23 ns, mean 4.22 (at most 0.5)
                       slew/func/tt: 502.71 ps, 54 of 8,439 clock pins over 150 ps
-   ERROR drc lvs      the GDS did not exist yet
+   ERROR drc lvs      the GDS did not exist yet; run again alone: drc PASS, lvs FAIL on the short
    SIGNOFF FAIL fieldfare_hpf-base (not signed off): 21 passed
 
 .. list-table:: Figures of the run (report.json)
@@ -37,8 +37,8 @@ a missing file and were run again on their own (``--only drc,lvs``, below).
      - 38,246, 495,331 um2
    * - die, core
      - 2,380.04 x 1,525.92 um, 2,359.80 x 1,504.16 um
-   * - utilization by the plan's rule (cells over core less macros)
-     - 38.9%
+   * - utilization by the plan's rule (cells and taps over core less macros, floorplan check)
+     - 40.4% (514,629 um2)
    * - wire length, vias
      - 2.632 m, 335,314
    * - power, macros' share, static drop
@@ -60,6 +60,25 @@ macro. The clock slew at the typical corner comes from the leaves that the
 SRAM clock pins were hung on, up to 150 um away, which slows every
 register on those leaves (the tree check limits the slew to 0.75 ns at ss
 and was met there, 0.649 ns at placement).
+
+The decks ran on their own once the GDS existed (``--only drc,lvs``, 12.5
+minutes): drc passed all 3 items (the SRAMs are black boxes to it, and
+density was not checked), and lvs passed 9 of 10 items and failed on the
+same short, where a wire touches bank 3's inner met1 at (918.39, 524.93). The project's own checks
+(``scripts/own_checks base``) on this database:
+
+.. code-block:: text
+
+   scan_shift        pass   every chain returns the flush pattern at its length
+   xprop             pass   no control output unknown after reset
+   floorplan         pass   utilization, outline, pins, macros, chains, layers, regions under 70%
+   clock_tree slow   MISS   core_clk slew 1.394 ns at clkbuf_6_39__f_core_clk_regs/A (7 pins over 0.75 ns)
+                            arrival 3.632 / 4.434 / 5.500 ns, SRAM pins 4.011 to 4.868 ns
+   clock_tree fast   pass
+
+The clock-tree check reads signoff's extraction. At placement the worst
+clock slew had been 0.649 ns; routed, two level-6 buffers sit at the end
+of a long wire from their level-5 driver.
 
 Fixes taken into the next runs: the unread reserved bits are listed under
 ``[[allow]]`` in ``signoff/fieldfare_hpf.toml``; the ECO stage repairs slew,

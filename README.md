@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline as routed, run r13: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red](runs/r13-base-routed.png)
 
-The block is not signed off. The base outline has been taken through the whole flow to GDS on a floorplan that routes, and `signoff` has run on it once (run r13, SIGNOFF FAIL): function, equivalence, crossings, placement, grid, power, static drop and the constraints pass, while timing, slew, clock slew, antennas and four router shorts fail. The reduced outline is placed, clocked and globally routed but not yet routed in detail. The figures below come from commit `COMMIT_PLACEHOLDER` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
+The block is not signed off. The base outline has been taken through the whole flow to GDS on a floorplan that routes, and `signoff` has run on it once (run r13, SIGNOFF FAIL): function, equivalence, crossings, placement, grid, power, static drop, the constraints and DRC pass, while timing, slew, clock slew, antennas and four router shorts (which LVS also sees) fail. The reduced outline is placed, clocked and globally routed but not yet routed in detail. The figures below come from commit `1dcd264` and the runs named in the table; `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
@@ -15,11 +15,12 @@ The block is not signed off. The base outline has been taken through the whole f
 | Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r13 |
 | Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r13, bench `test=workload` |
 | Latency | at most 13 core cycles | 13 (11 without contention) | r13, bench `test=latency` |
-| Cells | about 38,000 placed | 38,246 placed, 495,331 um2 | r13 |
-| Utilization | 40% base, 47% reduced | 38.9% of the base core less the macros | r13 |
+| Cells | about 38,000 placed | 38,246 placed (495,331 um2 without taps) | r13 |
+| Utilization | 40% base, 47% reduced | 40.4% of the base core less the macros (514,629 um2 with taps) | r13, floorplan check |
 | Outline | about 1.6:1 | core 2,359.80 x 1,504.16 um (1.569), reduced 1,425.28 um high | `flow/outline.tcl`, r10 |
 | Global route | no overflow | 414 base, 651 reduced, about 200 of each on macro edges, allowed | r11 |
 | Detailed route | no violation | 4 met1 shorts (base); reduced stopped at 319 | r12, r13 |
+| DRC and LVS | clean | DRC clean; LVS clean but for the same short at bank 3's edge | r13, `--only drc,lvs` |
 | Antennas | none | 472 nets, repair off | r13 |
 | Slew and capacitance | 0.75 ns, Liberty limits | 1,014 pins over slew, 59 over capacitance at ss | r13 |
 | Clock tree | sharp edges, registers at ports near the mean | clock slew 503 ps at tt (limit 150), one port register 1.0 ns late | r13 |
