@@ -39,4 +39,14 @@ foreach channel {S A B N} {
     create_blockage -region [dict get $geometry regions $channel] -soft
     incr count
 }
+# The gap between the centre and east columns at the middle row and its
+# channel crossings: merge nodes placed there looped across a column twice
+# a cycle (run r13)
+set macro_width 683.1
+set gap_x0 [expr {[dict get $geometry columns centre] + $macro_width}]
+set gap_x1 [dict get $geometry columns east]
+set gap_y0 [lindex [dict get $geometry regions A] 1]
+set gap_y1 [lindex [dict get $geometry regions B] 3]
+create_blockage -region [list $gap_x0 $gap_y0 $gap_x1 $gap_y1] -soft
+incr count
 utl::info FLW 915 "placed [dict size $banks] SRAMs and $count soft blockages"

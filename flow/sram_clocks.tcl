@@ -1,10 +1,12 @@
-# SRAM clock pins: off the clock net while the tree is built, then onto the
-# nearest leaf of the register tree
+# SRAM clock pins: off the clock net while the tree is built, then each on a
+# buffer of its own beside the nearest leaf of the register tree
 
 # The tree builder puts the 16 SRAM clock pins on a macro tree of their own,
 # which reached them 0.7 ns before to 2 ns after the registers' mean arrival
-# at ss (base, first build). Hung on a register leaf, each pin is clocked
-# like the registers around it, to the mean arrival within the leaves' spread.
+# at ss (base, first build). A buffer driven by the same net as the nearest
+# leaf buffer clocks the pin like the registers around it, and the leaf
+# nets keep their length (hung on a leaf net itself, a pin added up to
+# 150 um of wire to it).
 proc sram_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -54,8 +56,17 @@ proc attach_sram_clocks {} {
                 set best_distance $distance
             }
         }
-        set net [[$best findITerm X] getNet]
+        set parent [[$best findITerm A] getNet]
+        set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
         $iterm connect $net
-        utl::info FLW 945 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], [format %.0f [ord::dbu_to_microns $best_distance]] um away"
+        utl::info FLW 945 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own clkbuf_8 beside the leaf [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um away"
     }
 }

@@ -56,10 +56,11 @@ then crosses a column twice in one cycle, and without the flow's repair
 after routing the nets of 1 pF that result are driven by buf_4 cells
 (slew up to 10 ns). The shorts are a level-3 net that the router took
 through bank 3's edge, where global routing had counted overflow over the
-macro. The clock slew at the typical corner comes from the leaves that the
-SRAM clock pins were hung on, up to 150 um away, which slows every
-register on those leaves (the tree check limits the slew to 0.75 ns at ss
-and was met there, 0.649 ns at placement).
+macro. The clock slew at the typical corner is on the tree's own level-6 nets
+(the worst pin, ``g_bank[4].u_read_control/g_side[0].end_queue[2][4]``,
+sits on ``clknet_6_21__leaf_core_clk_regs``, 13 sinks, no SRAM pin): routed,
+the upper tree's wires are longer than their placement estimate, and no
+repeater splits them.
 
 The decks ran on their own once the GDS existed (``--only drc,lvs``, 12.5
 minutes): drc passed all 3 items (the SRAMs are black boxes to it, and
@@ -84,6 +85,6 @@ Fixes taken into the next runs: the unread reserved bits are listed under
 ``[[allow]]`` in ``signoff/fieldfare_hpf.toml``; the ECO stage repairs slew,
 capacitance, setup and hold on the routed block (r14). Open for the next
 floorplan run: soft blockages over the gap rows between columns, so that
-merge nodes stay in the hub or the east strip; SRAM clock pins on their
-own buffer instead of an existing leaf; delay on the ``core_rst_n`` path
-for removal in shift mode; and antenna repair with room for the diodes.
+merge nodes stay in the hub or the east strip (r15); repeaters on the
+clock tree's long upper wires; delay on the ``core_rst_n`` path for removal
+in shift mode; and antenna repair with room for the diodes.
