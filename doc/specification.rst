@@ -595,11 +595,14 @@ overflow there, about 200 in each outline. Global routing allows that
 residue and the detailed router reaches the pins from outside the macro.
 
 The flow's own repairs after global and detailed routing are off, because
-their incremental global routes looped on the residue. The ECO stage
-(``make eco``, ``flow/eco.tcl``) takes their place on the routed database.
-It extracts the parasitics in a session of its own (``flow/extract.tcl``),
-repairs slew, capacitance and setup at the slow corner, extracts again,
-repairs hold at the fast corner with the test pins free, and then routes
-the block again in full before the finishing steps add fill and write the
-GDS. Antennas are not repaired yet, because the diodes that the first
-attempts placed beside the gates in the dense hub stalled the router.
+their incremental global routes looped on the residue, and antennas are
+not repaired yet, because the diodes that the first attempts placed beside
+the gates in the dense hub stalled the router (runs r11, r12).
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) extracts the routed block in
+a session of its own (``flow/extract.tcl``), repairs slew, capacitance and
+setup at the slow corner and hold at the fast corner with the test pins
+free, and routes the block again in full. Its first run made the base worse
+(run r14): the repairs were sized on wires that the new route replaced.
+Until it repairs on the wires that stay, the finishing steps take the
+router's database, and ``make eco`` runs only on its own.

@@ -59,7 +59,10 @@ eco: route
 	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_CORNER=fast \
 	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco_hold.log 2>&1
 
-finish: eco
+# The finishing steps take the router's database: the ECO stage made the
+# base worse (run r14) and is run only on its own until it repairs on the
+# wires that stay
+finish: route
 	$(ORFS) $@
 
 flow-clean:

@@ -206,10 +206,30 @@ the global router's total; DRC counts the detailed router's violations.
      - 4 (shorts)
      - 38,246
      - 495,331
+   * - r14
+     - base
+     - ECO, GDS, whole sign-off
+     - -17.08
+     - signoff: 607 endpoints
+     - -0.94 ss, -0.38 ff
+     - 406
+     - 0
+     - not kept
+     - 498,370 (signoff, no taps)
+   * - r15
+     - base
+     - global route
+     - +0.30 (placement RC)
+     - 0
+     - -0.04 at ff
+     - 304 (185 in the final report)
+     - not routed
+     - not counted
+     - not counted
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
 ``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``,
 ``r09-west-hub.rst``, ``r10-bank-pairs.rst``, ``r11-tree-and-global-route.rst``,
-``r12-detailed-route.rst``, ``r13-first-signoff.rst``.
+``r12-detailed-route.rst``, ``r13-first-signoff.rst``, ``r14-eco.rst``, ``r15-gap-blockage.rst``.
 

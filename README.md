@@ -30,11 +30,11 @@ The block is not signed off. The base outline has been taken through the whole f
 
 ## Status
 
-Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes (the hub in the west column, runs r09 to r11), the clock trees with the SRAM clock pins on the register tree, detailed routing and GDS of the base, the ECO stage and hand-off scripts, and the first whole sign-off run of the base.
+Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes (the hub in the west column, runs r09 to r11), the clock trees with the SRAM clock pins on the register tree, detailed routing and GDS of the base, the hand-off views script, and the first whole sign-off run of the base.
 
 RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses of r13 come from placement and routing. After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
-Open, with figures and causes in `signoff/pending`: setup and hold after routing, slew and capacitance, clock slew at the typical corner, antennas, four router shorts, the reduced outline's detailed routing and sign-off, and the pin comparison on routed databases. The ECO stage (`make eco`) repairs timing, slew and capacitance on the routed database and routes it again; its run on the base is recorded in r14. The next floorplan run keeps the merge nodes out of the gaps between columns, gives each SRAM clock pin its own buffer and makes room for antenna diodes. The design is one flat level, so there is no hierarchy to time flat.
+Open, with figures and causes in `signoff/pending`: setup and hold after routing, slew and capacitance, clock slew at the typical corner and port-register skew, antennas, four router shorts (which LVS also sees), the reduced outline's detailed routing and sign-off, and the pin comparison on routed databases. The ECO stage (`make eco`) ran once on the routed base and made timing worse (run r14: setup -17.1 ns, though routing and LVS came out clean), because its repairs were sized on wires that its new route replaced; it stays out of `make finish` and `make signoff` until it repairs on the wires that stay. The next floorplan (run r15, now in `flow/`) keeps merge logic out of the gap between the centre and east columns, which removed the global-route overflow over the macros and gained 0.25 ns of placed setup; it has not been routed in detail yet, so the figures above are r13's. The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
@@ -62,4 +62,4 @@ The test command that CI runs:
     make ci
 <!-- /ci-command -->
 
-`make bench` runs the testbench under `signoff`, `make mutants` adds coverage and mutants, `make model` the protocol models, `make place VARIANT=base` (or `reduced`) the flow to placement, `make cts`, `make grt` and `make route` the later stages, `make eco` the ECO stage on the routed database, `make finish` the GDS, `make handoff` the hand-off views in `build/handoff-VARIANT`, `make early` the early sign-off on the placed database, and `make check-floorplan` the floorplan check. `make signoff` rebuilds both outlines from a clean checkout and runs `signoff run` on each, followed by the project's own checks (`scripts/own_checks`: scan shift, four-state simulation, floorplan and utilization, clock tree at both corners, and for the reduced outline the pin comparison). The design is one flat level, so there is no hierarchy to time flat. Build results go to `build/`, which may be a link to a cache folder.
+`make bench` runs the testbench under `signoff`, `make mutants` adds coverage and mutants, `make model` the protocol models, `make place VARIANT=base` (or `reduced`) the flow to placement, `make cts`, `make grt` and `make route` the later stages, `make eco` the ECO stage on the routed database (kept out of the default chain, run r14), `make finish` the GDS, `make handoff` the hand-off views in `build/handoff-VARIANT`, `make early` the early sign-off on the placed database, and `make check-floorplan` the floorplan check. `make signoff` rebuilds both outlines from a clean checkout and runs `signoff run` on each, followed by the project's own checks (`scripts/own_checks`: scan shift, four-state simulation, floorplan and utilization, clock tree at both corners, and for the reduced outline the pin comparison). The design is one flat level, so there is no hierarchy to time flat. Build results go to `build/`, which may be a link to a cache folder.
