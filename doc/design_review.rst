@@ -47,6 +47,8 @@ open.
      - West and east pins stay below 70% of the reduced core height.
      - The floorplan check on both placed outlines; the reduced outline's
        pin comparison with the base.
+       On the routed base the floorplan check finds every west and east
+       pin below 1,012.9 um (run r13); the reduced outline is not routed.
    * - DR-4
      - Sized from the first synthesis, the reduced outline could lose its
        north strip or no longer fit the north row.
@@ -86,6 +88,9 @@ open.
      - moderate
      - Every control pin's side is listed and counted in the budgets.
      - Placed and routed timing of the read-address path to the far macros.
+       Open: on the routed base (run r13) the read address to bank 3
+       (``addr1[0]``) has 10.6 ns of slew at ss, a net left without repair
+       after routing; it is not among the 20 worst setup paths.
    * - DR-8
      - A pair conflict delays a write by up to two edges, and the order
        contract needs the subtree flag to lag by at most one register a
@@ -134,6 +139,7 @@ open.
      - minor
      - Power and drop are judged at ``ss_100C_1v60``.
      - Sign-off ``ir`` check.
+       Run r13: 0.34% (5.5 mV) at ``ss_100C_1v60`` and 109.0 mW.
    * - R2-1
      - An asynchronous downlink reset changed the decoder's event inside the
        setup window of FIFO flip-flops that are not reset, so a half-written
