@@ -431,15 +431,14 @@ cells) is the netlist that both outlines implement. After freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
 The outline follows the final cell area (logic, taps, clock and repair
-buffers, no fill). The first whole run of the base (r13) holds 514,629 um2
-of it, against the 510,000 um2 that the layout was sized for, which puts
-the base at 40.4%. Derived again from 514,629 um2 by the rule below, the
-base core is 2,366.70 x 1,504.16 um (aspect 1.573) and the die 2,386.94 x
-1,525.92 um (3.642 mm2); the north strip is 78.88 um, and the reduced core
-is 2,366.70 x 1,425.28 um in a die of 2,386.94 x 1,447.04 um. The height
-is set by the reduced outline's least macro stack in both cases, so only
-the width follows the cell area. The ECO stage adds a few hundred cells,
-so the figure is taken again from the run that signs off.
+buffers, no fill). The best routed run of the base (r16) holds 513,681 um2
+of it (514,629 um2 in r13), against the 510,000 um2 that the layout was
+sized for, which puts the base at 40.3%. Derived again from 513,681 um2
+by the rule below, the base core is 2,365.32 x 1,504.16 um (aspect 1.573)
+and the die 2,385.56 x 1,525.92 um (3.640 mm2); the north strip is 78.88
+um, and the reduced core is 2,365.32 x 1,425.28 um in a die of 2,385.56 x
+1,447.04 um (3.452 mm2). The height is set by the reduced outline's least
+macro stack in both cases, so only the width follows the cell area.
 
 Floorplan
 =========

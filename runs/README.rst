@@ -226,10 +226,20 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - not counted
      - not counted
+   * - r16
+     - base
+     - GDS, whole sign-off
+     - -2.43
+     - signoff: 178 endpoints
+     - met ss, -0.10 ff
+     - 304 (allowed)
+     - 0
+     - 38,067
+     - 494,384 (signoff, no taps)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
 ``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``,
 ``r09-west-hub.rst``, ``r10-bank-pairs.rst``, ``r11-tree-and-global-route.rst``,
-``r12-detailed-route.rst``, ``r13-first-signoff.rst``, ``r14-eco.rst``, ``r15-gap-blockage.rst``.
-
+``r12-detailed-route.rst``, ``r13-first-signoff.rst``, ``r14-eco.rst``, ``r15-gap-blockage.rst``,
+``r16-signoff-gap-blockage.rst``.
