@@ -31,7 +31,7 @@ The block is not signed off. The base outline runs through the whole flow to GDS
 
 Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes (the hub in the west column, runs r09 to r11), the clock trees with the SRAM clock pins on the register tree, detailed routing and GDS of the base with clean DRC and LVS, the hand-off views script, and whole sign-off runs of the base (r13, r16).
 
-RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses of r13 come from placement and routing. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses of r13 and r16 trace to placement, the clock tree and unrepaired routed nets (see their records). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 Open, with figures and causes in `signoff/pending`: setup and hold after routing, slew and capacitance (the serializer outputs cross the die from the packer in the hub), clock slew at the typical corner, antennas, removal on `core_rst_n` in shift, the reduced outline's detailed routing and sign-off, the pin comparison on routed databases, and `make signoff` end to end from a clean checkout. The ECO stage (`make eco`) ran once, on the earlier route of r13, and made timing worse (run r14), because its repairs were sized on wires that its new route replaced; it stays out of `make finish` and `make signoff` until it repairs on the wires that stay. The design is one flat level, so there is no hierarchy to time flat.
 
