@@ -83,11 +83,19 @@ set_output_delay {*}$dl_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous reset pins: each is bounded to one core_clk period into its
 # synchronizers, with no hold check since the release is synchronized. The
-# input delays only give the timer a start; the bound replaces them.
-set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0.0 -clock dl_clk [get_ports dl_rst_n]
+# input delays only give the timer a start; the bound replaces them. The
+# flow also repairs the scan shift mode's removal checks, where test_mode
+# hands the reset pins to the flops and the tester times them like the other
+# inputs (shift mode SDC), so there the pins keep that timing.
+if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
+    set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+    set_input_delay 0.0 -clock dl_clk [get_ports dl_rst_n]
+    set_false_path -hold -from [get_ports {core_rst_n dl_rst_n}]
+} else {
+    set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$dl_outside 0.0 [get_ports dl_rst_n]
+}
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports {core_rst_n dl_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n dl_rst_n}]
 
 # Crossings between core_clk and dl_clk: every path into a synchronizer's
 # first stage (the FIFO's Gray write pointer, the downlink reset and its

@@ -119,11 +119,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # outlines, run r11). The detailed router reaches those pins from outside
 # the macro, so global routing goes on with that residue.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The flow's repair after global routing reroutes incrementally, and with
-# that residue the incremental route ran for over 15 minutes without end.
-# Slew, capacitance and timing are repaired by the ECO stage instead, on
-# extracted parasitics of the routed block.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics: slew, capacitance, setup and hold,
+# each followed by an incremental route of the changed nets. The wrapper in
+# flow/global_route.tcl lets those routes keep the macro-edge residue. Without
+# this repair the routed base had single wires of 4 mm, 1.8 mm of it on met1,
+# with 4.9 ns of slew at their loads (run r16); on r16's tree it inserted 257
+# buffers on 236 nets and 326 hold buffers in 10 minutes (run r17).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antennas are not repaired yet. After global routing, 1,924 diodes in the
 # base sent the incremental global route into a loop of over 15 minutes on
 # the macro-edge residue, and after detailed routing 1,407 diodes left over

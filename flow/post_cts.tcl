@@ -1,5 +1,6 @@
 # Timing repair after the tree, with port budgets against the built tree
 
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 attach_sram_clocks
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_roots.tcl

@@ -34,6 +34,24 @@ foreach inst $kept {
 
 scan_replace
 
+# The timer drops a replaced flop's pins from every exception that names
+# them, and an exception left with no endpoint covers every path from its
+# start: the bound and the hold waiver into the FIFO's read register (func
+# SDC) had become a bound on every path from dl_clk and a waiver of all its
+# hold checks (floorplan SDC of run r16). Those exceptions are reset and
+# the SDC is read again on the scan flops.
+proc reset_paths_from_clock {clock} {
+    set keys(-from) [get_clocks $clock]
+    set arg_error 0
+    set from [sta::parse_from_arg keys arg_error]
+    if {$arg_error} {
+        utl::error FLW 934 "no clock $clock to reset exceptions from"
+    }
+    sta::reset_path_cmd $from {} NULL all
+}
+reset_paths_from_clock dl_clk
+read_sdc $::env(FIELDFARE_SDC)
+
 foreach inst $kept {
     $inst setDoNotTouch 0
 }
