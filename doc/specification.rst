@@ -575,6 +575,16 @@ our own surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
 * The 64 head-buffer clock gates are clustered in groups of at most four
   within 250 um, so that no wire of their tree breaks the 0.75 ns slew
   limit.
+* Each leaf buffer, and each buffer that drives only leaf buffers, is
+  moved to the centre of the pins it drives when it stands more than 40 um
+  from it (``flow/clock_buffers.tcl``). The builder places its buffers at
+  the branch points of an H-tree: under the clock gates of ports 10 and 11
+  a leaf buffer sat up to 700 um from every register it drove, and a
+  level-6 buffer in the centre-east gap drove leaf buffers 1 mm away in the
+  west column, which clocked u_root's registers 1.4 ns after the mean (runs
+  r16, r18, r19). The global router keeps the clock layers only for nets
+  that drive buffers, so a long leaf net also ran on met1 and met2. Moved,
+  the long wire is on the net above, with one load, on met3 and met4.
 * A ``clkbuf_16`` is placed just inside the north edge at each clock pin.
   Without it the port's driver saw the whole wire down to the tree's root
   (1.29 ns of slew at ss in run r05).
@@ -593,15 +603,42 @@ edge count no vertical capacity, so each net to a pin on that edge adds one
 overflow there, about 200 in each outline. Global routing allows that
 residue and the detailed router reaches the pins from outside the macro.
 
-The flow's own repairs after global and detailed routing are off, because
-their incremental global routes looped on the residue, and antennas are
-not repaired yet, because the diodes that the first attempts placed beside
-the gates in the dense hub stalled the router (runs r11, r12).
+After global routing the flow repairs slew, capacitance, setup and hold
+on global-route parasitics, and routes the changed nets again
+incrementally with the same allowance for the macro-edge residue. Without
+that repair single routed wires reached 4 mm with 4.9 ns of slew (run r16).
+Antennas are repaired after global routing, by jumpers first, which lift
+the wire next to the gate to the layer above and need no cell, then by
+diodes with a 20% margin on the ratio (``flow/global_route.tcl``). Jumpers
+alone took 443 violations to 321 (run r19). The repair after detailed
+routing is off, since each of its rounds reroutes the block.
+
+Port buffers are placed at their pins before the repair after global
+placement (``flow/port_buffers.tcl``), so that the long wire between a
+port and the logic is an inner net that the repair buffers: the placer had
+left the serializer outputs' buffers in the hub, 1.7 mm from their pins
+(5.3 ns of slew at the ports, run r19). Each scan input gets a buffer at
+its pin when the chains are stitched.
+
+The flow reads the functional SDC with ``scan_en`` and ``test_mode`` left
+free, so that shift paths are repaired too, and with the reset pins timed
+as in the shift mode, so that their removal checks are seen. The flow's
+repairs still left one such miss, so after the tree and in the ECO stage
+``flow/removal.tcl`` puts delay cells ahead of any reset or set pin with
+less than 0.15 ns of removal slack (the reset synchronizer's flops missed
+by 0.67 ns in shift at ss without them, run r19). After the
+scan replacement (``flow/scan.tcl``) the exceptions that name the FIFO's
+read register are set again: the timer had dropped the replaced flops' pins
+from them, which left a bound on every ``dl_clk`` path and a waiver of all
+its hold checks (run r17).
 
 The ECO stage (``make eco``, ``flow/eco.tcl``) extracts the routed block in
-a session of its own (``flow/extract.tcl``), repairs slew, capacitance and
-setup at the slow corner and hold at the fast corner with the test pins
-free, and routes the block again in full. Its first run made the base worse
-(run r14): the repairs were sized on wires that the new route replaced.
-Until it repairs on the wires that stay, the finishing steps take the
-router's database, and ``make eco`` runs only on its own.
+a session of its own (``flow/extract.tcl``), repairs setup by sizing and
+pin swaps only, hold by delay cells, and removal on the reset pins by delay
+cells (``flow/removal.tcl``), with both corners loaded as in the flow. It
+legalizes only the new and resized cells and routes again only the nets on
+cells that changed or moved; every other wire stays. Wire repeaters are
+left out: sized on nets whose new pieces had no parasitics yet, they gave
+a ``clkbuf_1`` driving 1 pF (run r19e). Its first form (run r14) routed the whole
+block again and made timing worse, because its repairs were sized on wires
+that the new route replaced.

@@ -92,7 +92,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/density.tcl
 
 # Scan chains are stitched by location after global placement, so that
 # repair_design buffers the new nets and detailed placement legalizes them
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # Clock tree: the stock builder for the registers, then the SRAM clock pins
 # on its leaves and a buffer at each clock pin; timing is repaired in
@@ -126,9 +126,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # with 4.9 ns of slew at their loads (run r16); on r16's tree it inserted 257
 # buffers on 236 nets and 326 hold buffers in 10 minutes (run r17).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Antennas are not repaired yet. After global routing, 1,924 diodes in the
-# base sent the incremental global route into a loop of over 15 minutes on
-# the macro-edge residue, and after detailed routing 1,407 diodes left over
-# 1,100 violations that the router's next rounds did not clear (run r12).
-export SKIP_ANTENNA_REPAIR = 1
+# Antennas are repaired after global routing (jumpers, then diodes; see
+# flow/global_route.tcl). The repair after detailed routing stays off: each
+# round there reroutes the block's first passes.
+export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

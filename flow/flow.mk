@@ -38,26 +38,20 @@ endif
 synth floorplan place cts grt route: views $(FROZEN_NETLIST)
 	$(ORFS) $@
 
-# ECO stage on the routed database: a setup round at the slow corner with
-# slew and capacitance repair, then a hold round at the fast corner, both on
-# the extraction of the routed database. The setup round leaves the wires of
-# the nets it changed as they were, and an extraction of that database gave
-# a SPEF that the timer could not read (STA-1670), so the hold round reuses
-# the first one, where the nets of the new buffers count no wire. It
-# reads the router's database and writes the one that the finishing steps
-# take.
+# ECO stage on the routed database: one round of setup (sizing only), hold
+# and removal repair on the extraction of the routed database, both corners
+# loaded as in the flow, then a route of the changed nets only. The
+# extraction runs in a session of its own (flow/extract.tcl). It reads the
+# router's database and writes the one that the finishing steps take.
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 
 eco: route
-	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco_setup.spef \
+	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
-	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_setup.spef \
-	  ECO_OUT=$(FLOW_RESULTS)/5_4_eco_setup.odb ECO_CORNER=slow \
-	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_4_eco_setup.log 2>&1
-	ECO_IN=$(FLOW_RESULTS)/5_4_eco_setup.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_setup.spef \
-	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_CORNER=fast \
-	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco_hold.log 2>&1
+	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1
 
 # The finishing steps take the router's database: the ECO stage made the
 # base worse (run r14) and is run only on its own until it repairs on the

@@ -25,3 +25,22 @@ if {[info commands ::flow_global_route] eq ""} {
         ::flow_global_route {*}$args
     }
 }
+
+# Antenna repair after global routing: jumpers first, which lift the part
+# of a long lower-layer route next to the gate onto the layer above and need
+# no cell, then diodes for what is left, with a 20% margin on the ratio for
+# the detailed router's own choices. Jumpers alone took 443 violations to
+# 321 (run r19). Diodes in the hub had stalled the router when 1,924 went in
+# without the repair of long nets before them (run r12).
+if {[info commands ::flow_repair_antennas] eq ""} {
+    rename ::repair_antennas ::flow_repair_antennas
+    proc ::repair_antennas {args} {
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        if {"-ratio_margin" ni $args} {
+            lappend args -ratio_margin 20
+        }
+        ::flow_repair_antennas {*}$args
+    }
+}

@@ -1,6 +1,6 @@
 # Timing repair after the tree, with port budgets against the built tree
 
-source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
 attach_sram_clocks
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_roots.tcl
@@ -11,6 +11,8 @@ read_sdc $::env(FIELDFARE_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/removal.tcl
+repair_removal 0.15
 detailed_placement
 check_placement -verbose
 global_connect

@@ -174,6 +174,19 @@ foreach chain $chains {
         set previous [odb::dbNet_create $block "scan_in\[$index\]"]
         $input connect $previous
     }
+    # A buffer at the pin: the port drives no logic directly (the hold
+    # repair had buffered most scan inputs but left two on the first flop's
+    # mux, run r18)
+    lassign [$input getFirstPinLocation] placed pin_x pin_y
+    set core [$block getCoreArea]
+    set pin_x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], $pin_x))}]
+    set pin_y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], $pin_y))}]
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    $input_buffer setLocation $pin_x $pin_y
+    $input_buffer setPlacementStatus PLACED
+    [$input_buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$input_buffer findITerm X] connect $previous
     # Each chain's shift enable gets its own buffer at the chain's centre, so
     # that repair_design builds a local tree for each chain. One net to all
     # 10,000 SCE pins came out as a daisy chain of buffers some 20 ns long.

@@ -1,0 +1,143 @@
+# Clock tree buffers at the centre of what they drive
+
+# The tree builder places its buffers at the branch points of an H-tree,
+# which need not lie near the sinks below them. Two cases seen on the base:
+#
+# * Under each head-buffer clock gate the registers of ports 10 and 11 lie
+#   in two groups on either side of a macro, and leaf buffers sat up to
+#   700 um from every register they drove (runs r16, r18). The global router
+#   keeps the clock layers (met3 and met4) only for clock nets that drive
+#   buffers and routes leaf nets with the signals, so those nets ran up to
+#   1.3 mm on met1 and gave up to 1.25 ns of clock slew at the typical
+#   corner against 150 ps.
+# * A level-6 buffer of the register tree stood in the gap east of the
+#   centre column and drove leaf buffers 1 mm away in the west column: 4.2
+#   mm of wire, 0.88 pF, 1.28 ns of slew at ss and 1.25 ns of delay in the
+#   leaf buffers below it, which clocked u_root's registers 1.4 ns after the
+#   registers' mean arrival (run r19).
+#
+# Each leaf buffer, and then each buffer that drives leaf buffers only, is
+# moved to the centre of the pins it drives when it stands more than 40 um
+# from it, so that the long wire is on the net above it with one load. The
+# levels above keep the builder's places, which set its balance.
+# The builder's dummy loads (cells with no output net) move with their
+# buffer. Detailed placement legalizes the moved cells afterwards.
+
+# A dummy load of the tree builder: a cell whose outputs drive nothing
+proc dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A leaf buffer drives registers, clock gates and dummy loads only
+proc leaf_buffer {inst} {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock] || !([$master isSequential] || [dummy_load [$load getInst]])} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# One pass over the clock nets, for leaf nets (level 0) or the nets that
+# drive leaf buffers (level 1); returns the number of buffers moved
+proc centre_clock_buffers {limit_um level} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} continue
+        set buffer [$driver getInst]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
+        # The net drives registers, clock gates and clock buffers only
+        set inside 1
+        set loads 0
+        set dummies {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                set inside 0
+                break
+            }
+            if {![$master isSequential] && [dummy_load $inst]} {
+                lappend dummies $inst
+                continue
+            }
+            if {$level == 0 ? ![$master isSequential] : ![leaf_buffer $inst]} {
+                set inside 0
+                break
+            }
+            lassign [$sink getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        if {!$inside || $loads < 2} continue
+        set x [expr {int($sum_x / $loads)}]
+        set y [expr {int($sum_y / $loads)}]
+        set box [$buffer getBBox]
+        set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) <= $limit} continue
+        # The centre must lie in the core and off the macros
+        set free [expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}]
+        foreach macro $macros {
+            if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            utl::info FLW 951 "[$buffer getName] stays: the centre of its $loads loads lies on a macro or outside the core"
+            continue
+        }
+        set distance [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+        set dx [expr {$x - $buffer_x}]
+        set dy [expr {$y - $buffer_y}]
+        foreach inst [concat [list $buffer] $dummies] {
+            lassign [$inst getLocation] inst_x inst_y
+            $inst setLocation [expr {$inst_x + $dx}] [expr {$inst_y + $dy}]
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+        utl::info FLW 952 "[$buffer getName] moved [format %.0f $distance] um to the centre of its $loads loads"
+    }
+    return $moved
+}
+
+set total 0
+foreach level {0 1} {
+    incr total [centre_clock_buffers 40 $level]
+}
+utl::info FLW 953 "$total clock buffers moved to the centre of their loads"

@@ -1,0 +1,4 @@
+# Before the repair after global placement: scan chains by location, then
+# the port buffers at their pins, so that the repair buffers the nets of both
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
