@@ -44,19 +44,22 @@ synth floorplan place cts grt route: views $(FROZEN_NETLIST)
 # extraction runs in a session of its own (flow/extract.tcl). It reads the
 # router's database and writes the one that the finishing steps take.
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
+ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 
 eco: route
+	$(MAKE) --no-print-directory $(ECO_DONE)
+
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/removal.tcl
 	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
 	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1
+	touch $@
 
-# The finishing steps take the router's database: the ECO stage made the
-# base worse (run r14) and is run only on its own until it repairs on the
-# wires that stay
-finish: route
+# The finishing steps take the ECO stage's database
+finish: eco
 	$(ORFS) $@
 
 flow-clean:

@@ -236,10 +236,42 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 38,067
      - 494,384 (signoff, no taps)
+   * - r17
+     - base
+     - global route (r16's tree)
+     - -2.25 (-0.92 core_clk)
+     - flow: 16 endpoints
+     - +0.10 (margin)
+     - 232
+     - not routed
+     - not counted
+     - not counted
+   * - r18
+     - base
+     - make signoff, clean checkout
+     - -1.24
+     - signoff: 32 endpoints
+     - +0.07 (tt)
+     - 246 (trial), allowed
+     - 0
+     - 38,425
+     - 499,575 (signoff, no taps)
+   * - r19
+     - base
+     - GDS, ECO (r19f), partial sign-off
+     - -1.05; -0.76 after the ECO
+     - signoff: 27; 22 after the ECO
+     - removal -0.67; met after the ECO
+     - 246 (allowed)
+     - 0
+     - not counted
+     - not counted
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
 ``r06-global-route.rst``, ``r07-channel-blockages.rst``, ``r08-taller-s-channel.rst``,
 ``r09-west-hub.rst``, ``r10-bank-pairs.rst``, ``r11-tree-and-global-route.rst``,
 ``r12-detailed-route.rst``, ``r13-first-signoff.rst``, ``r14-eco.rst``, ``r15-gap-blockage.rst``,
-``r16-signoff-gap-blockage.rst``.
+``r16-signoff-gap-blockage.rst``,
+``r17-repair-after-global-route.rst``, ``r18-make-signoff.rst``,
+``r19-antenna-jumpers-and-eco.rst``.

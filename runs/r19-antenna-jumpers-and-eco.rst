@@ -68,3 +68,17 @@ routed database and extraction.
 
    setup             9 endpoints on the flow's extraction; 8 cells sized up, 1 pin swap
    hold              8 endpoints; 7 delay cells
+   removal           2 reset pins of the reset synchronizer; 1 delay cell
+   routed again      15 cells new or resized, 38 nets; detailed route to 0 violations
+   signoff slack     setup/func/ss -0.762 ns (22 endpoints; r19 before the ECO: -1.045, 27);
+                     hold met (+0.073 ns); removal met
+   signoff routing   pass (0 violations)
+   signoff antenna   325 nets; electrical 302 slew pins at ss (r19: 312)
+
+This form improves every timing figure it touches and leaves the routing
+clean, so ``make finish`` now takes the ECO stage's database. The worst
+setup path is the same (level-1 node 5 to level-2 node 2 and back, with the
+hold delay cell at its end), and the ECO leaves it: sizing alone does not
+recover the wire. ``insert_buffer`` stopped with a segmentation fault in
+this session when it put in the removal delay cell, so ``flow/removal.tcl``
+makes that cell with odb calls.
