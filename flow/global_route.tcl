@@ -41,6 +41,17 @@ if {[info commands ::flow_repair_antennas] eq ""} {
         if {"-ratio_margin" ni $args} {
             lappend args -ratio_margin 20
         }
-        ::flow_repair_antennas {*}$args
+        set result [::flow_repair_antennas {*}$args]
+        # The diodes load the nets they sit on: after the repair put 2,100
+        # of them in, 532 pins broke the slew limit at ss against 335
+        # without them (run r20). Slew and capacitance are repaired again
+        # on global-route parasitics, with a margin, and the changed nets
+        # routed again.
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
+        detailed_placement
+        global_route -end_incremental
+        return $result
     }
 }
