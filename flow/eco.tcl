@@ -55,11 +55,14 @@ repair_timing -hold -hold_margin 0.05 -verbose
 source $root/flow/removal.tcl
 repair_removal 0.15 0
 
-# New and resized cells are legalized; every other cell stays put
+# New and resized cells are legalized; every other cell stays put and
+# keeps its placement status (the macros are FIRM)
 set changed {}
+set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+        lappend status [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
     } else {
         lappend changed $inst
@@ -67,8 +70,9 @@ foreach inst [$block getInsts] {
 }
 source $root/flow/padding.tcl
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach entry $status {
+    lassign $entry inst kept
+    $inst setPlacementStatus $kept
 }
 check_placement
 
