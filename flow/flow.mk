@@ -35,8 +35,21 @@ $(FROZEN_NETLIST):
 	$(MAKE) --no-print-directory VARIANT=base synth
 endif
 
+# ORFS copies the frozen netlist into the reduced outline's results with
+# its own date, older than the canonicalized RTL that it writes beside it,
+# so that each later ORFS call built the reduced outline again from
+# synthesis (run r18's make signoff). The copy is dated like that RTL.
+ifeq ($(VARIANT),reduced)
+DATE_NETLIST = n=$(FLOW_RESULTS)/1_2_yosys.v; r=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil; \
+	if [ -f $$n ] && [ -f $$r ] && [ $$n -ot $$r ]; then touch -r $$r $$n; fi
+else
+DATE_NETLIST = true
+endif
+
 synth floorplan place cts grt route: views $(FROZEN_NETLIST)
+	$(DATE_NETLIST)
 	$(ORFS) $@
+	$(DATE_NETLIST)
 
 # ECO stage on the routed database: one round of setup (sizing only), hold
 # and removal repair on the extraction of the routed database, both corners
@@ -60,6 +73,7 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 
 # The finishing steps take the ECO stage's database
 finish: eco
+	$(DATE_NETLIST)
 	$(ORFS) $@
 
 flow-clean:
