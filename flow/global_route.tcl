@@ -48,8 +48,8 @@ if {[info commands ::flow_repair_antennas] eq ""} {
         # on global-route parasitics, with a margin, and the changed nets
         # routed again.
         estimate_parasitics -global_routing
-        global_route -start_incremental
         repair_design -slew_margin 20 -cap_margin 20 -verbose
+        global_route -start_incremental
         detailed_placement
         global_route -end_incremental
         return $result
