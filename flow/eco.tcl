@@ -93,7 +93,48 @@ foreach net [dict values $touched] {
 utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
-detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
+
+# The detailed route of the changed nets can stop on pins of nets that it
+# did not touch, which have lost their access point (DRT-1231, seen on run
+# r21's ECO round). The nets on those pins' cells lose their wires too, are
+# routed again globally, and the detailed route runs again, at most twice.
+proc route_changed_nets {drc_file} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+        set text [utl::redirectStringEnd]
+        puts -nonewline $text
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $attempt == 3} {
+            error "ECO detailed route failed: $message"
+        }
+        global_route -start_incremental
+        set nets 0
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "ECO detailed route: no cell for pin $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr nets
+                }
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        global_route -end_incremental
+        utl::info FLW 962 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $nets nets on their cells routed again"
+    }
+}
+route_changed_nets $::env(ECO_OUT).drc.rpt
 check_antennas
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect

@@ -266,6 +266,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - not counted
      - not counted
+   * - r20
+     - base
+     - GDS after the ECO, whole sign-off
+     - -1.43
+     - signoff: 22 endpoints
+     - +0.067 (ff)
+     - 265 (allowed)
+     - 0
+     - 40,839
+     - 508,620 (signoff, no taps)
+   * - r21
+     - base
+     - GDS without the ECO (r21n), whole sign-off
+     - -2.08
+     - signoff: 59 endpoints
+     - removal -0.62 (shift)
+     - 265 (allowed)
+     - 0
+     - 41,043
+     - 512,567 (signoff, no taps)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -274,4 +294,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r12-detailed-route.rst``, ``r13-first-signoff.rst``, ``r14-eco.rst``, ``r15-gap-blockage.rst``,
 ``r16-signoff-gap-blockage.rst``,
 ``r17-repair-after-global-route.rst``, ``r18-make-signoff.rst``,
-``r19-antenna-jumpers-and-eco.rst``.
+``r19-antenna-jumpers-and-eco.rst``, ``r20-clock-buffers-diodes-eco.rst``,
+``r21-repair-after-diodes.rst``.
