@@ -639,6 +639,9 @@ cells (``flow/removal.tcl``), with both corners loaded as in the flow. It
 legalizes only the new and resized cells and routes again only the nets on
 cells that changed or moved; every other wire stays. Wire repeaters are
 left out: sized on nets whose new pieces had no parasitics yet, they gave
-a ``clkbuf_1`` driving 1 pF (run r19e). Its first form (run r14) routed the whole
+a ``clkbuf_1`` driving 1 pF (run r19e). Where the detailed route stops on
+pins that lost their access point (DRT-1231), the nets on those pins' cells
+are routed again; a round that still ends with violations writes no
+database, and the finishing steps take the router's (run r21). Its first form (run r14) routed the whole
 block again and made timing worse, because its repairs were sized on wires
 that the new route replaced.

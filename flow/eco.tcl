@@ -135,6 +135,15 @@ proc route_changed_nets {drc_file} {
     }
 }
 route_changed_nets $::env(ECO_OUT).drc.rpt
+
+# The round stands only if the router closed: a database with violations
+# is not written (run r21's round ended at 609 shorts after the retry)
+set report [open $::env(ECO_OUT).drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$violations} {
+    error "ECO detailed route ended with $violations violations; see $::env(ECO_OUT).drc.rpt"
+}
 check_antennas
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect

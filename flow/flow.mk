@@ -55,7 +55,9 @@ synth floorplan place cts grt route: views $(FROZEN_NETLIST)
 # and removal repair on the extraction of the routed database, both corners
 # loaded as in the flow, then a route of the changed nets only. The
 # extraction runs in a session of its own (flow/extract.tcl). It reads the
-# router's database and writes the one that the finishing steps take.
+# router's database and writes the one that the finishing steps take. A
+# round whose route does not close leaves the router's database in place,
+# says so, and writes 5_5_eco.failed beside it (run r21's round did not).
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -66,9 +68,14 @@ eco: route
 $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/removal.tcl
 	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
-	ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	rm -f $(FLOW_RESULTS)/5_5_eco.failed
+	if ! ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
-	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1
+	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
+	  echo "eco: the ECO round did not close ($$(tail -n 1 $(ECO_LOGS)/5_5_eco.log));" \
+	    "the finishing steps take the router's database" | tee $(FLOW_RESULTS)/5_5_eco.failed; \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
 	touch $@
 
 # The finishing steps take the ECO stage's database

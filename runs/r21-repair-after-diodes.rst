@@ -44,5 +44,11 @@ Figures: 41,043 placed cells, 512,567 um2 of cells, wire 2.489 m, power
 The repair after the diodes removes most slew misses (532 to 97) but costs
 setup: its buffers on the SRAM write-data nets of bank 5 lengthen the path
 from port 10's ingress, and without the ECO round the removal miss is back.
-The ECO stage now meets DRT-1231 by taking the nets of the named pins' cells
-off, routing them again globally, and running the detailed route again.
+The ECO stage was then given a retry for DRT-1231: the nets of the named
+pins' cells lose their wires, are routed again globally, and the detailed
+route runs again. On r21 the retry ran past the error but ended at 609
+violations (shorts on met2 and met4) after all its iterations, 38 minutes
+in all on 4 threads, so that database is not used. The ECO stage now counts
+the violations in its router report (609 on this report, 0 on r20's) and
+stops without writing a database when any are left; ``make eco`` then
+keeps the router's database, says so, and writes ``5_5_eco.failed``.

@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline as routed, run r20: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r20-base-routed.png)
 
-The block is not signed off. `make signoff` has run end to end from a clean checkout (run r18, commit `0dd8389`): synthesis, scan, floorplan, grid, placement, trees, routing, GDS, hand-off views, `signoff run` and the project's own checks, SIGNOFF FAIL with 24 checks passing. The flow has since gained clock buffers at the centre of their loads, port buffers at their pins, antenna repair, removal delay cells and an ECO stage on the routed database; with it the base (run r20, commit `42243c1`, the same ORFS targets and ECO sessions run stage by stage) passes 24 checks, among them function, equivalence, crossings, placement, grid, routing, DRC, LVS, power, static drop and the constraints, and misses setup by 1.43 ns at ss on 22 endpoints, slew on 532 pins, clock slew at tt on one pin and antennas on 68 nets. The reduced outline's first detailed route and sign-off come from run r18's `make signoff` (see below). The figures come from the runs named in the table; `runs/README.rst` has the run table and a record of each run.
+The block is not signed off. `make signoff` has run end to end from a clean checkout (run r18, commit `0dd8389`): synthesis, scan, floorplan, grid, placement, trees, routing, GDS, hand-off views, `signoff run` and the project's own checks, SIGNOFF FAIL with 24 checks passing. The flow has since gained clock buffers at the centre of their loads, port buffers at their pins, antenna repair, removal delay cells and an ECO stage on the routed database; with it the base (run r20, commit `42243c1`, the same ORFS targets and ECO sessions run stage by stage) passes 24 checks, among them function, equivalence, crossings, placement, grid, routing, DRC, LVS, power, static drop and the constraints, and misses setup by 1.43 ns at ss on 22 endpoints, slew on 532 pins, clock slew at tt on one pin and antennas on 68 nets. The reduced outline was routed and signed off once, by run r18's `make signoff` on commit `0dd8389`: SIGNOFF FAIL with 22 checks passing, failing on the frozen netlist (its scan chains are stitched by location and so differ from the base's), on 6 router shorts at bank 3's macro, and open on timing, slew, clock slew and antennas (`runs/r18-reduced.rst`). The figures come from the runs named in the table; `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
@@ -23,9 +23,9 @@ The block is not signed off. `make signoff` has run end to end from a clean chec
 | Antennas | none | 68 nets (401 before the repair) | r20, r18 |
 | Slew and capacitance | 0.75 ns, Liberty limits | 532 pins over slew, worst at antenna diodes (3.6 ns), 17 over capacitance at ss | r20 |
 | Clock tree | sharp edges, registers at ports near the mean | clock slew 473 ps at tt (limit 150) on 1 of 8,439 pins; port skew 0.56 ns, met; own check at ss and ff met | r20, `clock_tree.tcl` |
-| West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; compared on the placed databases | r10, floorplan check |
+| West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; 544 west and 34 east pins at the base's coordinates and layer on the routed databases | r18, `pins_match.tcl` |
 | Static IR drop | 3% per rail at ss | 0.34% (5.4 mV) at 108.9 mW | r20 |
-| Sign-off | SIGNOFF PASS in both outlines | base: not signed off, 24 checks pass; reduced: see status | r20, r18 |
+| Sign-off | SIGNOFF PASS in both outlines | base: not signed off, 24 checks pass; reduced: SIGNOFF FAIL, 22 checks pass | r20, r18 |
 
 ## Status
 
@@ -33,7 +33,7 @@ Closed: the specification and interface, the design review table, the protocol m
 
 RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses trace to placement, the clock tree and routed wires (see the run records). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
-Open, with figures and causes in `signoff/pending`: setup at ss (the round trip between level-1 node 5 in the east strip and level-2 node 2 in the hub, ending in a hold delay cell), slew and capacitance, clock slew at the typical corner on one pin, antennas, the reduced outline's sign-off, the pin comparison on routed databases, and `make signoff` end to end on the flow's latest commits (r20 ran the same targets stage by stage). The design is one flat level, so there is no hierarchy to time flat.
+Open, with figures and causes in `signoff/pending`: setup at ss (the round trip between level-1 node 5 in the east strip and level-2 node 2 in the hub, ending in a hold delay cell), slew and capacitance, clock slew at the typical corner on one pin, antennas, the reduced outline (frozen netlist, shorts at bank 3, timing), an ECO round that does not close (run r21: the ECO stage then keeps the router's database), and `make signoff` end to end on the flow's latest commits (r20 ran the same targets stage by stage). The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
