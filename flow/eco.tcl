@@ -130,7 +130,7 @@ proc route_changed_nets {drc_file} {
                 $iterm connect $net
             }
         }
-        global_route -end_incremental
+        global_route -end_incremental -congestion_report_file $drc_file.congestion-$attempt.rpt
         utl::info FLW 962 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $nets nets on their cells routed again"
     }
 }

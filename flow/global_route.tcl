@@ -51,7 +51,8 @@ if {[info commands ::flow_repair_antennas] eq ""} {
         repair_design -slew_margin 20 -cap_margin 20 -verbose
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental
+        global_route -end_incremental \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
         return $result
     }
 }
