@@ -88,3 +88,10 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# base outline, fixed at RTL freeze: 40% of the core less the macros for the
+# final cell area then (513,681 um2 with taps) at aspect 1.57, die
+# 2,385.56 x 1,525.92 um; the reduced outline is smaller
+[[goal]]
+figure = "die_area_um2"
+max = 3640200
