@@ -5,8 +5,12 @@ attach_sram_clocks
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_roots.tcl
 
-# The SDC measures the registers' mean clock arrival once the tree exists
+# Propagated clocks for the balance, then the SDC again for the port budgets,
+# which it takes from the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
+read_sdc $::env(FIELDFARE_SDC)
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+detailed_placement
 read_sdc $::env(FIELDFARE_SDC)
 estimate_parasitics -placement
 

@@ -35,7 +35,7 @@ proc attach_sram_clocks {} {
     set block [ord::get_db_block]
     set leaves {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} continue
+        if {![string match clkbuf_leaf_*_core_clk* [$inst getName]]} continue
         lappend leaves $inst
     }
     if {![llength $leaves]} {
