@@ -39,23 +39,39 @@ check-floorplan: place
 ci: mutants
 	$(MAKE) VARIANT=base early check-floorplan
 
-# Hand-off views of one routed outline: timing views and parasitics per
-# corner, each corner in a session of its own, then GDS, SDC and pin file
+# Hand-off views of one routed outline, from the final database, GDS, pin
+# file and scan chains. The flow runs only when one of those is missing; the
+# views are written again whenever an input is newer than their checksum list.
 HANDOFF = build/handoff-$(VARIANT)
+HANDOFF_THREADS = 4
+HANDOFF_INPUTS = $(FINAL_ODB) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/fieldfare_hpf_$(VARIANT).pins \
+	$(FLOW_RESULTS)/scan_chains.txt
 
-handoff: finish
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF_INPUTS) &:
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) finish
+
+# Timing views and parasitics, one session for each corner and mode. With
+# several corners loaded, the fast view would take the slow corner's
+# clock-to-output and hide hold misses at the top.
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_INPUTS) scripts/views/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF)
 	for corner in slow typical fast; do \
-	  scripts/views/handoff.tcl $(FINAL_ODB) $(HANDOFF) $$corner || exit 1; \
+	  for mode in func shift; do \
+	    HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/views/handoff.tcl $(FINAL_ODB) $(HANDOFF) $$corner $$mode || exit 1; \
+	  done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/fieldfare_hpf.gds
-	cp $(FLOW_RESULTS)/fieldfare_hpf_$(VARIANT).pins $(HANDOFF)/
+	cp $(FLOW_RESULTS)/fieldfare_hpf_$(VARIANT).pins $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # Everything from a clean checkout to the sign-off of the base outline, then
 # the reduced outline from the frozen base netlist
 signoff: signoff-base signoff-reduced
 
 signoff-base signoff-reduced: signoff-%:
-	$(MAKE) VARIANT=$* handoff
+	$(MAKE) VARIANT=$* finish handoff
 	signoff run $(SIGNOFF_CONFIG) -D variant=$* --out build/signoff/$*; \
 	  verdict=$$?; scripts/own_checks $* && exit $$verdict

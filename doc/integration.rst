@@ -2,25 +2,172 @@
 Fieldfare-HPF Integration Notes
 =====================================
 
-``fieldfare_hpf`` is delivered as one flat sky130hd block in two outlines,
-base and reduced, built from the same frozen netlist. Integrators get the
-block's ports and pin positions, its two clocks, 16 scan chains and the
-hand-off views of each outline: GDS, LEF, Liberty, netlist, SPEF and SDC.
-The ports and their behaviour are specified in the Fieldfare-HPF Interface
-Specification. The pin file of each outline lists every pin with its edge,
-layer and centre, west and east pins from the south and north pins from
-the west.
+``fieldfare_hpf`` is one flat sky130hd block with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is delivered in two
+outlines, base and reduced, built from the same frozen netlist. The reduced
+outline exists because the downlink receiver to our north needs room for a
+redundant lane, and chip integration picks the outline that fits. The ports
+and their behaviour are specified in the Fieldfare-HPF Interface
+Specification, and the files of each hand-off with their checksums are
+listed in the Fieldfare-HPF Hand-off Manifest.
+
+The block is not signed off yet. The figures below come from the best
+routed database of each outline: run r20 (commit ``42243c1``) for the base
+and run r18 (commit ``0dd8389``) for the reduced outline, which is its only
+whole run. The hand-off views were written from those two databases.
+
+Outlines
+========
+
+Both outlines keep the same width, the same macro positions measured from
+the south edge and the same west and east pins. The reduced outline loses
+the north strip above the macros, so its north edge is 78.88 um lower. Its
+placement, clock trees and routing are its own, which is why it has its
+own timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Reduced
+   * - die (origin at the lower-left corner)
+     - 2,380.04 x 1,525.92 um
+     - 2,380.04 x 1,447.04 um
+   * - core
+     - 2,359.80 x 1,504.16 um
+     - 2,359.80 x 1,425.28 um
+   * - west and east pins
+     - 544 west, 34 east
+     - the same coordinates and layers
+   * - north pins
+     - 54, on the north edge
+     - the same order and x, 78.88 um lower
+   * - supply pins, each of ``VDD`` and ``VSS``
+     - 55 on each of the west and east edges
+     - 52 on each edge
+   * - placed cells
+     - 40,839 (r20)
+     - 38,760 (r18)
+   * - ``core_clk`` mean arrival at ss, tt, ff
+     - 4.24, 2.41, 1.59 ns (r20)
+     - 4.74, 2.70, 1.77 ns (r18)
+   * - ``dl_clk`` mean arrival at ss, tt, ff
+     - 1.53, 0.87, 0.59 ns (r20)
+     - 1.51, 0.86, 0.58 ns (r18)
+   * - worst setup slack at ss, worst hold slack
+     - -1.43 ns, +0.067 ns at ff (r20)
+     - -1.71 ns, +0.035 ns (r18)
+
+The abstract obstructs every layer from the wells to met5 over the whole
+die, so no top-level wire may cross the block. The top routes around it
+and reaches the pins from outside the die edge.
 
 Pins
 ====
 
-Cluster inputs and throttles are on the west edge, the serializer word on
-the east edge, and the downlink, clocks, resets and test pins on the north
-edge. West and east pins stay below 70% of the reduced edge, so they have
-exactly the same coordinates in both outlines. North pins keep their order
-and x position and move down with the north edge of the reduced outline.
-``scripts/checks/pins_match.tcl BASE.odb REDUCED.odb`` compares the two
-databases and fails on any difference.
+Each outline's pin file lists every signal pin with its edge, its index
+along the edge, its layer and its centre in um from the die's lower-left
+corner. West and east pins are listed from the south and north pins from
+the west. That order is the order that the neighbours must follow. Copies
+of both pin files are kept in the repository under ``flow/pins``, so that
+the neighbours can be placed before a hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer, shape
+     - Order
+     - Span (base)
+   * - west
+     - met3, 1.5 x 0.3 um
+     - port 0 to 15 from the south, each as ``cl_valid[p]``,
+       ``cl_data[32p]`` to ``cl_data[32p+31]``, ``cl_throttle[p]`` on a
+       1.36 um pitch, one group about every 62 um
+     - 29.58 to 1,004.70 um
+   * - east
+     - met3, 1.5 x 0.3 um
+     - ``ser_data[0]`` to ``ser_data[31]``, ``ser_valid``, ``ser_start``
+       from the south, 1.36 um pitch
+     - 701.42 to 746.30 um
+   * - north
+     - met2, 0.28 x 1.5 um
+     - from the west ``dl_clk``, ``dl_rst_n``, ``dl_data[0]`` to
+       ``dl_data[15]``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]`` on a 1.84 um pitch with one more pitch after
+       ``dl_clk``, then ``core_clk`` alone
+     - 14.95 to 112.47 um, ``core_clk`` at 851.69 um
+
+West and east pins stay below 1,012.93 um, 70% of the reduced die height,
+so they hold in both outlines. ``scripts/checks/pins_match.tcl BASE.odb
+REDUCED.odb`` compares the two databases and fails on any difference. On
+the routed databases of run r18 it found all 544 west and 34 east pins at
+the base's coordinates and layer, and the 54 north pins in the same order.
+
+Port budgets
+============
+
+A port budget counts from the clock edge at the register nearest the
+mean arrival of the block's registers, not from the clock pin. An input
+budget is the latest time after that edge at which the input may arrive at
+the pin. An output budget is the time that the outside needs before the
+next edge. The earliest side is 0 ns on every port, so no input may change
+before that edge. Sign-off holds the block to these budgets at every corner
+with every input driven by ``sky130_fd_sc_hd__buf_4``, clocks included, and
+with the loads below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+   * - ``cl_valid[15:0]``, ``cl_data[511:0]``
+     - ``core_clk``
+     - input 4.4 ns
+     - input 10 ns
+   * - ``cl_throttle[15:0]``
+     - ``core_clk``
+     - output 5.6 ns, 20 fF
+     - output 10 ns
+   * - ``ser_data[31:0]``, ``ser_valid``, ``ser_start``
+     - ``core_clk``
+     - output 5.0 ns, 10 fF
+     - output 10 ns
+   * - ``dl_data[15:0]``
+     - ``dl_clk``
+     - input 12.5 ns
+     - input 10 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - input 4.4 ns, output 5.0 ns, 10 fF
+     - 10 ns each
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``dl_clk``
+     - input 4.4 ns, output 5.0 ns, 10 fF
+     - 10 ns each
+   * - ``core_rst_n``
+     - none in functional mode, ``core_clk`` in shift
+     - asynchronous
+     - input 10 ns
+   * - ``dl_rst_n``
+     - none in functional mode, ``dl_clk`` in shift
+     - asynchronous
+     - input 10 ns
+   * - ``scan_en``, ``test_mode``
+     -
+     - held low
+     - held high
+
+Because the budgets count from the mean register, the top must see the
+block's insertion delay. At ss in run r20 an input on ``cl_data`` may
+arrive as late as 4.24 + 4.4 = 8.64 ns after the edge at the ``core_clk``
+pin, and ``ser_data`` is valid by 4.24 + 12.475 - 5.0 = 11.72 ns. The
+registers on port paths sit within 0.33 ns of the mean at ss in functional
+mode (limit 0.5 ns) and within 0.56 ns in shift (limit 1.2 ns).
 
 Clocks
 ======
@@ -33,30 +180,65 @@ Clocks
      - Scan shift
      - Sinks
    * - ``core_clk``
-     - 80.16 MHz (12.475 ns)
+     - 80.16 MHz (12.475 ns), setup uncertainty 0.35 ns
      - 25 MHz (40 ns)
-     - every register but the downlink side, and both clock pins of each SRAM
+     - every register but the downlink side, and both clock pins of each
+       SRAM
    * - ``dl_clk``
-     - 40.08 MHz (24.95 ns), asynchronous to ``core_clk``
+     - 40.08 MHz (24.95 ns), asynchronous to ``core_clk``, setup
+       uncertainty 0.75 ns
      - 25 MHz (40 ns)
      - downlink decoder, counters and the FIFO write side
 
-``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]`` reports
-the insertion delay, skew and worst clock-pin slew of both trees at one
-corner (``slow``, ``fast`` or ``typical``) per run. It fails when a pin
-of either tree is over the SDC's ``set_max_transition``, or over 150 ps at
-the typical corner. Without a SPEF it estimates wires from the placement.
+The hold uncertainty is 0.05 ns on both clocks. Each clock pin drives a
+``clkbuf_16`` placed just inside the north edge, so the pin presents about
+10 fF at every corner. The timing views carry each tree's insertion delay
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock
+pin, so a top-level tree builder can balance the block against its own
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - ``core_clk`` at ss, tt, ff
+     - ``dl_clk`` at ss, tt, ff
+   * - base (r20)
+     - 3.09 to 4.75, 1.77 to 2.69, 1.18 to 1.76 ns
+     - 1.40 to 1.55, 0.80 to 0.89, 0.54 to 0.60 ns
+   * - reduced (r18)
+     - 2.94 to 5.56, 1.69 to 3.18, 1.13 to 2.06 ns
+     - 1.35 to 1.50, 0.77 to 0.85, 0.52 to 0.58 ns
+
+``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]``
+reports the insertion delay, skew and worst clock-pin slew of both trees
+at one corner (``slow``, ``fast`` or ``typical``) per run. It fails when a
+pin of either tree is over the SDC's ``set_max_transition``, or over
+150 ps at the typical corner. Without a SPEF it estimates wires from the
+placement.
+
+Resets
+======
+
+``core_rst_n`` and ``dl_rst_n`` are active low, asserted asynchronously and
+released through reset synchronizers inside the block, so the top needs no
+timing relation between a reset pin and either clock. Their minimum length
+and their effect are given in the Fieldfare-HPF Interface Specification,
+section Resets. Inside the block each reset pin reaches its synchronizers
+within one ``core_clk`` period. In scan shift ``test_mode`` bypasses the
+synchronizers and the pins drive the flops directly, so the tester times
+them like any other input and must hold both high while shifting.
 
 Scan chains
 ===========
 
 Every register is a scan flip-flop except the two stages of each
-synchronizer and reset synchronizer (16 flops), which stay plain so that
-no scan multiplexer sits in a crossing. There are 16 chains. Chains 0 to
-14 hold the ``core_clk`` flops, including those behind the head buffers'
-clock gates, and chain 15 holds the ``dl_clk`` flops, so no chain crosses
-clocks and no lockup latch is needed. No chain ends on a synchronizer's
-first stage.
+synchronizer and reset synchronizer, which stay plain so that no scan
+multiplexer sits in a crossing. There are 16 chains with 8,423 flops in
+all. Chains 0 to 14 hold the ``core_clk`` flops, including those behind
+the head buffers' clock gates, and chain 15 holds the ``dl_clk`` flops, so
+no chain crosses clocks and no lockup latch is needed. No chain ends on a
+synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -65,92 +247,95 @@ first stage.
      - Clock
      - Input, output
      - Length (flops)
-   * - 0 to 13
+   * - 0 and the odd chains 1 to 13
      - ``core_clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 686 each
-   * - 14
+     - 532
+   * - even chains 2 to 14
      - ``core_clk``
-     - ``scan_in[14]``, ``scan_out[14]``
-     - 687
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 533
    * - 15
      - ``dl_clk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 436
 
-The lengths follow from the flop counts alone (10,727 scan flops), so they
-are the same in both outlines. The order within a chain follows the
-placement and is different in each outline.
+In shift, ``scan_en`` and ``test_mode`` are held high and both resets
+high (inactive). ``scan_en`` selects the scan input of every flop and also
+opens every clock gate. A bit applied to ``scan_in[i]`` at one rising edge
+of the chain's clock appears on ``scan_out[i]`` after as many rising edges
+as the chain has flops. The constraints hold ``scan_en`` and ``test_mode``
+constant in both modes, so neither timing view has an arc on them. They
+must change only while both clocks are stopped.
 
-In shift, ``scan_en`` and ``test_mode`` are held high. ``scan_en`` selects
-the scan input of every flop and also opens every clock gate, and
-``test_mode`` passes the reset pins straight to the flops, so both resets
-must be held high (inactive) while shifting. A bit applied to
-``scan_in[i]`` at one rising edge of the chain's clock appears on
-``scan_out[i]`` after as many rising edges as the chain has flops.
+The chains are stitched by location after global placement
+(``flow/scan_stitch.tcl``). The ``core_clk`` flops are cut into 15 columns
+of equal count from west to east, chain i takes the i-th column, and each
+chain runs south and back north so that both its ends lie at the north
+edge near the scan pins. The hand-off holds the order of every chain in
+``scan_chains.txt``, one line per flop (chain, position, clock, instance).
+The reduced outline implements the frozen netlist and so must keep the
+base's chains. Run r18 stitched the reduced outline's chains afresh, and
+sign-off's frozen check failed on the 8,438 registers whose scan input
+differed.
 
-How the chains are stitched
----------------------------
-
-The RTL declares the scan ports with ``scan_out`` tied low. The floorplan
-step turns every register into its scan twin, and the chains
-are stitched by ``flow/scan_stitch.tcl`` after global placement, before
-the placement's design repair, so that repair buffers the new nets and
-detailed placement legalizes what it adds.
-
-The ``core_clk`` flops are sorted from west to east and cut into 15 slices
-of equal count, one column of the die each, and chain i takes the i-th
-column from the west, in the order of the ``scan_in`` pins. Each chain
-walks south through the western half of its column and back north through
-the eastern half, zigzagging across each half in bands, so that both of its
-ends lie at the north edge near the scan pins. The ``dl_clk`` flops of the
-north-west form chain 15 by the same walk. Each flop's clock is found by
-tracing its clock pin back through buffers and clock gates to the port.
-The tie cell that held each ``scan_out`` low is removed, and the output is
-driven through a buffer from the last flop of its chain. The script writes
-the order of every chain to ``scan_chains.txt`` in the flow's results
-folder, one line per flop (chain, position, clock, instance).
-
-On the base placement the stitched chains add about 202 mm of wire by a
-Manhattan estimate, of which about 38 mm run between the scan pins at the
-west end of the north edge and the chains' ends. Design repair then added
-272 more buffers than the same step without chains.
-
-Scan shift test
-===============
-
-``scripts/checks/scan_shift`` writes a netlist from a stitched database
-without supplies or physical-only cells, and simulates it in Icarus with
-the kit's functional cell models (unit delay on flops and latches) and the
-SRAM model:
+``scripts/checks/scan_shift`` simulates a stitched database or netlist in
+Icarus with the kit's cell models and the SRAM model. It shifts the
+pattern 0011, then 0101, through every chain and fails unless each
+``scan_out`` returns it at exactly the chain file's length:
 
 .. code-block:: sh
 
    R=build/flow-base/results/sky130hd/fieldfare_hpf/base
    scripts/checks/scan_shift $R/6_final.odb $R/scan_chains.txt
 
-Any database from the stitched placement on can be used, since later steps
-add buffers but no flops. A netlist (``.v``) can be given in place of the
-database. The test holds ``scan_en`` and ``test_mode`` high, pulses both
-resets, runs both clocks at 25 MHz with ``dl_clk`` a quarter period behind,
-and shifts into every ``scan_in`` the pattern 0011 repeated, then 0101,
-each longer than the longest chain. It then finds the one delay at which
-each ``scan_out`` returns the whole pattern and compares it with the chain
-file. A chain passes only when the measured length equals its length in
-the chain file. A broken chain, for example a flop whose scan input was
-cut, passes an unknown value along and fails. The run takes about two
-minutes and leaves its logs in ``build/checks/scan_shift``.
+On the routed base of run r20 all 16 chains passed at the lengths above.
 
-On the base placement with the chains stitched every chain returned the
-pattern at its length in the chain file (686, 687 and 436 flops), and a
-copy of that netlist with the scan input of one flop of chain 7 cut failed
-on chain 7 alone.
+Supplies and IR drop
+====================
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feed the
+SRAMs' ``vccd1`` and ``vssd1``. The supply pins are the ends of the met5
+straps at the west and east die edges, squares of 1.6 x 1.6 um. ``VSS``
+pins start at y = 23.68 um and ``VDD`` pins at 37.28 um, each on a 27.2 um
+pitch, so the two nets alternate every 13.6 um up each edge. The top must
+meet them with met5 straps on the same pitch from outside the die edge.
+
+Static drop is judged at ``ss_100C_1v60`` from ideal supplies at these
+pins, with 3 mW for each SRAM. The block's share of the chip's drop budget
+is 3% of the supply on each rail (48 mV at 1.60 V), and the drop of the
+top's grid up to the pins comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Power at ss
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+     - Worst place
+   * - base (r20)
+     - 108.9 mW
+     - 0.34% (5.41 mV)
+     - 0.33% (5.30 mV)
+     - bank 3's macro
+   * - reduced (r18)
+     - 108.5 mW
+     - 0.34% (5.50 mV)
+     - 0.34% (5.38 mV)
+     - bank 3's macro
+
+The power comes from the testbench's workload run, in which every port is
+backlogged and the serializer word leaves every cycle. That is about 68 mA
+at 1.60 V.
 
 Hand-off views
 ==============
 
-``make handoff VARIANT=base`` (or ``reduced``) writes the views of a
-routed outline to ``build/handoff-VARIANT``:
+``make handoff VARIANT=base`` (or ``reduced``) writes the views of a routed
+outline into ``build/handoff-VARIANT``. It takes the flow's final database,
+GDS, pin file and scan chain file, and runs the flow first only when one of
+them is missing.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +343,111 @@ routed outline to ``build/handoff-VARIANT``:
    * - File
      - Contents
    * - ``fieldfare_hpf.gds``
-     - layout with fill, from the flow's final step
+     - layout with fill and the SRAM macros, top cell ``fieldfare_hpf``
    * - ``fieldfare_hpf.lef``
-     - abstract with pins and routing obstructions on met1 to met4
+     - abstract of the die's size, with every pin and an obstruction over
+       the whole die on each layer from the wells to met5
    * - ``fieldfare_hpf.v``
-     - final netlist, with every buffer and scan connection
-   * - ``fieldfare_hpf_CORNER.lib``
-     - timing view at ``ss_100C_1v60``, ``tt_025C_1v80`` and
-       ``ff_n40C_1v95``, each written in a session of its own
+     - final netlist for timing and simulation, with every logic cell,
+       buffer, antenna diode and scan connection, but no fill or tap cells
+   * - ``fieldfare_hpf_pg.v``
+     - the same netlist with supply connections and every cell, for LVS
+   * - ``fieldfare_hpf_MODE_CORNER.lib``
+     - timing view of mode ``func`` or ``shift`` at ``ss_100C_1v60``,
+       ``tt_025C_1v80`` or ``ff_n40C_1v95``
    * - ``fieldfare_hpf_CORNER.spef``
-     - parasitics of each corner's session
+     - parasitics of the routed block at that corner
    * - ``func.sdc``, ``shift.sdc``
-     - constraints by mode
+     - the block's constraints by mode, as sign-off reads them
    * - ``fieldfare_hpf_VARIANT.pins``
-     - pin file, with each pin's edge, order, layer and centre
+     - pin file
+   * - ``scan_chains.txt``
+     - order of every scan chain
+   * - ``SHA256SUMS``
+     - checksum of every file above
 
-Each timing view is written with only its own corner loaded, because with
-several corners in one session the fast view takes the slow corner's
-clock-to-output delays and hides hold misses at the top. The views carry
-no source latency and assume ideal input drive, so the integrator's own
-clock tree and drivers are counted once. The kit's extraction rules for
-this flow have one RC corner, so the three SPEF files have the same
-resistances and capacitances and differ only in name.
+Timing views
+------------
+
+Each timing view is written in an openroad session of its own, with only
+its corner's libraries loaded. With several corners in one session the
+fast view takes the slow corner's clock-to-output delays and hides hold
+misses at the top. The view is made from the mode's SDC without its
+``set_driving_cell``, which the model would otherwise count into every
+arc, and without source latency, so the integrator's drivers and tree are
+counted once. Its area is the die's area.
+
+The views carry the arcs of 498 inputs, 66 outputs and both clocks. The
+64 reserved ``cl_data`` bits (22:19 of each port) are never read and have
+no arc, and neither have ``scan_en`` and ``test_mode``. The shift views
+add hold arcs on the two reset pins, which the functional mode leaves
+asynchronous.
+
+The views have no derates and no clock uncertainty, because OpenSTA's
+``write_timing_model`` ignores ``set_timing_derate``. The block's own 5%
+OCV on a port path is therefore missing from the setup and hold arcs. It is
+about 5% of the port's data delay plus 5% of the insertion delay. For
+``cl_data[0]`` in run r20 the view gives a setup of -2.24 ns at ss where
+the derated path needs -1.95 ns, and a hold of 2.62 ns where it needs
+2.91 ns. At ff the difference is 0.11 ns on both. On outputs the top's own
+cell derate on the view's clock-to-output arcs makes up for it. The port
+budgets above include the block's OCV, so a top that meets the budgets
+meets the block's sign-off. A top that times the inputs by the views alone
+should keep about 0.3 ns at ss and 0.1 ns at ff on each input for it.
+
+Parasitics
+----------
+
+The SPEF of each corner is extracted as sign-off extracts it, with the
+kit's OpenRCX rules for that corner (max at ss, nominal at tt, min at ff)
+and the kit's nominal via resistances, which the platform's technology LEF
+does not give. The corners differ in the resistance and capacitance of
+every wire. The via resistances are the same in all three. The flow's own
+extraction has a single rule set and so cannot tell the corners apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Nets
+     - Wire capacitance at ss, tt, ff
+   * - base (r20)
+     - 38,583
+     - 483.2, 447.3, 399.5 pF
+   * - reduced (r18)
+     - 38,791
+     - 487.1, 450.7, 401.7 pF
+
+These totals equal sign-off's figures for the same databases. The base's
+netlist, ss SPEF and ``func.sdc`` read into OpenSTA give sign-off's worst
+setup slack of -1.43 ns and hold slack of +0.36 ns at ss, and +0.07 ns of
+hold at ff with the ff SPEF.
+
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` are the files that sign-off reads, copied
+unchanged. To read them as sign-off does:
+
+* set ``::clock_tree_built`` to 1, so that the clocks are propagated,
+* set the environment variable ``SIGNOFF_ROLE`` to ``slow``, ``typical``
+  or ``fast``, so that the SRAMs get the derates of that corner alone,
+* leave ``FLOW_FREE_TEST_PINS`` unset, since only the flow sets it,
+* read the SPEF before the SDC.
+
+Each file sources ``/opt/signoff/sdc.tcl``, which sign-off installs, for
+``at_mean_arrival``. That procedure names the register nearest the mean
+arrival as the reference pin of every port delay.
+
+Estimates
+=========
+
+The SRAM has a timing view at the typical corner only. The constraints
+scale its delays by the standard cells' median ratio between corners (1.68
+from tt to ss and 0.66 to ff) and add a 10% derate on each side, so every
+slack on a path that starts or ends at an SRAM is an estimate at ss and
+ff. The read path, which has half a period from the falling edge, is the
+one to watch. The SRAM's power is only what its Liberty and the 3 mW per
+macro give, so the power and the IR drop above are estimates too. The
+timing views' port arcs start or end at registers and never pass through
+an SRAM, so they do not rest on its typical view.
