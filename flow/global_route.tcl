@@ -26,10 +26,11 @@ if {[info commands ::flow_global_route] eq ""} {
     }
 }
 
-# Antenna repair after global routing: jumpers first, which lift the part
-# of a long lower-layer route next to the gate onto the layer above and need
-# no cell, then diodes for what is left, with a 20% margin on the ratio for
-# the detailed router's own choices. Jumpers alone took 443 violations to
+# Antenna repair right after global routing: jumpers first, which lift the
+# part of a long lower-layer route next to the gate onto the layer above and
+# need no cell, then diodes for what is left, with a 20% margin on the ratio
+# for the detailed router's own choices. The repairs of slew and timing
+# follow in flow/route_repair.tcl. Jumpers alone took 443 violations to
 # 321 (run r19). Diodes in the hub had stalled the router when 1,924 went in
 # without the repair of long nets before them (run r12).
 if {[info commands ::flow_repair_antennas] eq ""} {
@@ -42,17 +43,7 @@ if {[info commands ::flow_repair_antennas] eq ""} {
             lappend args -ratio_margin 20
         }
         set result [::flow_repair_antennas {*}$args]
-        # The diodes load the nets they sit on: after the repair put 2,100
-        # of them in, 532 pins broke the slew limit at ss against 335
-        # without them (run r20). Slew and capacitance are repaired again
-        # on global-route parasitics, with a margin, and the changed nets
-        # routed again.
-        estimate_parasitics -global_routing
-        repair_design -slew_margin 20 -cap_margin 20 -verbose
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental \
-            -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
+        source $::env(FLOW_SCRIPTS)/route_repair.tcl
         return $result
     }
 }

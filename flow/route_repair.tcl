@@ -1,0 +1,31 @@
+# Repair on global-route parasitics, after the antenna repair
+
+# Sourced by the antenna repair wrapper in flow/global_route.tcl. The flow's
+# hook after global routing comes too late: by then an estimate on
+# global-route parasitics stops with EST-0104.
+
+# The diodes load the nets they sit on, so slew, capacitance and timing are
+# repaired again after them: run r20 repaired only ahead of them and ended
+# with 532 slew pins at ss, worst at diodes. Setup goes ahead of hold, so that
+# hold repair sees the final setup slack and pads no path that needs it.
+# Each step ends with an incremental route of the nets it changed.
+proc ::reroute_changed {name} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
+    estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+reroute_changed repair_design
+
+repair_timing_helper -setup
+reroute_changed repair_setup
+
+repair_timing_helper -hold
+reroute_changed repair_hold
+
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
+report_worst_slack -max
+report_worst_slack -min

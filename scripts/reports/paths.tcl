@@ -1,0 +1,67 @@
+#!/bin/sh
+# Routed slack of the paths that the design review singled out: paths.tcl DATABASE.odb SPEF [SDC] \
+REPORT_ODB="$1" REPORT_SPEF="$2" REPORT_SDC="$3" exec openroad -exit -no_init -no_splash -threads 4 "$0"
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram $root/build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set sdc [expr {$::env(REPORT_SDC) eq "" ? "$root/constraints/func.sdc" : $::env(REPORT_SDC)}]
+foreach file [list $::env(REPORT_ODB) $::env(REPORT_SPEF) $sdc $sram] {
+    if {$file eq "" || ![file readable $file]} {
+        puts "FAIL  missing input '$file'"
+        exit 1
+    }
+}
+
+read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $sram
+read_db $::env(REPORT_ODB)
+set ::env(SIGNOFF_ROLE) slow
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $::env(REPORT_SPEF)
+
+proc worst {label paths} {
+    set slack INF
+    set where ""
+    foreach path $paths {
+        set value [get_property $path slack]
+        if {$slack eq "INF" || $value < $slack} {
+            set slack $value
+            set where [get_full_name [get_property $path endpoint]]
+        }
+    }
+    if {$slack eq "INF"} {
+        puts [format "%-40s no path" $label]
+        return 0
+    }
+    puts [format "%-40s %8.3f ns  %s" $label $slack $where]
+    return 1
+}
+
+puts "setup slack at ss on extracted parasitics, [file tail $sdc]"
+
+# Serializer and throttle outputs against their budgets
+set found [worst "ser_* (5.0 ns budget)" [find_timing_paths -to [get_ports ser_*] -group_path_count 200]]
+incr found [worst "cl_throttle* (5.6 ns budget)" [find_timing_paths -to [get_ports cl_throttle*] -group_path_count 200]]
+
+# SRAM read data under the SDC's slow derate, and the read address and
+# its slew at the far macros
+set macros {}
+foreach cell [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+    lappend macros [get_full_name $cell]
+}
+foreach macro [lsort $macros] {
+    set bank [regsub {.*g_bank\[([0-9]+)\].*} $macro {\1}]
+    incr found [worst "bank $bank read data (dout1)" [find_timing_paths -through [get_pins $macro/dout1*] -group_path_count 64]]
+    incr found [worst "bank $bank read address (addr1)" [find_timing_paths -to [get_pins $macro/addr1*] -group_path_count 64]]
+    set slew 0
+    foreach pin [get_pins $macro/addr1*] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts [format "%-40s %8.3f ns" "bank $bank addr1 worst slew" $slew]
+}
+if {$found < 18} {
+    puts "FAIL  only $found of 18 path groups were found"
+    exit 1
+}
