@@ -63,9 +63,13 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 
-# The reduced outline implements the frozen base netlist
+# The reduced outline implements the frozen netlist: the base's, with its
+# scan chains, derived by flow/frozen.tcl. Its pins come from the base's pin file.
 ifeq ($(VARIANT),reduced)
-  export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow-base/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+  export FROZEN_NETLIST ?= $(PROJECT_DIR)/build/frozen/fieldfare_hpf.v
+  export FROZEN_CHAINS = $(dir $(FROZEN_NETLIST))scan_chains.txt
+  export SYNTH_NETLIST_FILES = $(FROZEN_NETLIST)
+  export BASE_PINS ?= $(PROJECT_DIR)/flow/pins/fieldfare_hpf_base.pins
 endif
 
 # Floorplan: sizes come from flow/outline.tcl alone
@@ -119,15 +123,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # outlines, run r11). The detailed router reaches those pins from outside
 # the macro, so global routing goes on with that residue.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair on global-route parasitics: slew, capacitance, setup and hold,
-# each followed by an incremental route of the changed nets. The wrapper in
-# flow/global_route.tcl lets those routes keep the macro-edge residue. Without
-# this repair the routed base had single wires of 4 mm, 1.8 mm of it on met1,
-# with 4.9 ns of slew at their loads (run r16); on r16's tree it inserted 257
-# buffers on 236 nets and 326 hold buffers in 10 minutes (run r17).
+# Route stage: global route; the flow's repair of slew, capacitance and
+# timing on global-route parasitics; antenna repair (jumpers, then diodes);
+# slew, capacitance, setup and hold repair again, each followed by an
+# incremental route (flow/route_repair.tcl); then the detailed route. The
+# repair after the diodes is the one that counts, since the diodes broke
+# what the first had repaired (run r20). The first stays because without
+# it the antenna repair stopped on its last round with EST-0104 (inconsistent
+# parasitics state). Without any repair on global-route parasitics the
+# routed base had single wires of 4 mm with 4.9 ns of slew (run r16).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Antennas are repaired after global routing (jumpers, then diodes; see
-# flow/global_route.tcl). The repair after detailed routing stays off: each
-# round there reroutes the block's first passes.
+# The antenna repair after detailed routing stays off: each round there
+# reroutes the block's first passes.
 export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

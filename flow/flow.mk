@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	VARIANT=$(VARIANT) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: views synth floorplan place cts grt route eco finish flow-clean
+.PHONY: views synth floorplan place cts grt route eco finish flow-clean pins
 
 # Run-time copies of the kit's SRAM views
 views: $(SRAM_VIEWS)
@@ -27,21 +27,38 @@ views: $(SRAM_VIEWS)
 $(SRAM_VIEWS) &: scripts/views/sram_views.py
 	python3 scripts/views/sram_views.py build/views
 
-# The reduced outline starts from the frozen base netlist
+# The reduced outline starts from the frozen netlist, which flow/frozen.tcl
+# derives from the base's database once its scan chains are stitched. The
+# script rewrites the netlist only when its content changes.
 ifeq ($(VARIANT),reduced)
-FROZEN_NETLIST = build/flow-base/results/sky130hd/fieldfare_hpf/base/1_2_yosys.v
+FROZEN_DIR = build/frozen
+FROZEN_NETLIST = $(FROZEN_DIR)/fieldfare_hpf.v
+FROZEN_SOURCE = build/flow-base/results/sky130hd/fieldfare_hpf/base/3_4_place_resized.odb
+ORFS += FROZEN_NETLIST=$(abspath $(FROZEN_NETLIST))
 
-$(FROZEN_NETLIST):
-	$(MAKE) --no-print-directory VARIANT=base synth
+$(FROZEN_SOURCE):
+	$(MAKE) --no-print-directory VARIANT=base place
+
+$(FROZEN_NETLIST): $(FROZEN_SOURCE) flow/frozen.tcl $(SRAM_VIEWS)
+	mkdir -p $(FROZEN_DIR)
+	flow/frozen.tcl $(FROZEN_SOURCE) $(FROZEN_DIR) > $(FROZEN_DIR)/frozen.log 2>&1 || \
+	  { tail -n 5 $(FROZEN_DIR)/frozen.log; exit 1; }
 endif
 
 # ORFS copies the frozen netlist into the reduced outline's results with
-# its own date, older than the canonicalized RTL that it writes beside it,
-# so that each later ORFS call built the reduced outline again from
-# synthesis (run r18's make signoff). The copy is dated like that RTL.
+# the netlist's own date and writes no canonicalized RTL beside it, so that
+# each later ORFS call built the reduced outline again from synthesis (run
+# r18's make signoff). That RTL's place is taken by an empty file, and it
+# and the copies are dated like the outline's synthesis database, so that
+# only a newer frozen netlist starts it again. The floorplan reads the
+# base's committed pin file, which ORFS does not track: a newer pin file
+# removes the floorplan database, so that it is built again.
 ifeq ($(VARIANT),reduced)
-DATE_NETLIST = n=$(FLOW_RESULTS)/1_2_yosys.v; r=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil; \
-	if [ -f $$n ] && [ -f $$r ] && [ $$n -ot $$r ]; then touch -r $$r $$n; fi
+DATE_NETLIST = r=$(FLOW_RESULTS); \
+	if [ -f $$r/1_synth.odb ]; then \
+	  touch -r $$r/1_synth.odb $$r/1_1_yosys_canonicalize.rtlil $$r/1_2_yosys.v $$r/1_2_yosys.sdc; fi; \
+	if [ -f $$r/2_1_floorplan.odb ] && [ flow/pins/fieldfare_hpf_base.pins -nt $$r/2_1_floorplan.odb ]; then \
+	  rm $$r/2_1_floorplan.odb; fi
 else
 DATE_NETLIST = true
 endif
@@ -50,6 +67,17 @@ synth floorplan place cts grt route: views $(FROZEN_NETLIST)
 	$(DATE_NETLIST)
 	$(ORFS) $@
 	$(DATE_NETLIST)
+
+# Committed pin files of both outlines, from their floorplans. The reduced
+# floorplan reads the base's committed file, so that is copied first; a
+# file is copied only when it changed, to keep its date.
+pins:
+	mkdir -p flow/pins
+	for variant in base reduced; do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant floorplan || exit 1; \
+	  built=build/flow-$$variant/results/sky130hd/fieldfare_hpf/$$variant/fieldfare_hpf_$$variant.pins; \
+	  cmp -s $$built flow/pins/fieldfare_hpf_$$variant.pins || cp $$built flow/pins/; \
+	done
 
 # ECO stage on the routed database: one round of setup (sizing only), hold
 # and removal repair on the extraction of the routed database, both corners

@@ -49,52 +49,79 @@ proc place_edge_pin {name layer x y size} {
     lappend ::pin_file_rows [list $name $layer [format %.3f $x] [format %.3f $y]]
 }
 
-# West pins: 16 equal slots between the south corner and the 70% line,
-# a pin every second met3 track inside a slot
-set pitch [expr {2 * [lindex $met3_track 1]}]
-set bottom [expr {$core_y0 + 10.0}]
-set slot [expr {($pin_top - $bottom) / 16}]
-set group_height [expr {$pitch * ([llength [lindex $west_order 0]] - 1)}]
-if {$group_height > $slot || $bottom + 15 * $slot + $group_height > $pin_top} {
-    utl::error FLW 902 "west pins do not fit below [format %.1f $pin_top] um"
-}
-set ::pin_file_rows {}
-set index 0
-foreach group $west_order {
-    set y [on_track [expr {$bottom + $index * $slot + ($slot - $group_height) / 2}] $met3_track]
-    foreach name $group {
-        place_edge_pin $name met3 [expr {$die_x0 + $edge_depth / 2}] $y [list $edge_depth 0.3]
+# The reduced outline places its pins from the base's pin file: west and
+# east pins exactly as they are, north pins at the same x on the lower edge
+if {$::env(VARIANT) eq "reduced"} {
+    set drop [expr {[lindex [dict get [outline::compute base] die] 3] - $die_y1}]
+    set file [open $::env(BASE_PINS)]
+    set rows [split [read $file] \n]
+    close $file
+    foreach edge {west east north} { set ${edge}_rows {} }
+    foreach line $rows {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign [regexp -all -inline {\S+} $line] edge index name layer x y
+        set ::pin_file_rows {}
+        if {$edge in {west east}} {
+            place_edge_pin $name $layer $x $y [list $edge_depth 0.3]
+        } elseif {$edge eq "north"} {
+            set y [expr {$y - $drop}]
+            if {abs($y - ($die_y1 - $edge_depth / 2)) > 0.0005} {
+                utl::error FLW 906 "north pin $name of $::env(BASE_PINS) does not sit on the base's north edge"
+            }
+            place_edge_pin $name $layer $x $y [list 0.28 $edge_depth]
+        } else {
+            utl::error FLW 907 "pin $name of $::env(BASE_PINS) is on no known edge: $edge"
+        }
+        lappend ${edge}_rows {*}$::pin_file_rows
+    }
+} else {
+    # West pins: 16 equal slots between the south corner and the 70% line,
+    # a pin every second met3 track inside a slot
+    set pitch [expr {2 * [lindex $met3_track 1]}]
+    set bottom [expr {$core_y0 + 10.0}]
+    set slot [expr {($pin_top - $bottom) / 16}]
+    set group_height [expr {$pitch * ([llength [lindex $west_order 0]] - 1)}]
+    if {$group_height > $slot || $bottom + 15 * $slot + $group_height > $pin_top} {
+        utl::error FLW 902 "west pins do not fit below [format %.1f $pin_top] um"
+    }
+    set ::pin_file_rows {}
+    set index 0
+    foreach group $west_order {
+        set y [on_track [expr {$bottom + $index * $slot + ($slot - $group_height) / 2}] $met3_track]
+        foreach name $group {
+            place_edge_pin $name met3 [expr {$die_x0 + $edge_depth / 2}] $y [list $edge_depth 0.3]
+            set y [expr {$y + $pitch}]
+        }
+        incr index
+    }
+    set west_rows $::pin_file_rows
+
+    # East pins
+    set ::pin_file_rows {}
+    set middle_y [expr {[dict get $geometry bottoms middle] + 416.54 / 2}]
+    set y [on_track [expr {$middle_y - $pitch * ([llength $east_order] - 1) / 2}] $met3_track]
+    if {$y + $pitch * [llength $east_order] > $pin_top} {
+        utl::error FLW 903 "east pins reach above [format %.1f $pin_top] um"
+    }
+    foreach name $east_order {
+        place_edge_pin $name met3 [expr {$die_x1 - $edge_depth / 2}] $y [list $edge_depth 0.3]
         set y [expr {$y + $pitch}]
     }
-    incr index
-}
-set west_rows $::pin_file_rows
+    set east_rows $::pin_file_rows
 
-# East pins
-set ::pin_file_rows {}
-set middle_y [expr {[dict get $geometry bottoms middle] + 416.54 / 2}]
-set y [on_track [expr {$middle_y - $pitch * ([llength $east_order] - 1) / 2}] $met3_track]
-if {$y + $pitch * [llength $east_order] > $pin_top} {
-    utl::error FLW 903 "east pins reach above [format %.1f $pin_top] um"
+    # North pins: every fourth met2 track from the west end, dl_clk set apart by
+    # eight tracks; core_clk enters above the gap west of the centre column
+    set ::pin_file_rows {}
+    set pitch [expr {4 * [lindex $met2_track 1]}]
+    set x [on_track [expr {$core_x0 + 5.0}] $met2_track]
+    foreach name $north_order {
+        place_edge_pin $name met2 $x [expr {$die_y1 - $edge_depth / 2}] [list 0.28 $edge_depth]
+        set x [expr {$x + ($name eq "dl_clk" ? 2 * $pitch : $pitch)}]
+    }
+    set gap_x [expr {[dict get $geometry columns centre] - [dict get $geometry gap] / 2}]
+    place_edge_pin core_clk met2 [on_track $gap_x $met2_track] [expr {$die_y1 - $edge_depth / 2}] [list 0.28 $edge_depth]
+    set north_rows $::pin_file_rows
 }
-foreach name $east_order {
-    place_edge_pin $name met3 [expr {$die_x1 - $edge_depth / 2}] $y [list $edge_depth 0.3]
-    set y [expr {$y + $pitch}]
-}
-set east_rows $::pin_file_rows
-
-# North pins: every fourth met2 track from the west end, dl_clk set apart by
-# eight tracks; core_clk enters above the gap west of the centre column
-set ::pin_file_rows {}
-set pitch [expr {4 * [lindex $met2_track 1]}]
-set x [on_track [expr {$core_x0 + 5.0}] $met2_track]
-foreach name $north_order {
-    place_edge_pin $name met2 $x [expr {$die_y1 - $edge_depth / 2}] [list 0.28 $edge_depth]
-    set x [expr {$x + ($name eq "dl_clk" ? 2 * $pitch : $pitch)}]
-}
-set gap_x [expr {[dict get $geometry columns centre] - [dict get $geometry gap] / 2}]
-place_edge_pin core_clk met2 [on_track $gap_x $met2_track] [expr {$die_y1 - $edge_depth / 2}] [list 0.28 $edge_depth]
-set north_rows $::pin_file_rows
 
 # Every signal port must be in the plan
 foreach port [[ord::get_db_block] getBTerms] {
@@ -107,7 +134,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 # Pin file: order along each edge, west and east from the south, north from the west
 set path [file join $::env(RESULTS_DIR) fieldfare_hpf_$::env(VARIANT).pins]
 set file [open $path w]
-puts $file "# Generated by flow/pins.tcl for the $::env(VARIANT) outline of fieldfare_hpf."
+puts $file "# Generated by flow/pins.tcl in the $::env(VARIANT) floorplan of fieldfare_hpf; 'make pins' copies it to flow/pins."
 puts $file "# Die [format %.3f $die_x1] x [format %.3f $die_y1] um. Pin centres in um from the die's lower-left corner."
 puts $file "# West and east pins are listed from the south, north pins from the west; this is the neighbours' order."
 puts $file "# edge index pin layer x y"

@@ -32,7 +32,14 @@ foreach inst $kept {
     }
 }
 
-scan_replace
+# The reduced outline's frozen netlist has its scan flops and chains already.
+# Its shift enable nets are held through global placement, whose
+# remove_buffers would take their buffers out; flow/scan_stitch.tcl frees them.
+if {$::env(VARIANT) eq "reduced"} {
+    set_dont_touch [get_nets scan_enable_*]
+} else {
+    scan_replace
+}
 
 # The timer drops a replaced flop's pins from every exception that names
 # them, and an exception left with no endpoint covers every path from its

@@ -1,5 +1,12 @@
 # Scan chains stitched by location after global placement
 
+# The reduced outline keeps the chains of its frozen netlist and their order
+if {$::env(VARIANT) eq "reduced"} {
+    unset_dont_touch [get_nets scan_enable_*]
+    file copy -force $::env(FROZEN_CHAINS) [file join $::env(RESULTS_DIR) scan_chains.txt]
+    return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 15

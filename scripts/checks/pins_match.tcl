@@ -1,5 +1,5 @@
 #!/bin/sh
-# Pins of the reduced outline against the base: pins_match.tcl BASE.odb REDUCED.odb \
+# Pins of the reduced outline against the base, and of both against their pin files: pins_match.tcl BASE.odb REDUCED.odb \
 BASE_ODB="$1" REDUCED_ODB="$2" exec openroad -exit -no_init -no_splash -threads 1 "$0"
 
 set misses 0
@@ -123,5 +123,41 @@ foreach name $base_order {
 }
 verdict [expr {[llength $base_order] > 0 && $moved == 0}] \
     "[llength $base_order] north pins keep their x offset and layer and move down with the edge ($moved differ)"
+
+# Each database against its committed pin file: every signal port once, at
+# the listed layer and centre
+set root [file normalize [file join [file dirname [info script]] ../..]]
+foreach {variant table} [list base $base reduced $reduced] {
+    set path [file join $root flow/pins/fieldfare_hpf_$variant.pins]
+    if {![file readable $path]} {
+        verdict 0 "no pin file $path"
+        continue
+    }
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set listed {}
+    set moved 0
+    foreach line $lines {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign [regexp -all -inline {\S+} $line] edge index name layer x y
+        lappend listed $name
+        if {![dict exists $table $name]} {
+            incr moved
+            puts "MISS  $name of $path is not a placed pin of the $variant database"
+            continue
+        }
+        lassign [dict get $table $name] have_edge have_layer x0 y0 x1 y1
+        if {$have_edge ne $edge || $have_layer ne $layer || \
+            $x0 + $x1 != 2 * round($x * $dbu) || $y0 + $y1 != 2 * round($y * $dbu)} {
+            incr moved
+            puts "MISS  $variant pin $name: file {$edge $layer $x $y}, database {[dict get $table $name]}"
+        }
+    }
+    verdict [expr {[lsort $listed] eq [lsort [dict keys $table]]}] \
+        "[llength $listed] pins in [file tail $path] for [dict size $table] signal ports of the $variant database"
+    verdict [expr {[llength $listed] > 0 && $moved == 0}] \
+        "$variant pins at the edge, layer and centre of [file tail $path] ($moved differ)"
+}
 
 exit [expr {$misses ? 1 : 0}]
