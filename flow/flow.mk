@@ -82,27 +82,41 @@ pins:
 # ECO stage on the routed database: one round of setup (sizing only), hold
 # and removal repair on the extraction of the routed database, both corners
 # loaded as in the flow, then a route of the changed nets only. The
-# extraction runs in a session of its own (flow/extract.tcl). It reads the
-# router's database and writes the one that the finishing steps take. A
-# round whose route does not close leaves the router's database in place,
-# says so, and writes 5_5_eco.failed beside it (run r21's round did not).
+# extraction runs in a session of its own (flow/extract.tcl). The finishing
+# steps take the round's database only when its route closed and its
+# extracted timing is no worse than the router's: worst setup and hold
+# within 10 ps and total setup slack no lower. 5_5_eco.choice says which
+# database was taken and why (run r21's round ended with 609 shorts).
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+SUMMARY = $(OPENROAD) flow/timing_summary.tcl 2>&1 | sed -n 's/^summary //p'
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/removal.tcl
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/removal.tcl flow/timing_summary.tcl
 	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
-	rm -f $(FLOW_RESULTS)/5_5_eco.failed
-	if ! ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
-	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.choice
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	if ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	  ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb \
 	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
-	  echo "eco: the ECO round did not close ($$(tail -n 1 $(ECO_LOGS)/5_5_eco.log));" \
-	    "the finishing steps take the router's database" | tee $(FLOW_RESULTS)/5_5_eco.failed; \
-	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
+	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco.spef \
+	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
+	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco.spef $(SUMMARY)); \
+	  after=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_5_eco.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_5_eco.spef $(SUMMARY)); \
+	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
+	  if echo "$$before $$after" | awk '{ exit !($$4 >= $$1 - 0.01 && $$6 >= $$3 - 0.01 && $$5 >= $$2) }'; then \
+	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	    echo "took the ECO round's database: setup WNS, TNS, hold WNS $$before before, $$after after"; \
+	  else \
+	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS $$after against $$before"; \
+	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
+	else \
+	  echo "kept the router's database: the ECO round did not close ($$(tail -n 1 $(ECO_LOGS)/5_5_eco.log))" \
+	    | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	fi
 	touch $@
 
