@@ -133,7 +133,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # parasitics state). Without any repair on global-route parasitics the
 # routed base had single wires of 4 mm with 4.9 ns of slew (run r16).
 export SKIP_INCREMENTAL_REPAIR = 0
-# The antenna repair after detailed routing stays off: each round there
+# The router's own choices leave antenna nets that global routing did not
+# show (32 at global route, 77 after detailed routing in run r23), so the
+# repair after detailed routing runs too, at most three rounds; each round
 # reroutes the block's first passes.
 export SKIP_ANTENNA_REPAIR = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
