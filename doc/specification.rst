@@ -440,6 +440,35 @@ um, and the reduced core is 2,365.32 x 1,425.28 um in a die of 2,385.56 x
 1,447.04 um (3.452 mm2). The height is set by the reduced outline's least
 macro stack in both cases, so only the width follows the cell area.
 
+Frozen netlist
+==============
+
+The reduced outline implements the frozen netlist,
+``build/frozen/fieldfare_hpf.v``. It is the base's synthesis after scan
+replacement, with the 16 chains in the order that the base stitched them,
+so it is the netlist that the base was signed off with. ``flow/frozen.tcl`` writes it from the base's database
+after the repair that follows global placement (``3_4_place_resized.odb``),
+the first database that holds the chains. It removes the placement and
+repair buffers and the tap cells, so that the file holds the logic alone,
+checks that every chain runs from its ``scan_in`` to its ``scan_out`` in the
+order of the base's chain file, and copies that file beside the netlist.
+
+We freeze the stitched netlist rather than the synthesis because the chains
+are stitched by location after placement. An outline that stitches its own
+chains has a different netlist: run r18's reduced outline did, and sign-off
+found 8,438 registers whose scan input differed from the base's. The
+reduced outline therefore runs no synthesis, scan replacement or stitching
+of its own. Its flow sizes, buffers, places, builds the clock trees and
+routes, and sign-off compares the result with the frozen netlist, allowing
+only differences in sizes, buffers, inverter pairs, cloned gates and swaps
+of like pins.
+
+The 16 shift enable buffers, one at the centre of each chain, are the only
+buffers kept. Without them the repair would drive every ``SCE`` pin from
+one net, which once came out as a daisy chain of buffers about 20 ns long. The script rewrites a
+file only when its content changes, so a rebuilt base that gives the same
+netlist does not start the reduced outline again.
+
 Floorplan
 =========
 
@@ -563,9 +592,9 @@ Clock trees
 ``core_clk`` enters on the north edge above the gap east of the hub and
 ``dl_clk`` at the north-west corner. The tree builder grows the register
 tree of each clock from the centre of its sinks, which is the hub for
-``core_clk`` and the north of the west strip for ``dl_clk``. Three steps of
-our own surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
-``flow/clock_roots.tcl``):
+``core_clk`` and the north of the west strip for ``dl_clk``. Steps of our own
+surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
+``flow/clock_roots.tcl``, ``flow/clock_balance.tcl``):
 
 * The 16 SRAM clock pins are taken off the clock net before the tree is
   built and put back on the nearest leaf net of the register tree after
@@ -588,10 +617,116 @@ our own surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
 * A ``clkbuf_16`` is placed just inside the north edge at each clock pin.
   Without it the port's driver saw the whole wire down to the tree's root
   (1.29 ns of slew at ss in run r05).
+* The branches of ``core_clk`` are balanced to the median arrival of its
+  sinks at ss (``flow/clock_balance.tcl``). The builder balances the clock
+  gates' branches against the register tree only coarsely: it clocked the
+  registers under the gates of ports 10 and 11 0.9 ns before the median and
+  those of port 8 0.55 ns after it, and its own delay buffers held the
+  whole register tree back by 0.6 ns. The script removes those delay
+  buffers, then walks the tree from the root in passes and stops at the
+  highest branch whose sinks lie within 0.25 ns. A branch more than 0.10 ns
+  early gets a delay cell ahead of its input, and one more than 0.15 ns
+  late is hung on the net above its driver. On run r20's placement this
+  took the skew at ss from 1.58 to 0.41 ns and the mean arrival from 4.14
+  to 3.88 ns, on placement parasitics.
 
-The clock tree check (``scripts/checks/clock_tree.tcl``) reads the slew
-at every pin of the tree against the SDC's limit and prints the arrival
-spread, the mean and the SRAM pins' arrivals at one corner.
+Both trees are judged at their sinks: every register clock pin, and for
+``core_clk`` the 16 SRAM clock pins as well. The 64 clock gates are not
+sinks. A gate's output is a branch point with a tree of its own below it,
+and the registers under it are sinks like any other, so counting the gate
+too would only add the delay of that lower tree to the skew. The figures
+are the late rising arrival at each sink, with the SDC's derates, on the
+parasitics that sign-off extracts from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, for both clocks
+     - ``ss_100C_1v60``
+     - ``ff_n40C_1v95``
+   * - skew (latest sink less earliest)
+     - 0.5 ns
+     - 0.2 ns
+   * - mean insertion delay
+     - 4.2 ns
+     - 1.6 ns
+
+The skew at ss follows from the port budgets. They count from the register
+nearest the registers' mean arrival (the SDC's reference register), so a
+port path pays for its own register's distance from the mean. An output
+register that is late by x loses x of its 5.6 or 5.0 ns, and an input
+register that is early by x loses x of the 7.7 ns left after the 4.4 ns
+input delay and the setup uncertainty. When no two sinks are more than
+0.5 ns apart, every register is within 0.5 ns of the mean, which is the
+window that sign-off allows port registers in a block with macros. Any
+register can then sit on a port path, and the tree needs no separate
+branch for them.
+
+The insertion delay costs time through the derates. The SDC makes the
+launching side 5% slower and the capturing side 5% faster, and the timer
+credits back only the part of the tree that both ends share. Two
+registers whose branches part near the root (level-1 node 5 in the east
+strip and level-2 node 2 in the hub, for example) lose about a tenth of
+the insertion delay, 1 - 0.95/1.05 of the late arrival. So does every
+input port, because the timer credits no common path between the
+reference register and the capturing register. We give the clock a tenth
+of the period at ss, 1.25 ns, on any path: 0.35 ns of setup uncertainty,
+0.5 ns of skew and 0.4 ns of derates. The derates stay within 0.4 ns up to
+a mean late arrival of 4.2 ns.
+
+At ff the limit is hold. The shortest paths are a flop's output wired
+straight to the next flop's input, as along the scan chains: 0.27 ns from
+clock to output with the early derate, against a hold time of about
+-0.05 ns and the 0.05 ns hold uncertainty. Such a path needs no delay cell
+while its capturing register is clocked at most 0.27 ns after the early
+arrival at its launching register. The derates on the branches that the
+two do not share take about a tenth of those branches' delay, some
+0.07 ns for the lower half of the tree at ff, which leaves 0.2 ns of skew.
+Delay cells are worth avoiding here, since one that adds 0.34 ns at ff
+costs 1.2 ns at ss (a ``dlygate4sd3_1`` in run r20). The tree's delays at
+ff are 0.37 times those at ss, so a tree that meets 0.5 ns at ss also
+meets 0.2 ns at ff, and the insertion bound scales to 1.6 ns.
+
+``dl_clk`` has the same targets. Its shortest paths are the same cells, so
+the ff figures apply as they stand. Its period and uncertainty leave it
+more room at ss than ``core_clk`` has, and we keep one set of figures
+rather than two.
+
+.. list-table:: Clock trees at ss in run r20, late arrival in ns
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - ``core_clk``
+     - 8,015
+     - 3.69
+     - 4.45
+     - 5.06
+     - 1.37
+   * - ``dl_clk``
+     - 440
+     - 1.59
+     - 1.61
+     - 1.71
+     - 0.12
+
+Run r20's ``core_clk`` tree misses both targets at both corners (0.51 ns of
+skew and 1.67 ns of mean insertion delay at ff). Both ends of its spread
+are head-buffer registers below clock gates: those under the gate of port
+11's entry 0 are reached through 7 stages, and those under the gate of
+port 8's entry 1 through 13. The ungated registers alone spread from 4.14
+to 5.05 ns.
+
+The clock tree check (``scripts/checks/clock_tree.tcl``) holds the final
+layout of each outline to these targets at ss and ff, on sign-off's
+extracted parasitics of that corner, and reads the slew at every pin of
+the tree against the SDC's limit. For each clock it lists the five
+earliest and five latest sinks with their driver, the clock gate above
+them and their depth, so that a miss can be traced to its branch.
 
 Routing and ECO
 ---------------
@@ -603,15 +738,37 @@ edge count no vertical capacity, so each net to a pin on that edge adds one
 overflow there, about 200 in each outline. Global routing allows that
 residue and the detailed router reaches the pins from outside the macro.
 
-After global routing the flow repairs slew, capacitance, setup and hold
-on global-route parasitics, and routes the changed nets again
-incrementally with the same allowance for the macro-edge residue. Without
-that repair single routed wires reached 4 mm with 4.9 ns of slew (run r16).
-Antennas are repaired after global routing, by jumpers first, which lift
-the wire next to the gate to the layer above and need no cell, then by
-diodes with a 20% margin on the ratio (``flow/global_route.tcl``). Jumpers
-alone took 443 violations to 321 (run r19). The repair after detailed
-routing is off, since each of its rounds reroutes the block.
+The route stage runs in this order:
+
+#. global routing;
+#. the flow's repair of slew, capacitance, setup and hold on global-route
+   parasitics, with an incremental route after each;
+#. antenna repair, by jumpers first, which lift the wire next to the gate
+   to the layer above and need no cell, then by diodes with a 20% margin
+   on the ratio (``flow/global_route.tcl``);
+#. slew and capacitance repair with a 20% margin, then setup repair, then
+   hold repair, again on global-route parasitics, each followed by an
+   incremental route of the nets it changed (``flow/route_repair.tcl``);
+#. detailed routing, then at most three rounds of antenna repair and
+   rerouting;
+#. the ECO stage on the extracted routed block.
+
+The diodes load the nets they sit on, so the repair after them is the one
+that counts: run r20 repaired only ahead of the 2,100 diodes and ended
+with 532 pins over the slew limit at ss, the worst at diodes. Setup is
+repaired ahead of hold so that hold repair sees the final setup slack.
+The repair ahead of the diodes stays because without it the antenna repair
+stopped on its last round with an inconsistent parasitics state
+(EST-0104). Without any repair on global-route parasitics, single routed
+wires reached 4 mm with 4.9 ns of slew (run r16). The router's own choices
+leave antenna nets that global routing does not show: 32 nets at global
+route became 77 after detailed routing in run r23, on all four layers,
+which is why the repair after detailed routing runs as well.
+
+The SRAM's LEF gives its output pins no diffusion, so the antenna checker
+counts all the metal of a read-data net against the gates at its far end.
+A buffer stands at each of the 256 read-data pins (``flow/sram_buffers.tcl``),
+which keeps the pin's own net a few microns long.
 
 Port buffers are placed at their pins before the repair after global
 placement (``flow/port_buffers.tcl``), so that the long wire between a
@@ -642,6 +799,12 @@ left out: sized on nets whose new pieces had no parasitics yet, they gave
 a ``clkbuf_1`` driving 1 pF (run r19e). Where the detailed route stops on
 pins that lost their access point (DRT-1231), the nets on those pins' cells
 are routed again; a round that still ends with violations writes no
-database, and the finishing steps take the router's (run r21). Its first form (run r14) routed the whole
+database (run r21). Legalization keeps one site free on each side of the
+cells it moves, since a delay cell abutted to two unchanged flops had
+left their reset pins without access. The finishing steps take the round's
+database only when its extracted timing is no worse than the router's:
+worst setup and hold within 10 ps and total setup slack no lower. The
+file ``5_5_eco.choice`` says which database was taken, with both sets of
+figures. Its first form (run r14) routed the whole
 block again and made timing worse, because its repairs were sized on wires
 that the new route replaced.

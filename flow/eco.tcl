@@ -53,7 +53,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 source $root/flow/removal.tcl
-repair_removal 0.15 0
+repair_removal 0.15 0 4 1
 
 # New and resized cells are legalized; every other cell stays put and
 # keeps its placement status (the macros are FIRM)

@@ -35,7 +35,39 @@ proc delay_ahead_of {pins round} {
     [$cell findITerm X] connect $delayed
 }
 
-proc repair_removal {margin_ns {estimate 1} {rounds 4}} {
+# One delay cell between a net and its driver, so that the load pins keep
+# their net. The ECO stage uses it: a reset pin moved to a new net there
+# lost its access point for the router (DRT-1231 on u_config's
+# watermark[62] in runs r21 and r23).
+proc delay_whole_net {pins round} {
+    set block [ord::get_db_block]
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 973 "removal: net [$net getName] has no driving cell"
+    }
+    set index 1
+    while {[$block findInst "removal_delay_$index"] ne "NULL"} {
+        incr index
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+    set cell [odb::dbInst_create $block $master "removal_delay_$index"]
+    lassign [$driver getAvgXY] found x y
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    set early [odb::dbNet_create $block "removal_delay_net_$index"]
+    $driver disconnect
+    $driver connect $early
+    [$cell findITerm A] connect $early
+    [$cell findITerm X] connect $net
+}
+
+proc repair_removal {margin_ns {estimate 1} {rounds 4} {whole_net 0}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set short [dict create]
         foreach pin [concat [get_pins -hierarchical */RESET_B] [get_pins -hierarchical */SET_B]] {
@@ -48,7 +80,11 @@ proc repair_removal {margin_ns {estimate 1} {rounds 4}} {
             return
         }
         dict for {net pins} $short {
-            delay_ahead_of $pins $round
+            if {$whole_net} {
+                delay_whole_net $pins $round
+            } else {
+                delay_ahead_of $pins $round
+            }
             utl::info FLW 972 "removal round $round: delay cell ahead of [llength $pins] pins of $net"
         }
         if {$estimate} {

@@ -16,8 +16,11 @@ proc ::reroute_changed {name} {
     estimate_parasitics -global_routing
 }
 
+# Repeaters at most 700 um apart: the merge tree's round trip between
+# level-1 node 5 and level-2 node 2 crossed the channels on buf_16 stages
+# that each drove 1.3 to 1.8 mm, 1.11 ns for the longest at ss (run r23)
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -max_wire_length 700 -slew_margin 20 -cap_margin 20 -verbose
 reroute_changed repair_design
 
 repair_timing_helper -setup
