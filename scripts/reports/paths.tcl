@@ -61,6 +61,28 @@ foreach macro [lsort $macros] {
     }
     puts [format "%-40s %8.3f ns" "bank $bank addr1 worst slew" $slew]
 }
+# Hold cells and the setup slack of the paths through them
+set count 0
+set negative 0
+set least INF
+set worst_cell ""
+# Cells inside a module are named after it, as in g_level1[5].u_node/hold14305
+foreach cell [get_cells -hierarchical *hold*] {
+    if {![regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/X]
+    if {$pin eq ""} continue
+    incr count
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$slack < 0} { incr negative }
+    if {$least eq "INF" || $slack < $least} {
+        set least $slack
+        set worst_cell [get_full_name $cell]
+    }
+}
+puts [format "%-40s %d cells, %d on failing setup paths, least setup slack through one %s ns (%s)" \
+    "hold cells" $count $negative [expr {$least eq "INF" ? "none" : [format %.3f $least]}] $worst_cell]
+
 if {$found < 18} {
     puts "FAIL  only $found of 18 path groups were found"
     exit 1
