@@ -1,7 +1,7 @@
 # ECO round on the routed database: setup, hold and removal repair on
 # extracted parasitics, then a route of the changed nets only; every other
 # wire stays as routed
-#   ECO_IN=... ECO_SPEF=... ECO_OUT=... openroad -exit flow/eco.tcl
+#   ECO_IN=... ECO_SPEF=PREFIX ECO_OUT=... openroad -exit flow/eco.tcl
 #
 # The first ECO stage (run r14) repaired on the routed wires and then routed
 # the whole block again, so that its repairs were sized for wires that the
@@ -14,8 +14,8 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram $root/build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# Both corners, as the flow repairs: setup at ss, hold at ff, on the same
-# extraction (the flow's rules have one model for both)
+# Both corners, as the flow repairs: setup at ss, hold at ff, each on its
+# own extraction
 define_corners slow fast
 read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $sram
@@ -33,8 +33,8 @@ set_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 *probe* *lpflo
 
 # Parasitics extracted by flow/extract.tcl from the same database, in a
 # session of its own (the extractor drops the router's patch wires)
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Fill cells come back after the changes

@@ -1,10 +1,22 @@
 # Parasitics of a routed database for the ECO stage, in a session of its own
-#   EXTRACT_IN=... EXTRACT_SPEF=... openroad -exit flow/extract.tcl
+#   EXTRACT_IN=... EXTRACT_SPEF=PREFIX openroad -exit flow/extract.tcl
+# writes PREFIX_slow.spef and PREFIX_fast.spef
 
 # The extractor drops the router's patch wires from the database in memory,
 # and the router then stops on the wires that are left (DRT-1010), so the
-# ECO session reads this SPEF and never extracts itself.
+# ECO session reads these SPEFs and never extracts itself.
 read_db $::env(EXTRACT_IN)
+
+# As sign-off extracts: the kit's maximum rules for ss and minimum rules for
+# ff, with the kit's cut resistances, since the platform's technology LEF
+# gives the vias none. With the platform's single model, the ECO stage read
+# -0.39 ns of setup on run r23's routed base where sign-off read -0.99 ns.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+foreach {corner model} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    write_spef $::env(EXTRACT_SPEF)_$corner.spef
+}

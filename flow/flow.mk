@@ -96,17 +96,17 @@ eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
 $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/removal.tcl flow/timing_summary.tcl
-	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
 	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.choice
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
-	if ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	if ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco \
 	  ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb \
 	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
-	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco.spef \
+	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco \
 	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
-	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco.spef $(SUMMARY)); \
-	  after=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_5_eco.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_5_eco.spef $(SUMMARY)); \
+	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco $(SUMMARY)); \
+	  after=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_5_eco.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_5_eco $(SUMMARY)); \
 	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
 	  if echo "$$before $$after" | awk '{ exit !($$4 >= $$1 - 0.01 && $$6 >= $$3 - 0.01 && $$5 >= $$2) }'; then \
 	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \

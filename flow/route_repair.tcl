@@ -23,11 +23,21 @@ estimate_parasitics -global_routing
 repair_design -max_wire_length 700 -slew_margin 20 -cap_margin 20 -verbose
 reroute_changed repair_design
 
-repair_timing_helper -setup
+# Global-route parasitics read setup 0.6 ns better than sign-off's
+# extraction on the merge tree's longest loop (run r23), so setup is
+# repaired with that much margin here
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -verbose
 reroute_changed repair_setup
 
 repair_timing_helper -hold
 reroute_changed repair_hold
+
+# Removal on the reset pins, with margin: after the tree the flow saw
+# 0.15 ns everywhere, and sign-off read -0.73 ns at ss on the reset
+# synchronizer's first stage in shift mode (run r23)
+source $::env(FLOW_SCRIPTS)/removal.tcl
+repair_removal 0.40 0
+reroute_changed repair_removal
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 report_worst_slack -max

@@ -1,5 +1,5 @@
 # Setup and hold summary of a routed database on its extraction, both corners
-#   SUMMARY_ODB=... SUMMARY_SPEF=... openroad -exit flow/timing_summary.tcl
+#   SUMMARY_ODB=... SUMMARY_SPEF=PREFIX openroad -exit flow/timing_summary.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -13,8 +13,8 @@ read_liberty -corner fast $sram
 read_db $::env(SUMMARY_ODB)
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
-read_spef -corner slow $::env(SUMMARY_SPEF)
-read_spef -corner fast $::env(SUMMARY_SPEF)
+read_spef -corner slow $::env(SUMMARY_SPEF)_slow.spef
+read_spef -corner fast $::env(SUMMARY_SPEF)_fast.spef
 
 # One line that flow.mk reads: worst and total setup slack, worst hold slack
 puts [format "summary %.3f %.3f %.3f" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
