@@ -111,7 +111,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -macro_clustering_size 4 -macro_clustering_max_diameter 250 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.10
+# Hold is repaired to 50 ps beyond the SDC's uncertainty. A 0.10 ns margin
+# put 466 hold cells (4,664 um2) into the west strip, most on the cluster
+# inputs, which took that region to 70.2% against its 70% budget (run
+# r23); sign-off's hold was then +0.07 ns, and the ECO stage repairs hold
+# on the extraction that sign-off uses.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing: signals on met1 to met4, the grid on met4 and met5
