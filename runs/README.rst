@@ -286,6 +286,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,043
      - 512,567 (signoff, no taps)
+   * - r22
+     - base
+     - clock tree on r20's placement, no repair
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - r20's
+     - r20's
+   * - r23
+     - base
+     - GDS (router's database; ECO round not taken), sign-off
+     - -0.99
+     - signoff: 57 endpoints
+     - removal -0.73 (shift)
+     - 233 (allowed)
+     - 0
+     - 40,027
+     - 503,168 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -295,4 +315,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r16-signoff-gap-blockage.rst``,
 ``r17-repair-after-global-route.rst``, ``r18-make-signoff.rst``,
 ``r19-antenna-jumpers-and-eco.rst``, ``r20-clock-buffers-diodes-eco.rst``,
-``r21-repair-after-diodes.rst``.
+``r21-repair-after-diodes.rst``, ``r22-clock-balance.rst``,
+``r23-balanced-tree-route-order.rst``.
