@@ -427,8 +427,10 @@ RTL freeze
 
 The RTL and the testbench are frozen at commit ``0f8fd38``, the last
 commit that changed ``rtl/`` or ``design.json``. Its synthesis (31,491
-cells) is the netlist that both outlines implement. After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+cells) is the netlist that the base implements. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The
+reduced outline implements the frozen netlist described below, which is
+this synthesis with the base's scan chains.
 
 The outline follows the final cell area (logic, taps, clock and repair
 buffers, no fill). The best routed run of the base (r16) holds 513,681 um2
@@ -575,7 +577,11 @@ outlines. The serializer pins sit on the east edge, centred on the middle
 row and under the same line. Downlink, resets, test and scan pins are on
 the north edge at its west end, with ``core_clk`` above the gap east of the
 hub. The flow writes the pin file with every pin's edge, layer and position
-in order, which is the order the neighbours must follow.
+in order, which is the order the neighbours must follow. Both pin files are
+kept in ``flow/pins`` (``make pins`` writes them again). The reduced
+floorplan reads the base's file and places the west and east pins at
+exactly its coordinates and layers, and the north pins at their x offsets,
+78.88 um lower.
 
 Power grid
 ----------

@@ -67,7 +67,7 @@ reason = "test_mode bypasses the reset synchronizers in shift, so the pin drives
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the RTL's flops at the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan flops replace the RTL's flops at the base's floorplan and the chains are stitched after its placement; the reduced outline implements that netlist with the base's chains; the RTL ties scan_out low"
 
 # Scan ports in functional mode carry nothing, since scan_en = 0 deselects
 # every SCD pin; the tester times them like the cluster inputs and the
