@@ -10,17 +10,11 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(FLOW_SCRIPTS) $root/flow
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram $root/build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # Both corners, as the flow repairs: setup at ss, hold at ff, each on its
 # own extraction
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram
-read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram
+source $root/flow/corners.tcl
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 # scan_en and test_mode stay free, as in the flow, so that shift paths and

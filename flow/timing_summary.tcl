@@ -2,14 +2,8 @@
 #   SUMMARY_ODB=... SUMMARY_SPEF=PREFIX openroad -exit flow/timing_summary.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram $root/build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram
-read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram
+source $root/flow/corners.tcl
 read_db $::env(SUMMARY_ODB)
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
