@@ -69,7 +69,12 @@ open.
        macros (run r06), which led to F-1. After the tree the channels
        hold 7 (S), 2 (A) and 1 (N) overflow in the base and similar
        figures in the reduced outline (run r11); detailed routing is in
-       run r12.
+       run r12. The base of run r23 ends global routing with 233 overflow,
+       all of it the allowed residue on the macros' long edges, and routes
+       with no violation. The reduced outline's trial with the same flow
+       ended global routing with 1,257 overflow, much of it inside the
+       macros at bank 3's south-west corner and over bank 1 under the
+       20.86 um N channel; it is open.
    * - DR-6
      - The hub held 78 to 84% placed density before taps, repair and the
        clock tree.
@@ -80,7 +85,11 @@ open.
        logic, so the budget became 65% placed and 70% with the tree in.
      - Placement density map; global-route congestion. Base placed at
        62.5% (west), 62.1% (hub) and 59.9% (east), 68.8%, 67.1% and
-       65.9% after the tree (runs r10, r11).
+       65.9% after the tree (runs r10, r11). Built, run r23 ended at 70.2%
+       (west), 68.4% (hub) and 66.9% (east); the west strip held 466 hold
+       cells, most on the cluster inputs, and the hold margin is now
+       0.05 ns. The reduced outline, whose strips lose the north strip's
+       rows, was placed at 65.2%, 64.1% and 64.5% in its trial; open.
    * - DR-7
      - ``addr1[7:8]`` sit on the write side's long edge, so twelve
        read-address signals were missing from the S and N budgets and from
@@ -88,9 +97,11 @@ open.
      - moderate
      - Every control pin's side is listed and counted in the budgets.
      - Placed and routed timing of the read-address path to the far macros.
-       Open: on the routed base (run r13) the read address to bank 3
-       (``addr1[0]``) has 10.6 ns of slew at ss, a net left without repair
-       after routing; it is not among the 20 worst setup paths.
+       On the routed base of run r23 the read address meets setup at ss
+       into every macro, the least slack +0.157 ns into bank 4, and its
+       worst slew is 0.719 ns (bank 0's ``addr1``) against the 0.75 ns
+       limit (``scripts/reports/paths.tcl``). Run r13 had 10.6 ns of slew
+       on bank 3's ``addr1[0]``.
    * - DR-8
      - A pair conflict delays a write by up to two edges, and the order
        contract needs the subtree flag to lag by at most one register a
@@ -183,7 +194,10 @@ open.
      - The typical-to-slow delay ratio measured on the standard-cell
        libraries is applied to the macro's delays as a late derate in the
        constraints, ahead of OCV.
-     - Placed and routed timing of the read-data path.
+     - Placed and routed timing of the read-data path. On the routed base
+       of run r23, with the derate in the constraints, the read data of
+       every bank meets setup at ss, the least slack +1.224 ns (bank 0).
+       This is an estimate, since the macro has a typical view only.
    * - M-2
      - A frame boundary taken from the write address instead of the
        accepted count moved a word that waited in the skid at the close

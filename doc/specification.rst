@@ -776,6 +776,17 @@ counts all the metal of a read-data net against the gates at its far end.
 A buffer stands at each of the 256 read-data pins (``flow/sram_buffers.tcl``),
 which keeps the pin's own net a few microns long.
 
+The serializer's output registers stand in the page packer in the hub,
+where the root's output and the CRC meet them, and ``ser_*`` leave on the
+east edge about 2.3 mm away. Registers beside the pins would move 34
+flops and their enable logic out of the packer into the east strip, which
+has the least room of the three logic regions. The wire is instead an inner
+net between the register and the port buffer at the pin, which the repair
+buffers, and the port keeps most of its 5.0 ns budget: on the routed base
+of run r23 the worst ``ser_*`` path has +2.85 ns of slack at ss and the
+worst ``cl_throttle*`` path +5.00 ns against its 5.6 ns budget
+(``scripts/reports/paths.tcl``).
+
 Port buffers are placed at their pins before the repair after global
 placement (``flow/port_buffers.tcl``), so that the long wire between a
 port and the logic is an inner net that the repair buffers: the placer had
