@@ -16,11 +16,8 @@ proc ::reroute_changed {name} {
     estimate_parasitics -global_routing
 }
 
-# Repeaters at most 700 um apart: the merge tree's round trip between
-# level-1 node 5 and level-2 node 2 crossed the channels on buf_16 stages
-# that each drove 1.3 to 1.8 mm, 1.11 ns for the longest at ss (run r23)
 estimate_parasitics -global_routing
-repair_design -max_wire_length 700 -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 reroute_changed repair_design
 
 # Global-route parasitics read setup 0.6 ns better than sign-off's
@@ -35,9 +32,16 @@ reroute_changed repair_hold
 # Removal on the reset pins, with margin: after the tree the flow saw
 # 0.15 ns everywhere, and sign-off read -0.73 ns at ss on the reset
 # synchronizer's first stage in shift mode (run r23)
+# The delay cells are made by odb calls, so the router must be in its
+# incremental mode before they exist: made ahead of it, their nets were
+# unknown to it and detailed placement stopped on a segmentation fault
+# in its callback.
 source $::env(FLOW_SCRIPTS)/removal.tcl
+global_route -start_incremental
 repair_removal 0.40 0
-reroute_changed repair_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_removal.rpt
+estimate_parasitics -global_routing
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 report_worst_slack -max
