@@ -4,7 +4,6 @@ source $::env(FLOW_SCRIPTS)/outline.tcl
 set geometry [outline::compute $::env(VARIANT)]
 set block [ord::get_db_block]
 set macro_name sky130_sram_2kbyte_1rw1r_32x512_8
-lassign [dict get $geometry halo] halo_x halo_y
 
 # Bank number from the instance path of each macro
 set banks {}
@@ -27,8 +26,19 @@ dict for {bank inst} $banks {
     $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y] \
-        [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y]
+
+    # The halo is stored as a rectangle whose corners get sorted, so its
+    # west side can be no wider than its east side. Where the west side
+    # needs more, the halo takes the east side's width and a hard blockage
+    # keeps the rest.
+    lassign [dict get $geometry halos $bank] west south east north
+    set halo_west [expr {min($west, $east)}]
+    odb::dbBox_create $inst {*}[lmap side [list $halo_west $south $east $north] { ord::microns_to_dbu $side }]
+    if {$west > $halo_west} {
+        set box [$inst getBBox]
+        create_blockage -region [list [expr {$x - $west}] [expr {[ord::dbu_to_microns [$box yMin]] - $south}] \
+            [expr {$x - $halo_west}] [expr {[ord::dbu_to_microns [$box yMax]] + $north}]]
+    }
     utl::info FLW 914 "bank $bank: [$inst getName] at $x $y $orient"
 }
 

@@ -53,6 +53,12 @@ namespace eval outline {
     variable halo_x 12.65
     variable halo_y 4.08
 
+    # Keep-out on the short edges that face the west and east strips. The
+    # reduced outline's strips lose the north strip's rows but hold the same
+    # cells, so there these edges keep out no more than the long ones. Their
+    # pins are on met3, which the cells beside them leave free.
+    variable strip_halo {base 12.65 reduced 4.08}
+
     # Density budget of each logic region: standard-cell area over its row
     # area, at placement and on a database with the clock tree, repair and
     # hold buffers in. The channels hold no logic, so the west strip, the
@@ -116,6 +122,7 @@ namespace eval outline {
         variable strip_min
         variable halo_x
         variable halo_y
+        variable strip_halo
         variable pin_share
         variable region_budget
         variable top_grid
@@ -174,9 +181,14 @@ namespace eval outline {
         set reduced_die [expr {$reduced + 2 * $margin_y}]
 
         set placed {}
+        set halos {}
+        set outer [dict get $strip_halo $variant]
         dict for {bank slot} $slots {
             lassign $slot row column
             dict set placed $bank [list [dict get $columns $column] [dict get $bottoms $row] [dict get $orientation $row]]
+            set west_side [expr {$column eq "west" ? $outer : $halo_x}]
+            set east_side [expr {$column eq "east" ? $outer : $halo_x}]
+            dict set halos $bank [list $west_side $halo_y $east_side $halo_y]
         }
 
         set top_of [dict map {row y} $bottoms { expr {$y + $macro_height} }]
@@ -213,7 +225,7 @@ namespace eval outline {
             die [lmap value $die { fixed $value }] core [lmap value $core { fixed $value }] \
             width [fixed $width] base_height [fixed $height] reduced_height [fixed $reduced] least_height [fixed $least] \
             aspect [format %.3f $ratio] columns $columns bottoms $bottoms tops $top_of channels $channels \
-            slots $placed regions $regions halo [list $halo_x $halo_y] \
+            slots $placed regions $regions halo [list [expr {min($halo_x, $outer)}] $halo_y] halos $halos \
             strips [list [fixed $west] [fixed $east]] gap [fixed [expr {$pitch - $macro_width}]] \
             pin_top [fixed [expr {$pin_share * $reduced_die}]] \
             utilization [dict get $utilization $variant] region_budget $region_budget]
