@@ -29,19 +29,23 @@ reroute_changed repair_setup
 repair_timing_helper -hold
 reroute_changed repair_hold
 
-# Removal on the reset pins, with margin: after the tree the flow saw
-# 0.15 ns everywhere, and sign-off read -0.73 ns at ss on the reset
-# synchronizer's first stage in shift mode (run r23)
-# The delay cells are made by odb calls, so the router must be in its
-# incremental mode before they exist: made ahead of it, their nets were
-# unknown to it and detailed placement stopped on a segmentation fault
-# in its callback.
+# Removal on the reset pins: after the tree the flow saw 0.15 ns
+# everywhere, and sign-off read -0.73 ns at ss on the reset synchronizer's
+# first stage in shift mode (run r23). One delay cell a round, each round
+# routed and estimated before the next: four rounds on unrouted delay
+# nets with a 0.40 ns margin stacked cells on the reset tree and left
+# recovery at -6.75 ns. The delay cells are made by odb calls, so the
+# router is in its incremental mode before they exist: made ahead of it,
+# their nets were unknown to it and detailed placement stopped on a
+# segmentation fault in its callback.
 source $::env(FLOW_SCRIPTS)/removal.tcl
-global_route -start_incremental
-repair_removal 0.40 0
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_removal.rpt
-estimate_parasitics -global_routing
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_removal 0.15 0 1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_removal_$round.rpt
+    estimate_parasitics -global_routing
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 report_worst_slack -max
