@@ -2,38 +2,41 @@
 
 Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It takes zero-suppressed clusters from 16 digitizer groups, stores them in eight 512x32 SRAM banks, merges them in time order through a four-level tree and sends fixed 8 KB link pages to the serializer at one 32-bit word per 80.16 MHz cycle. It is one flat block, `fieldfare_hpf`, in sky130hd, implemented in a base outline and in a reduced outline from the same frozen netlist.
 
-![Base outline as routed, run r20: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r20-base-routed.png)
+![Base outline as routed, run r23: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r23-base-routed.png)
 
-The block is not signed off. `make signoff` has run end to end from a clean checkout (run r18, commit `0dd8389`): synthesis, scan, floorplan, grid, placement, trees, routing, GDS, hand-off views, `signoff run` and the project's own checks, SIGNOFF FAIL with 24 checks passing. The flow has since gained clock buffers at the centre of their loads, port buffers at their pins, antenna repair, removal delay cells and an ECO stage on the routed database; with it the base (run r20, commit `42243c1`, the same ORFS targets and ECO sessions run stage by stage) passes 24 checks, among them function, equivalence, crossings, placement, grid, routing, DRC, LVS, power, static drop and the constraints, and misses setup by 1.43 ns at ss on 22 endpoints, slew on 532 pins, clock slew at tt on one pin and antennas on 68 nets. The reduced outline was routed and signed off once, by run r18's `make signoff` on commit `0dd8389`: SIGNOFF FAIL with 22 checks passing, failing on the frozen netlist (its scan chains are stitched by location and so differ from the base's), on 6 router shorts at bank 3's macro, and open on timing, slew, clock slew and antennas (`runs/r18-reduced.rst`). The figures come from the runs named in the table; `runs/README.rst` has the run table and a record of each run.
+The block is not signed off, and release 1.0 has not been made. The latest whole base run, r23 (commit `4069e75`, the flow's stages run one by one on run r20's placement, then `signoff run` and the project's own checks), gives SIGNOFF FAIL with 24 checks passing: DRC, LVS, routing, equivalence, crossings, gate-level simulation, power, static drop, clocks and the constraints pass; setup misses by 0.99 ns at ss on the merge tree's longest loop, removal by 0.73 ns on the reset synchronizer in shift mode, 105 pins break the slew limit and 77 nets the antenna rule. The flow has changed since r23 (commits `59a7932` to `0956928`): removal repair at global route, a setup margin there, antenna repair after detailed routing, the ECO stage on sign-off's extraction, a hold margin of 0.05 ns and the reduced outline's narrower keep-outs. Its `make signoff` (run r24) was still routing when these figures were written. `make signoff` last completed end to end from a clean checkout on commit `0dd8389` (run r18). The reduced outline now implements the frozen netlist with the base's scan chains and reads the base's pin file; its last whole sign-off is r18's, and run r24 builds it again. `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
+Base figures are from run r23 unless the row says otherwise; reduced figures from run r18 and the reduced trial of this flow.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup -1.43 ns at ss (22 endpoints), +2.71 ns at tt | r20, `signoff` slack |
-| Hold | 50 ps uncertainty, at ss and ff | met: +0.067 ns at ff, +0.36 ns at ss; removal met in both modes | r20 |
-| Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r20 |
-| Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r20, bench `test=workload` |
-| Latency | at most 13 core cycles | 13 (11 without contention) | r20, bench `test=latency` |
-| Cells | about 38,000 placed | 40,839 placed with 2,100 antenna diodes (508,620 um2) | r20 |
-| Utilization | 40% base, 47% reduced | 41.5% of the base core less the macros, with the tree (527,918 um2) | r20, floorplan check |
-| Outline | about 1.6:1 | core 2,359.80 x 1,504.16 um (1.569), reduced 1,425.28 um high | `flow/outline.tcl`, r10 |
-| Global route | no overflow | 265 in the base, all on macro edges, allowed | r20 |
-| Detailed route, DRC, LVS | clean | 0 router violations, DRC clean, LVS clean (base) | r20 |
-| Antennas | none | 68 nets (401 before the repair) | r20, r18 |
-| Slew and capacitance | 0.75 ns, Liberty limits | 532 pins over slew, worst at antenna diodes (3.6 ns), 17 over capacitance at ss | r20 |
-| Clock tree | sharp edges, registers at ports near the mean | clock slew 473 ps at tt (limit 150) on 1 of 8,439 pins; port skew 0.56 ns, met; own check at ss and ff met | r20, `clock_tree.tcl` |
-| West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; 544 west and 34 east pins at the base's coordinates and layer on the routed databases | r18, `pins_match.tcl` |
-| Static IR drop | 3% per rail at ss | 0.34% (5.4 mV) at 108.9 mW | r20 |
-| Sign-off | SIGNOFF PASS in both outlines | base: not signed off, 24 checks pass; reduced: SIGNOFF FAIL, 22 checks pass | r20, r18 |
+| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup -0.99 ns at ss (57 endpoints, all but one on level-1 node 5's round trip to level-2 node 2) | r23, `signoff` slack |
+| Hold and removal | 50 ps uncertainty, at ss and ff | hold met (+0.08 ns on the flow's extraction); removal -0.73 ns at ss, -0.39 tt, -0.26 ff in shift on the reset synchronizer's first stage | r23 |
+| Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r23 |
+| Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r23, bench `test=workload` |
+| Latency | at most 13 core cycles | 13 (11 without contention) | r23, bench `test=latency` |
+| Cells | about 38,000 placed | 40,027 placed (503,168 um2) | r23 |
+| Utilization | 40% base, 47% reduced | 41.0% of the base core less the macros, with the tree | r23, floorplan check |
+| Outline | about 1.6:1; base die within 3,640,200 um2 | core 2,359.80 x 1,504.16 um (1.569), die 3,631,751 um2; reduced 1,425.28 um high, die 3,444,000 um2 | `flow/outline.tcl`, r23 goals |
+| Global route | no overflow | 233 in the base, all on macro edges, allowed; reduced trial 432, 115 of them inside macros | r23, reduced trial |
+| Region density | 65% placed, 70% built | base built at 70.2% (west), 68.4% (hub), 66.9% (east) | r23, floorplan check |
+| Detailed route, DRC, LVS | clean | 0 router violations, DRC clean, LVS clean (base) | r23 |
+| Antennas | none | 77 nets | r23 |
+| Slew and capacitance | 0.75 ns, Liberty limits | 105 pins over slew and 2 over capacitance at ss | r23 |
+| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | skew 0.726 ns at ss and 0.299 ns at ff, mean insertion 4.106 ns at ss; clock slew met at every corner | r23, `clock_tree.tcl`, `signoff` clocks |
+| West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; 544 west and 34 east pins at the base's coordinates and layer | r18, `pins_match.tcl` |
+| Static IR drop | 3% per rail at ss | met (r20: 0.34%, 5.4 mV at 108.9 mW); power 108.6 mW in r23 | r20, r23 |
+| Sign-off | SIGNOFF PASS in both outlines | base: SIGNOFF FAIL, 24 checks pass; reduced: SIGNOFF FAIL, 22 checks pass | r23, r18 |
 
 ## Status
 
-Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes (the hub in the west column, runs r09 to r11), the clock trees, detailed routing and GDS of the base with clean DRC and LVS, the ECO stage (run r19f, r20), the hand-off views, and `make signoff` end to end from a clean checkout on the base (run r18).
+Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes, the clock trees with their balance of branches (skew at ss 1.37 to 0.73 ns, r20 to r23), detailed routing and GDS of the base with clean DRC and LVS, the hand-off views of both outlines (tried on r20 and r18), the frozen netlist with the base's scan chains (its `frozen` check passed on a trial placement of the reduced outline), the committed pin files, and the locked limits with the base die area goal.
 
-RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base netlist that the reduced outline implements is the synthesis of that RTL (31,491 cells). No run since has called for an RTL change: the timing misses trace to placement, the clock tree and routed wires (see the run records). After freeze, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base implements its synthesis (31,491 cells); the reduced outline implements the frozen netlist, that synthesis with the base's scan chains (Fieldfare-HPF Specification, section Frozen netlist). No run has called for an RTL change: the setup miss is the merge tree's round trip between the east strip and the hub, which the design review and the specification leave to placement and routing, and the registered link that would cut it was not taken.
 
-Open, with figures and causes in `signoff/pending`: setup at ss (the round trip between level-1 node 5 in the east strip and level-2 node 2 in the hub, ending in a hold delay cell), slew and capacitance, clock slew at the typical corner on one pin, antennas, the reduced outline (frozen netlist, shorts at bank 3, timing), an ECO round that does not close (run r21: the ECO stage then keeps the router's database), and `make signoff` end to end on the flow's latest commits (r20 ran the same targets stage by stage). The design is one flat level, so there is no hierarchy to time flat.
+Open, with figures and causes in `signoff/pending`: setup at ss on level-1 node 5's round trip, removal in shift on the reset synchronizer, slew and capacitance on 105 pins, 77 antenna nets, the clock tree's skew against the specification's 0.5 and 0.2 ns targets, the west strip built at 70.2%, the reduced outline's sign-off, the ECO round (r23's round ended with 418 router violations and was not taken), and `make signoff` on the latest commit (run r24 in progress). The project's own checks on r23: scan shift and four-state simulation pass, floorplan misses on the west region, clock tree misses on skew at both corners. Release 1.0 waits for a whole `make signoff` of the release commit. The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
@@ -61,4 +64,4 @@ The test command that CI runs:
     make ci
 <!-- /ci-command -->
 
-`make bench` runs the testbench under `signoff`, `make mutants` adds coverage and mutants, `make model` the protocol models, `make place VARIANT=base` (or `reduced`) the flow to placement, `make cts`, `make grt` and `make route` the later stages, `make eco` the ECO stage on the routed database, `make finish` the GDS from the ECO stage's database, `make handoff` the hand-off views in `build/handoff-VARIANT`, `make early` the early sign-off on the placed database, and `make check-floorplan` the floorplan check. `make signoff` rebuilds both outlines from a clean checkout and runs `signoff run` on each, followed by the project's own checks (`scripts/own_checks`: scan shift, four-state simulation, floorplan and utilization, clock tree at both corners, and for the reduced outline the pin comparison). The design is one flat level, so there is no hierarchy to time flat. Build results go to `build/`, which may be a link to a cache folder.
+`make bench` runs the testbench under `signoff`, `make mutants` adds coverage and mutants, `make model` the protocol models, `make place VARIANT=base` (or `reduced`) the flow to placement, `make cts`, `make grt` and `make route` the later stages, `make eco` the ECO stage on the routed database, `make finish` the GDS from the ECO stage's database, `make handoff` the hand-off views in `build/handoff-VARIANT` with their checksums, `make pins` the committed pin files, `make early` the early sign-off on the placed database, and `make check-floorplan` the floorplan check. `make signoff` rebuilds both outlines from a clean checkout, the base first and then the reduced outline from the frozen netlist, and runs `signoff run` on each, followed by the project's own checks (`scripts/own_checks`: scan shift, four-state simulation, floorplan and utilization, clock tree at both corners, and for the reduced outline the pin comparison). `scripts/reports/paths.tcl DATABASE SPEF` prints the routed slack of the serializer, throttle, SRAM read-data and read-address paths and the hold cells' setup slack. The design is one flat level, so there is no hierarchy to time flat. Build results go to `build/`, which may be a link to a cache folder.
