@@ -63,13 +63,7 @@ foreach inst [$block getInsts] {
     }
 }
 source $root/flow/padding.tcl
-# A site of room on each side of the cells that move. A delay cell abutted
-# to two unchanged flops left their reset pins without an access point for
-# the router (DRT-1231 in run r21's round), since the router had found
-# their access beside fill cells.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach entry $status {
     lassign $entry inst kept
     $inst setPlacementStatus $kept
