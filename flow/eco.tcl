@@ -55,7 +55,12 @@ set changed {}
 set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    # Tie cells stay free to move: the padding that keeps them off their
+    # neighbours cannot hold when both are locked, and the legalizer's check
+    # then fails (DPL-0011 and DPL-0033 in run r24, beside the diodes of
+    # the antenna repair after detailed routing)
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         lappend status [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
     } else {
