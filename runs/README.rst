@@ -306,6 +306,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 40,027
      - 503,168 (signoff)
+   * - r24
+     - base
+     - make signoff (carried across commits), GDS, sign-off
+     - -1.00
+     - signoff: 49 endpoints
+     - met, removal met
+     - 230 (allowed)
+     - 0
+     - see record
+     - see record
+   * - r24
+     - reduced
+     - detailed route (unfinished)
+     - met at global route within 0.6 ns margin
+     - not timed
+     - not timed
+     - 408
+     - 6 left
+     - not counted
+     - not counted
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -316,4 +336,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r17-repair-after-global-route.rst``, ``r18-make-signoff.rst``,
 ``r19-antenna-jumpers-and-eco.rst``, ``r20-clock-buffers-diodes-eco.rst``,
 ``r21-repair-after-diodes.rst``, ``r22-clock-balance.rst``,
-``r23-balanced-tree-route-order.rst``.
+``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``.

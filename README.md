@@ -2,41 +2,38 @@
 
 Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It takes zero-suppressed clusters from 16 digitizer groups, stores them in eight 512x32 SRAM banks, merges them in time order through a four-level tree and sends fixed 8 KB link pages to the serializer at one 32-bit word per 80.16 MHz cycle. It is one flat block, `fieldfare_hpf`, in sky130hd, implemented in a base outline and in a reduced outline from the same frozen netlist.
 
-![Base outline as routed, run r23: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r23-base-routed.png)
+![Base outline as routed, run r24: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r24-base-routed.png)
 
-The block is not signed off, and release 1.0 has not been made. The latest whole base run, r23 (commit `4069e75`, the flow's stages run one by one on run r20's placement, then `signoff run` and the project's own checks), gives SIGNOFF FAIL with 24 checks passing: DRC, LVS, routing, equivalence, crossings, gate-level simulation, power, static drop, clocks and the constraints pass; setup misses by 0.99 ns at ss on the merge tree's longest loop, removal by 0.73 ns on the reset synchronizer in shift mode, 105 pins break the slew limit and 77 nets the antenna rule. The flow has changed since r23 (commits `59a7932` to `0956928`): removal repair at global route, a setup margin there, antenna repair after detailed routing, the ECO stage on sign-off's extraction, a hold margin of 0.05 ns and the reduced outline's narrower keep-outs. Its `make signoff` (run r24) was still routing when these figures were written. `make signoff` last completed end to end from a clean checkout on commit `0dd8389` (run r18). The reduced outline now implements the frozen netlist with the base's scan chains and reads the base's pin file; its last whole sign-off is r18's, and run r24 builds it again. `runs/README.rst` has the run table and a record of each run.
+The block is not signed off, and release 1.0 has not been made. Run r24 is `make signoff` in a clean clone of commit `eab5112`, carried on in the same clone at commits `20ddd30` to `062fa6c` after global routing crashed and the ECO round stopped (the record says which stages ran at which commit). Its base sign-off (`signoff run -D variant=base`) passes every check but three: setup misses by 1.00 ns at ss on 49 endpoints of the merge tree's longest loop, 175 pins break the slew limit and 5 the capacitance limit at ss, and 5 nets the antenna rule; hold and removal are met, clock slew is met at every corner, and routing is clean. Its reduced outline, built from the frozen netlist with the base's scan chains and pins, had not finished detailed routing when this was written (6 violations left). `make signoff` last completed end to end, both outlines, on commit `0dd8389` (run r18). `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
-Base figures are from run r23 unless the row says otherwise; reduced figures from run r18 and the reduced trial of this flow.
+Base figures are from run r24 unless the row says otherwise; reduced figures from run r18 and run r24's reduced outline as far as it got.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup -0.99 ns at ss (57 endpoints, all but one on level-1 node 5's round trip to level-2 node 2) | r23, `signoff` slack |
-| Hold and removal | 50 ps uncertainty, at ss and ff | hold met (+0.08 ns on the flow's extraction); removal -0.73 ns at ss, -0.39 tt, -0.26 ff in shift on the reset synchronizer's first stage | r23 |
-| Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r23 |
-| Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r23, bench `test=workload` |
-| Latency | at most 13 core cycles | 13 (11 without contention) | r23, bench `test=latency` |
-| Cells | about 38,000 placed | 40,027 placed (503,168 um2) | r23 |
-| Utilization | 40% base, 47% reduced | 41.0% of the base core less the macros, with the tree | r23, floorplan check |
-| Outline | about 1.6:1; base die within 3,640,200 um2 | core 2,359.80 x 1,504.16 um (1.569), die 3,631,751 um2; reduced 1,425.28 um high, die 3,444,000 um2 | `flow/outline.tcl`, r23 goals |
-| Global route | no overflow | 233 in the base, all on macro edges, allowed; reduced trial 432, 115 of them inside macros | r23, reduced trial |
-| Region density | 65% placed, 70% built | base built at 70.2% (west), 68.4% (hub), 66.9% (east) | r23, floorplan check |
-| Detailed route, DRC, LVS | clean | 0 router violations, DRC clean, LVS clean (base) | r23 |
-| Antennas | none | 77 nets | r23 |
-| Slew and capacitance | 0.75 ns, Liberty limits | 105 pins over slew and 2 over capacitance at ss | r23 |
-| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | skew 0.726 ns at ss and 0.299 ns at ff, mean insertion 4.106 ns at ss; clock slew met at every corner | r23, `clock_tree.tcl`, `signoff` clocks |
+| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup -1.00 ns at ss (49 endpoints, level-1 node 5's round trip to level-2 node 2) | r24, `signoff` slack |
+| Hold and removal | 50 ps uncertainty, at ss and ff | met in both modes at every corner (r23: removal -0.73 ns) | r24 |
+| Downlink clock | 40.08 MHz, asynchronous | no dl_clk path among the misses | r24 |
+| Throughput | 1,000 clusters per 1,000 payload slots | 1,000 | r24, bench `test=workload` |
+| Latency | at most 13 core cycles | 13 (11 without contention) | r24, bench `test=latency` |
+| Outline | about 1.6:1; base die within 3,640,200 um2 | core 2,359.80 x 1,504.16 um (1.569), die 3,631,751 um2; reduced 1,425.28 um high | `flow/outline.tcl`, r24 goals |
+| Global route | no overflow | 230 in the base, all on macro edges, allowed; reduced 408 | r24 |
+| Detailed route | clean | base 0 violations; reduced 6 left when this was written | r24 |
+| Antennas | none | 5 nets (r23: 77) | r24 |
+| Slew and capacitance | 0.75 ns, Liberty limits | 175 pins over slew and 5 over capacitance at ss, worst on level-1 node 5 | r24 |
+| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | clock slew met at every corner; skew 0.726 ns at ss and 0.299 ns at ff, mean insertion 4.106 ns at ss in r23 (r20: 1.372 ns, 4.454 ns) | r24 `signoff` clocks, r23 `clock_tree.tcl` |
+| Region density | 65% placed, 70% built | base built at 70.2% (west), 68.4% (hub), 66.9% (east) in r23; reduced placed at 63.1, 61.6 and 63.0% | r23, r24 |
 | West and east pins | same in both outlines, southern 70% | below 1,012.9 um in both; 544 west and 34 east pins at the base's coordinates and layer | r18, `pins_match.tcl` |
-| Static IR drop | 3% per rail at ss | met (r20: 0.34%, 5.4 mV at 108.9 mW); power 108.6 mW in r23 | r20, r23 |
-| Sign-off | SIGNOFF PASS in both outlines | base: SIGNOFF FAIL, 24 checks pass; reduced: SIGNOFF FAIL, 22 checks pass | r23, r18 |
+| Sign-off | SIGNOFF PASS in both outlines | base: not signed off (slack, electrical, antenna open); reduced: not run to sign-off in r24, SIGNOFF FAIL in r18 | r24, r18 |
 
 ## Status
 
-Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes, the clock trees with their balance of branches (skew at ss 1.37 to 0.73 ns, r20 to r23), detailed routing and GDS of the base with clean DRC and LVS, the hand-off views of both outlines (tried on r20 and r18), the frozen netlist with the base's scan chains (its `frozen` check passed on a trial placement of the reduced outline), the committed pin files, and the locked limits with the base die area goal.
+Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes, the clock trees with their balance of branches (skew at ss 1.37 to 0.73 ns, r20 to r23; clock slew met, r24), hold and removal (r24), detailed routing and GDS of the base, the hand-off views of both outlines (tried on r20 and r18), the frozen netlist with the base's scan chains (its `frozen` check passed on a trial placement of the reduced outline), the committed pin files, and the locked limits with the base die area goal.
 
 RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base implements its synthesis (31,491 cells); the reduced outline implements the frozen netlist, that synthesis with the base's scan chains (Fieldfare-HPF Specification, section Frozen netlist). No run has called for an RTL change: the setup miss is the merge tree's round trip between the east strip and the hub, which the design review and the specification leave to placement and routing, and the registered link that would cut it was not taken.
 
-Open, with figures and causes in `signoff/pending`: setup at ss on level-1 node 5's round trip, removal in shift on the reset synchronizer, slew and capacitance on 105 pins, 77 antenna nets, the clock tree's skew against the specification's 0.5 and 0.2 ns targets, the west strip built at 70.2%, the reduced outline's sign-off, the ECO round (r23's round ended with 418 router violations and was not taken), and `make signoff` on the latest commit (run r24 in progress). The project's own checks on r23: scan shift and four-state simulation pass, floorplan misses on the west region, clock tree misses on skew at both corners. Release 1.0 waits for a whole `make signoff` of the release commit. The design is one flat level, so there is no hierarchy to time flat.
+Open, with figures and causes in `signoff/pending`: setup at ss on level-1 node 5's round trip (-1.00 ns), slew and capacitance (175 and 5 pins), 5 antenna nets, the clock tree's skew against the specification's 0.5 and 0.2 ns targets (own check), the west strip built at 70.2% in r23, the reduced outline's detailed route and sign-off, and `make signoff` of one commit end to end (run r24 ran it across commits, and its reduced half had not finished). The project's own checks on r23: scan shift and four-state simulation pass, floorplan misses on the west region, clock tree misses on skew at both corners. Release 1.0 waits for a whole `make signoff` of the release commit. The design is one flat level, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
