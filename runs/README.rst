@@ -314,8 +314,8 @@ the global router's total; DRC counts the detailed router's violations.
      - met, removal met
      - 230 (allowed)
      - 0
-     - see record
-     - see record
+     - 40,222
+     - 503,248 (signoff)
    * - r24
      - reduced
      - detailed route (unfinished)

@@ -72,3 +72,28 @@ runs after the hand-off views):
    OPEN  antenna     5 nets (r23: 77)
    PASS  clocks      16 of 16; routing 6 of 6; equiv, crossings, gatesim, power,
                      ir, sdc, constrained, coverage, mutants and the rest
+   PASS  drc 3 of 3, lvs 10 of 10, goals 3 of 3
+   FAIL  record      16 of 17: runs/signoff.csv holds run r20's figures
+                     (setup -1.428, hold +0.067); r24 read -1.0008 and +0.053
+
+   SIGNOFF FAIL fieldfare_hpf-base (not signed off): 25 passed; failed: record;
+     open: antenna, slack, electrical
+
+Figures: 40,222 placed cells, 503,248 um2, wire 2.448 m, power 108.7 mW,
+static drop 0.34% (5.4 mV). The hand-off views of the base were written
+from this database (``make VARIANT=base handoff``); the reduced outline's
+views are still run r18's.
+
+Own checks run one by one on the base: floorplan passes (every region
+within budget); clock tree at ss misses on skew, 1.443 ns (3.748 to 5.191,
+the latest on level-1 node 5's registers, whose clock nets the ECO round
+had rerouted) and on clock-pin slew (0.962 ns on 10 pins, the worst at
+bank 3's clk1 buffer), mean insertion 4.003 ns met; at ff skew 0.545 ns
+misses, mean insertion 1.500 ns met. The path report: ``ser_*`` and
+``cl_throttle*`` meet their budgets, and 536 hold cells, none on a failing
+setup path.
+
+Not run in r24: the scan shift and four-state checks, the record update (``--record``), and
+the reduced outline's ECO stage, finishing steps, sign-off and pin
+comparison, whose detailed route still had 6 violations when this record
+was written.
