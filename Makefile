@@ -68,10 +68,13 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_INPUTS) scripts/views/handoff.tcl constraints/f
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # Everything from a clean checkout to the sign-off of the base outline, then
-# the reduced outline from the frozen base netlist
+# the reduced outline from the frozen base netlist. A release run adds
+# SIGNOFF_ARGS=--record, so that runs/signoff.csv takes its figures and is
+# committed with the run's record.
+SIGNOFF_ARGS =
 signoff: signoff-base signoff-reduced
 
 signoff-base signoff-reduced: signoff-%:
 	$(MAKE) VARIANT=$* finish handoff
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* --out build/signoff/$*; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --out build/signoff/$* $(SIGNOFF_ARGS); \
 	  verdict=$$?; scripts/own_checks $* && exit $$verdict
