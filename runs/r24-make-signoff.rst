@@ -86,8 +86,8 @@ views are still run r18's.
 
 Own checks run one by one on the base: floorplan passes (every region
 within budget); clock tree at ss misses on skew, 1.443 ns (3.748 to 5.191,
-the latest on level-1 node 5's registers, whose clock nets the ECO round
-had rerouted) and on clock-pin slew (0.962 ns on 10 pins, the worst at
+the latest on level-1 node 5's registers; run r25 found 1.479 ns before
+the ECO round on the same extraction, so the round did not cause it) and on clock-pin slew (0.962 ns on 10 pins, the worst at
 bank 3's clk1 buffer), mean insertion 4.003 ns met; at ff skew 0.545 ns
 misses, mean insertion 1.500 ns met. The path report: ``ser_*`` and
 ``cl_throttle*`` meet their budgets, and 536 hold cells, none on a failing
