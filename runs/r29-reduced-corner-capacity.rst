@@ -2,12 +2,15 @@
 r29: less global-route capacity at bank 3's west corners (trial)
 ================================================================
 
-The reduced outline's detailed route stops with the same six violations
-in runs r18, r24 and r26, all within 7 um of bank 3's south-west corner,
+The reduced outline's detailed route stalls with the same six violations
+in runs r24 and r26 (r18 ended with six met2 shorts at bank 3's macro),
+all within 7 um of bank 3's south-west corner,
 where channel A meets the gap between the west and centre columns (met1
 and met2 shorts between ``bank_read_data`` bits and hub nets, one met4
-short and one met2 spacing to ``VSS``). The global router had put
-overflow at both west corners of bank 3 (capacity 16 and 17, usage 17 and
+short and one met2 spacing to ``VSS``). In r26 the router cleared them
+only after some 25 iterations, at about the 46th, and the detailed route
+took 1 h 41 min against the base's 49 min (run r24 was stopped at the 41st
+with the six left). The global router had put overflow at both west corners of bank 3 (capacity 16 and 17, usage 17 and
 18 in gcells beside the north-west corner, run r24). Two trials from run
 r26's reduced tree database (``4_cts.odb``, commit ``76724c0``) on 4
 threads, each with half the capacity on met1 to met4
@@ -35,7 +38,7 @@ that turn there:
 Both were stopped at the global route. The gap's crossings with channels A
 and B are the only passages between the hub and the centre column, so any
 capacity taken there sends the traffic round and overflows elsewhere. The
-corner is left as it is in the flow. What would remove the violations is
+corner is left as it is in the flow, where the router does clear it, late. What would remove the violations is
 less traffic through that corner (three of the shorted nets are bits of
 bank 4's read data) or a wider gap beside the hub, both floorplan
 changes.
