@@ -326,6 +326,66 @@ the global router's total; DRC counts the detailed router's violations.
      - 6 left
      - not counted
      - not counted
+   * - r25
+     - base
+     - global route from r24's tree, timing-driven option (trial)
+     - not timed
+     - not timed
+     - not timed
+     - 230, route unchanged
+     - not routed
+     - r24's
+     - r24's
+   * - r26
+     - base
+     - make signoff of one commit, GDS, sign-off
+     - -1.00
+     - signoff: 49 endpoints
+     - +0.053 (ff), removal met
+     - 230 (allowed)
+     - 0
+     - 40,222
+     - 503,248 (signoff)
+   * - r26
+     - reduced
+     - make signoff of one commit: detailed route, antenna rounds (unfinished when recorded)
+     - +0.59 at global route
+     - not timed
+     - +0.04 at global route
+     - 408
+     - 0 after about 46 iterations
+     - not counted
+     - not counted
+   * - r27
+     - base
+     - level-2 node 2 in channel A, global route (trial)
+     - not timed
+     - not timed
+     - not timed
+     - 14,235
+     - not routed
+     - not counted
+     - not counted
+   * - r28
+     - base
+     - slew drivers sized up on r24's ECO database (trial)
+     - unchanged
+     - not timed
+     - not timed
+     - r24's
+     - not routed
+     - r24's
+     - r24's
+   * - r29
+     - reduced
+     - corner capacity at bank 3, global route (two trials)
+     - not timed
+     - not timed
+     - not timed
+     - 2,747 and 7,786
+     - not routed
+     - r26's
+     - r26's
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -336,4 +396,6 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r17-repair-after-global-route.rst``, ``r18-make-signoff.rst``,
 ``r19-antenna-jumpers-and-eco.rst``, ``r20-clock-buffers-diodes-eco.rst``,
 ``r21-repair-after-diodes.rst``, ``r22-clock-balance.rst``,
-``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``.
+``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
+``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
+``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``.

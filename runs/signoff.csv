@@ -1,16 +1,16 @@
 name,figure,value
 fieldfare_hpf-base,bench_clusters_per_kcycle,1000
 fieldfare_hpf-base,bench_latency_cycles,13
-fieldfare_hpf-base,cell_area_um2,508620
+fieldfare_hpf-base,cell_area_um2,503248
 fieldfare_hpf-base,core_area_um2,3.54952e+06
 fieldfare_hpf-base,die_area_um2,3.63175e+06
 fieldfare_hpf-base,excepted_endpoints,214
 fieldfare_hpf-base,exceptions,14
-fieldfare_hpf-base,hold_slack_ns,0.067184
+fieldfare_hpf-base,hold_slack_ns,0.053286
 fieldfare_hpf-base,max_delays_ns,12.475
 fieldfare_hpf-base,period_ns,12.475
-fieldfare_hpf-base,power_mw,108.878
-fieldfare_hpf-base,setup_slack_ns,-1.4278
+fieldfare_hpf-base,power_mw,108.68
+fieldfare_hpf-base,setup_slack_ns,-1.00083
 fieldfare_hpf-base,synth_cells,31491
 fieldfare_hpf-base,timed_endpoints,39539
-fieldfare_hpf-base,wire_length_um,2.47686e+06
+fieldfare_hpf-base,wire_length_um,2.44826e+06
