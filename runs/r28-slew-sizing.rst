@@ -22,9 +22,25 @@ cell, registers, clock buffers and clock gates excepted, three passes:
 The extraction was not redone, so each figure counts only the new pin
 capacitances and drive strengths on the old wires: an estimate. What is
 left is wire: drivers already at ``buf_16`` on level-1 node 5's detoured
-nets (run r25), and nets whose length no drive strength covers. The trial
-was not put into the flow: it was written while run r26 was building the
-release from commit ``76724c0``, and the release is that commit's flow. As
-an ECO step it would run after the setup and hold repair, and the ECO
-round's existing legalization and reroute of resized cells' nets would
-carry it.
+nets (run r25), and nets whose length no drive strength covers.
+
+The same sizing was then tried as a step of the ECO round, after its setup,
+hold and removal repair, on run r26's routed base (``5_3_fillcell.odb``
+and its extraction, 6 threads). The round's own legalization and reroute
+of the resized cells' nets carried it. The first attempt stopped in the
+detailed route on a resized driver of ``scan_out[10]``, whose route to the
+port broke (``DRT-0206 checkConnectivity``); with port nets left out the
+round closed, but the rerouted nets came back longer:
+
+.. code-block:: text
+
+                               setup WNS / TNS at ss      hold    slew  cap
+   ECO round (run r26)         -1.001 / -19.082 ns       +0.053   175    5
+   ECO round with the sizing   -11.574 / -65.465 ns      +0.054   259   12
+                               (and 22 antenna pins after its route)
+
+The 345 nets that the round routed again, 251 cells new or resized, took
+new routes through the same crowded channels, and the extracted figures
+were worse on every count. The step is not in the flow. Sizing for slew
+has to come before detailed routing, at global route, where a resized
+driver keeps its route.
