@@ -40,7 +40,7 @@ RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commi
 Open, with figures, causes and the attempts made in `signoff/pending`:
 
 - Setup at ss on level-1 node 5's round trip (-1.00 ns). The global router sends the link round through the south and west strips (run r25). A timing-driven global route left the route unchanged (r25), and the node placed in channel A overflowed global routing (r27). What is left needs fewer long links into the hub, a new pairing of banks, or a registered link.
-- Slew and capacitance (175 and 5 pins at ss), from the route stage's repair on global-route parasitics; driver sizing took them to 112 and 1 in a trial (r28), not yet in the flow.
+- Slew and capacitance (175 and 5 pins at ss), from the route stage's repair on global-route parasitics. Driver sizing took them to 112 and 1 on unchanged wires, but as an ECO step its reroute made them worse (r28), so it is not in the flow.
 - 5 antenna nets.
 - The clock tree's skew against the specification's 0.5 and 0.2 ns (own check: 1.443 and 0.545 ns).
 - The reduced outline's sign-off, pin comparison and hand-off views from run r26, whose make was still running, and with it the end of `make signoff` for both outlines of one commit and release 1.0.
