@@ -11,10 +11,16 @@ and their behaviour are specified in the Fieldfare-HPF Interface
 Specification, and the files of each hand-off with their checksums are
 listed in the Fieldfare-HPF Hand-off Manifest.
 
-The block is not signed off yet. The figures below come from the best
-routed database of each outline: run r20 (commit ``42243c1``) for the base
-and run r18 (commit ``0dd8389``) for the reduced outline, which is its only
-whole run. The hand-off views were written from those two databases.
+The block is not signed off yet. The base's figures below come from run
+r26, a ``make signoff`` of commit ``76724c0`` in a clean checkout, and the
+base's hand-off views were written from its routed database. Sign-off of
+that base ended open on three checks. Setup at ss misses by 1.00 ns on
+49 endpoints, 175 pins are over the slew limit and 5 over the capacitance
+limit at ss, and 5 nets break an antenna rule. The reduced outline of run
+r26 was still in detailed routing when these notes were updated, so it has
+no figures, views or sign-off result yet. Every reduced figure below is
+still from run r18 (commit ``0dd8389``), the reduced outline's last whole
+run, and is marked with that run.
 
 Outlines
 ========
@@ -47,16 +53,16 @@ own timing views.
      - 55 on each of the west and east edges
      - 52 on each edge
    * - placed cells
-     - 40,839 (r20)
+     - 40,222 (r26)
      - 38,760 (r18)
    * - ``core_clk`` mean arrival at ss, tt, ff
-     - 4.24, 2.41, 1.59 ns (r20)
+     - 3.81, 2.16, 1.43 ns (r26)
      - 4.74, 2.70, 1.77 ns (r18)
    * - ``dl_clk`` mean arrival at ss, tt, ff
-     - 1.53, 0.87, 0.59 ns (r20)
+     - 1.54, 0.87, 0.59 ns (r26)
      - 1.51, 0.86, 0.58 ns (r18)
    * - worst setup slack at ss, worst hold slack
-     - -1.43 ns, +0.067 ns at ff (r20)
+     - -1.00 ns, +0.053 ns at ff (r26)
      - -1.71 ns, +0.035 ns (r18)
 
 The abstract obstructs every layer from the wells to met5 over the whole
@@ -105,6 +111,7 @@ so they hold in both outlines. ``scripts/checks/pins_match.tcl BASE.odb
 REDUCED.odb`` compares the two databases and fails on any difference. On
 the routed databases of run r18 it found all 544 west and 34 east pins at
 the base's coordinates and layer, and the 54 north pins in the same order.
+Run r26 had not reached this check on its reduced outline.
 
 Port budgets
 ============
@@ -163,11 +170,12 @@ with the loads below.
      - held high
 
 Because the budgets count from the mean register, the top must see the
-block's insertion delay. At ss in run r20 an input on ``cl_data`` may
-arrive as late as 4.24 + 4.4 = 8.64 ns after the edge at the ``core_clk``
-pin, and ``ser_data`` is valid by 4.24 + 12.475 - 5.0 = 11.72 ns. The
-registers on port paths sit within 0.33 ns of the mean at ss in functional
-mode (limit 0.5 ns) and within 0.56 ns in shift (limit 1.2 ns).
+block's insertion delay. At ss in the base of run r26 an input on
+``cl_data`` may arrive as late as 3.81 + 4.4 = 8.21 ns after the edge at
+the ``core_clk`` pin, and ``ser_data`` is valid by 3.81 + 12.475 - 5.0 =
+11.29 ns. In that base the registers on port paths sit within 0.39 ns of
+the mean at ss in functional mode (limit 0.5 ns) and within 0.93 ns in
+shift (limit 1.2 ns).
 
 Clocks
 ======
@@ -203,19 +211,28 @@ registers:
    * - Outline
      - ``core_clk`` at ss, tt, ff
      - ``dl_clk`` at ss, tt, ff
-   * - base (r20)
-     - 3.09 to 4.75, 1.77 to 2.69, 1.18 to 1.76 ns
-     - 1.40 to 1.55, 0.80 to 0.89, 0.54 to 0.60 ns
+   * - base (r26)
+     - 3.12 to 4.87, 1.76 to 2.78, 1.18 to 1.81 ns
+     - 1.40 to 1.48, 0.80 to 0.84, 0.54 to 0.57 ns
    * - reduced (r18)
      - 2.94 to 5.56, 1.69 to 3.18, 1.13 to 2.06 ns
      - 1.35 to 1.50, 0.77 to 0.85, 0.52 to 0.58 ns
 
 ``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]``
 reports the insertion delay, skew and worst clock-pin slew of both trees
-at one corner (``slow``, ``fast`` or ``typical``) per run. It fails when a
+at one corner (``slow``, ``fast`` or ``typical``) per run. It fails when
+the skew of either tree is over 0.5 ns at slow or 0.2 ns at fast, when its
+mean insertion delay is over 4.2 ns at slow or 1.6 ns at fast, or when a
 pin of either tree is over the SDC's ``set_max_transition``, or over
 150 ps at the typical corner. Without a SPEF it estimates wires from the
 placement.
+
+On the routed base of run r26, with sign-off's SPEFs, the check failed at
+both corners on the ``core_clk`` skew, which was 1.44 ns at slow and
+0.55 ns at fast, between a gated head buffer entry of port 13 and level-1
+merge node 5. At slow 10 pins of the ``core_clk`` tree were also over 0.75 ns,
+the worst being 0.96 ns at the input of bank 3's SRAM clock buffer. The
+``dl_clk`` tree passed at both corners.
 
 Resets
 ======
@@ -277,7 +294,9 @@ edge near the scan pins. The hand-off holds the order of every chain in
 The reduced outline implements the frozen netlist and so must keep the
 base's chains. Run r18 stitched the reduced outline's chains afresh, and
 sign-off's frozen check failed on the 8,438 registers whose scan input
-differed.
+differed. Commit ``76724c0`` copies the frozen netlist's chain file into
+the reduced outline instead, and in run r26 that file is identical to the
+base's. The frozen check of r26's reduced outline has not run yet.
 
 ``scripts/checks/scan_shift`` simulates a stitched database or netlist in
 Icarus with the kit's cell models and the SRAM model. It shifts the
@@ -289,7 +308,7 @@ pattern 0011, then 0101, through every chain and fails unless each
    R=build/flow-base/results/sky130hd/fieldfare_hpf/base
    scripts/checks/scan_shift $R/6_final.odb $R/scan_chains.txt
 
-On the routed base of run r20 all 16 chains passed at the lengths above.
+On the routed base of run r26 all 16 chains passed at the lengths above.
 
 Supplies and IR drop
 ====================
@@ -314,10 +333,10 @@ top's grid up to the pins comes on top of it.
      - Drop on ``VDD``
      - Drop on ``VSS``
      - Worst place
-   * - base (r20)
-     - 108.9 mW
-     - 0.34% (5.41 mV)
-     - 0.33% (5.30 mV)
+   * - base (r26)
+     - 108.7 mW
+     - 0.34% (5.37 mV)
+     - 0.33% (5.26 mV)
      - bank 3's macro
    * - reduced (r18)
      - 108.5 mW
@@ -387,13 +406,14 @@ The views have no derates and no clock uncertainty, because OpenSTA's
 ``write_timing_model`` ignores ``set_timing_derate``. The block's own 5%
 OCV on a port path is therefore missing from the setup and hold arcs. It is
 about 5% of the port's data delay plus 5% of the insertion delay. For
-``cl_data[0]`` in run r20 the view gives a setup of -2.24 ns at ss where
-the derated path needs -1.95 ns, and a hold of 2.62 ns where it needs
-2.91 ns. At ff the difference is 0.11 ns on both. On outputs the top's own
-cell derate on the view's clock-to-output arcs makes up for it. The port
-budgets above include the block's OCV, so a top that meets the budgets
-meets the block's sign-off. A top that times the inputs by the views alone
-should keep about 0.3 ns at ss and 0.1 ns at ff on each input for it.
+``cl_data[0]`` in the base of run r26 the view gives a setup of -1.71 ns at
+ss where the derated path needs -1.45 ns, and a hold of 2.09 ns where it
+needs 2.35 ns. At ff the difference is 0.10 ns on both. On outputs the
+top's own cell derate on the view's clock-to-output arcs makes up for it.
+The port budgets above include the block's OCV, so a top that meets the
+budgets meets the block's sign-off. A top that times the inputs by the
+views alone should keep about 0.3 ns at ss and 0.1 ns at ff on each input
+for it.
 
 Parasitics
 ----------
@@ -411,17 +431,17 @@ extraction has a single rule set and so cannot tell the corners apart.
    * - Outline
      - Nets
      - Wire capacitance at ss, tt, ff
-   * - base (r20)
-     - 38,583
-     - 483.2, 447.3, 399.5 pF
+   * - base (r26)
+     - 37,761
+     - 477.8, 442.7, 395.3 pF
    * - reduced (r18)
      - 38,791
      - 487.1, 450.7, 401.7 pF
 
-These totals equal sign-off's figures for the same databases. The base's
-netlist, ss SPEF and ``func.sdc`` read into OpenSTA give sign-off's worst
-setup slack of -1.43 ns and hold slack of +0.36 ns at ss, and +0.07 ns of
-hold at ff with the ff SPEF.
+These totals equal sign-off's figures for the same databases. In run r26
+the base's netlist, ss SPEF and ``func.sdc`` read into OpenSTA give
+sign-off's worst setup slack of -1.00 ns and hold slack of +0.32 ns at ss,
+and +0.053 ns of hold at ff with the ff SPEF.
 
 Constraints
 -----------

@@ -89,7 +89,9 @@ pin file:
    detailed route   6 violations at bank 3's south-west corner from about the
                     21st iteration, cleared at about the 46th; 1 h 41 min
                     (base: 49 min), 2.412 m of wire
-   antenna repair   84 violations after the route; first round's reroute
-                    at 63 violations after 13 iterations when this was written
+   antenna repair   84 violations after the route; the first round's reroute
+                    closed and left 19; the second round's reroute was at 1
+                    violation from about its 18th iteration to past its 50th
+                    when this was written
 
 Its ECO round, finishing steps, hand-off views, sign-off and own checks had not run when this record was written; the make was still in the antenna rounds.
