@@ -91,7 +91,7 @@ pin file:
                     (base: 49 min), 2.412 m of wire
    antenna repair   84 violations after the route; the first round's reroute
                     closed and left 19; the second round's reroute was at 1
-                    violation from about its 18th iteration to past its 50th
+                    violation from about its 7th iteration to past its 40th
                     when this was written
 
 Its ECO round, finishing steps, hand-off views, sign-off and own checks had not run when this record was written; the make was still in the antenna rounds.
