@@ -145,3 +145,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# In the reduced outline one round: in run r26 its first round took the
+# antenna nets from 84 to 19 and the detailed route back to 0 violations in
+# 35 minutes, while its second round held one routing violation through 53
+# iterations (over 1.5 hours) and had not ended when the session stopped.
+ifeq ($(VARIANT),reduced)
+  export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+endif
