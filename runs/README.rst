@@ -348,7 +348,7 @@ the global router's total; DRC counts the detailed router's violations.
      - 503,248 (signoff)
    * - r26
      - reduced
-     - make signoff of one commit: detailed route, antenna rounds (unfinished when recorded)
+     - make signoff of one commit: detailed route; stopped in the second antenna round, no routed database
      - +0.59 at global route
      - not timed
      - +0.04 at global route

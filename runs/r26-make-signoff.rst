@@ -94,4 +94,10 @@ pin file:
                     violation from about its 7th iteration to past its 40th
                     when this was written
 
-Its ECO round, finishing steps, hand-off views, sign-off and own checks had not run when this record was written; the make was still in the antenna rounds.
+The make stopped with the session that ran it, in the second antenna
+round's 53rd iteration, still at 1 violation; no ``5_2_route.odb`` was
+written, so the reduced outline's ECO round, finishing steps, hand-off
+views, sign-off and own checks of r26 never ran. Its first round had
+reached 0 routing violations in 35 minutes (3,830 after the diodes went
+in, then 818, 577, 210 and down to 0 by its 16th iteration). Run r30
+takes one round for the reduced outline.
