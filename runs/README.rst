@@ -386,6 +386,16 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - r26's
      - r26's
+   * - r31
+     - base
+     - placement density 0.62, global route (trial)
+     - +0.053 at global route
+     - not timed
+     - not timed
+     - 516
+     - not routed
+     - not counted
+     - not counted
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -398,4 +408,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r21-repair-after-diodes.rst``, ``r22-clock-balance.rst``,
 ``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
-``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``.
+``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
+``r31-place-density.rst``.
