@@ -183,12 +183,17 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 proc branch_of {name} {
     set term [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$term eq "NULL"} {
+        return "no database pin"
+    }
     lassign [$term getAvgXY] ok x y
     set driver ""
     set gate ""
     set stages 0
-    while {$stages < 100} {
-        set output [[$term getNet] getFirstOutput]
+    while {$stages < 100 && $term ne "NULL"} {
+        set net [$term getNet]
+        if {$net eq "NULL"} break
+        set output [$net getFirstOutput]
         if {$output eq "NULL"} break
         incr stages
         set inst [$output getInst]
