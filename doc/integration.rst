@@ -11,16 +11,24 @@ and their behaviour are specified in the Fieldfare-HPF Interface
 Specification, and the files of each hand-off with their checksums are
 listed in the Fieldfare-HPF Hand-off Manifest.
 
-The block is not signed off yet. The base's figures below come from run
-r26, a ``make signoff`` of commit ``76724c0`` in a clean checkout, and the
-base's hand-off views were written from its routed database. Sign-off of
-that base ended open on three checks. Setup at ss misses by 1.00 ns on
-49 endpoints, 175 pins are over the slew limit and 5 over the capacitance
-limit at ss, and 5 nets break an antenna rule. The reduced outline of run
-r26 was still in detailed routing when these notes were updated, so it has
-no figures, views or sign-off result yet. Every reduced figure below is
-still from run r18 (commit ``0dd8389``), the reduced outline's last whole
-run, and is marked with that run.
+The block is not signed off. The figures below come from run r30, a
+``make signoff`` of commit ``5480848`` in a clean checkout that built both
+outlines, and each outline's hand-off views were written from its routed
+database. The base of run r30 is the same as that of run r26, whose views
+differ from r30's only in the date in the SPEF headers and GDS records.
+The reduced outline's views come from its router's database, because its
+ECO round did not finish in that run, so they carry none of that round's
+sizing or hold buffers.
+
+Sign-off of the base ended open on three checks (antenna, slack and
+electrical). Setup at ss misses by 1.00 ns on 49 endpoints, 175 pins are
+over the slew limit and 5 over the capacitance limit at ss, and 5 nets
+break an antenna rule. Sign-off of the reduced outline failed on the clocks
+check and ended open on the same three checks. Its port registers sit up to
+0.87 ns from the mean ``core_clk`` arrival at ss in functional mode, against
+0.5 ns, and one register clock pin has a slew of 216 ps at tt, against
+150 ps. Setup at ss misses by 0.06 ns on 11 endpoints, 227 pins are over
+the slew limit at ss, and 19 nets break an antenna rule.
 
 Outlines
 ========
@@ -53,17 +61,17 @@ own timing views.
      - 55 on each of the west and east edges
      - 52 on each edge
    * - placed cells
-     - 40,222 (r26)
-     - 38,760 (r18)
+     - 40,222 (r30)
+     - 40,424 (r30)
    * - ``core_clk`` mean arrival at ss, tt, ff
-     - 3.81, 2.16, 1.43 ns (r26)
-     - 4.74, 2.70, 1.77 ns (r18)
+     - 3.81, 2.16, 1.43 ns (r30)
+     - 4.29, 2.43, 1.59 ns (r30)
    * - ``dl_clk`` mean arrival at ss, tt, ff
-     - 1.54, 0.87, 0.59 ns (r26)
-     - 1.51, 0.86, 0.58 ns (r18)
+     - 1.54, 0.87, 0.59 ns (r30)
+     - 1.60, 0.90, 0.61 ns (r30)
    * - worst setup slack at ss, worst hold slack
-     - -1.00 ns, +0.053 ns at ff (r26)
-     - -1.71 ns, +0.035 ns (r18)
+     - -1.00 ns, +0.053 ns at ff (r30)
+     - -0.06 ns, +0.014 ns at ff in shift (r30)
 
 The abstract obstructs every layer from the wells to met5 over the whole
 die, so no top-level wire may cross the block. The top routes around it
@@ -109,9 +117,10 @@ the neighbours can be placed before a hand-off.
 West and east pins stay below 1,012.93 um, 70% of the reduced die height,
 so they hold in both outlines. ``scripts/checks/pins_match.tcl BASE.odb
 REDUCED.odb`` compares the two databases and fails on any difference. On
-the routed databases of run r18 it found all 544 west and 34 east pins at
-the base's coordinates and layer, and the 54 north pins in the same order.
-Run r26 had not reached this check on its reduced outline.
+the routed databases of run r30 it found all 544 west and 34 east pins at
+the base's coordinates and layer, and the 54 north pins in the same order
+with the same x and layer, 78.88 um lower. Each database also matched its
+own pin file.
 
 Port budgets
 ============
@@ -170,12 +179,16 @@ with the loads below.
      - held high
 
 Because the budgets count from the mean register, the top must see the
-block's insertion delay. At ss in the base of run r26 an input on
+block's insertion delay. At ss in the base of run r30 an input on
 ``cl_data`` may arrive as late as 3.81 + 4.4 = 8.21 ns after the edge at
 the ``core_clk`` pin, and ``ser_data`` is valid by 3.81 + 12.475 - 5.0 =
 11.29 ns. In that base the registers on port paths sit within 0.39 ns of
 the mean at ss in functional mode (limit 0.5 ns) and within 0.93 ns in
-shift (limit 1.2 ns).
+shift (limit 1.2 ns). In the reduced outline of run r30 the mean at ss is
+4.29 ns, and the port registers sit within 0.87 ns of it in both modes.
+That meets the limit in shift but misses it in functional mode on 13 of
+the 544 port registers, the latest being the packer's ``ser_data[23]``
+register at 5.16 ns.
 
 Clocks
 ======
@@ -211,12 +224,12 @@ registers:
    * - Outline
      - ``core_clk`` at ss, tt, ff
      - ``dl_clk`` at ss, tt, ff
-   * - base (r26)
+   * - base (r30)
      - 3.12 to 4.87, 1.76 to 2.78, 1.18 to 1.81 ns
      - 1.40 to 1.48, 0.80 to 0.84, 0.54 to 0.57 ns
-   * - reduced (r18)
-     - 2.94 to 5.56, 1.69 to 3.18, 1.13 to 2.06 ns
-     - 1.35 to 1.50, 0.77 to 0.85, 0.52 to 0.58 ns
+   * - reduced (r30)
+     - 3.41 to 5.70, 1.93 to 3.21, 1.30 to 2.04 ns
+     - 1.43 to 1.59, 0.81 to 0.91, 0.55 to 0.61 ns
 
 ``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]``
 reports the insertion delay, skew and worst clock-pin slew of both trees
@@ -227,12 +240,36 @@ pin of either tree is over the SDC's ``set_max_transition``, or over
 150 ps at the typical corner. Without a SPEF it estimates wires from the
 placement.
 
-On the routed base of run r26, with sign-off's SPEFs, the check failed at
+On the routed base of run r30, with sign-off's SPEFs, the check failed at
 both corners on the ``core_clk`` skew, which was 1.44 ns at slow and
 0.55 ns at fast, between a gated head buffer entry of port 13 and level-1
 merge node 5. At slow 10 pins of the ``core_clk`` tree were also over 0.75 ns,
 the worst being 0.96 ns at the input of bank 3's SRAM clock buffer. The
 ``dl_clk`` tree passed at both corners.
+
+In the make of run r30 the check stopped on the reduced outline with a
+Tcl error (``invalid command name "NULL"``) while it named the earliest and
+latest sinks, because a sink had no pin in the database. After the fix
+(commit ``8b8b837``) it was run again on r30's reduced database with
+sign-off's SPEFs. It fails at both corners on every ``core_clk`` limit,
+with 43 clock pins over 0.75 ns at slow and 12 at fast. The ``dl_clk``
+tree passes, with a skew of 0.116 ns at slow and 0.044 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduced outline, r30, ``core_clk``
+     - Slow
+     - Fast
+   * - skew
+     - 2.02 ns (limit 0.5 ns)
+     - 0.69 ns (limit 0.2 ns)
+   * - mean insertion delay
+     - 4.51 ns (limit 4.2 ns)
+     - 1.67 ns (limit 1.6 ns)
+   * - worst clock-pin slew
+     - 1.74 ns (limit 0.75 ns)
+     - 0.83 ns (limit 0.75 ns)
 
 Resets
 ======
@@ -291,12 +328,11 @@ of equal count from west to east, chain i takes the i-th column, and each
 chain runs south and back north so that both its ends lie at the north
 edge near the scan pins. The hand-off holds the order of every chain in
 ``scan_chains.txt``, one line per flop (chain, position, clock, instance).
-The reduced outline implements the frozen netlist and so must keep the
-base's chains. Run r18 stitched the reduced outline's chains afresh, and
-sign-off's frozen check failed on the 8,438 registers whose scan input
-differed. Commit ``76724c0`` copies the frozen netlist's chain file into
-the reduced outline instead, and in run r26 that file is identical to the
-base's. The frozen check of r26's reduced outline has not run yet.
+The reduced outline implements the frozen netlist and so keeps the base's
+chains. Its chain file is copied from the frozen netlist's rather than
+stitched afresh, and in run r30 it is identical to the base's. Sign-off's
+frozen check of that reduced outline passed with no change against the
+frozen netlist.
 
 ``scripts/checks/scan_shift`` simulates a stitched database or netlist in
 Icarus with the kit's cell models and the SRAM model. It shifts the
@@ -308,7 +344,8 @@ pattern 0011, then 0101, through every chain and fails unless each
    R=build/flow-base/results/sky130hd/fieldfare_hpf/base
    scripts/checks/scan_shift $R/6_final.odb $R/scan_chains.txt
 
-On the routed base of run r26 all 16 chains passed at the lengths above.
+On the routed databases of both outlines of run r30 all 16 chains passed
+at the lengths above.
 
 Supplies and IR drop
 ====================
@@ -333,15 +370,15 @@ top's grid up to the pins comes on top of it.
      - Drop on ``VDD``
      - Drop on ``VSS``
      - Worst place
-   * - base (r26)
+   * - base (r30)
      - 108.7 mW
      - 0.34% (5.37 mV)
      - 0.33% (5.26 mV)
      - bank 3's macro
-   * - reduced (r18)
-     - 108.5 mW
-     - 0.34% (5.50 mV)
-     - 0.34% (5.38 mV)
+   * - reduced (r30)
+     - 108.7 mW
+     - 0.34% (5.48 mV)
+     - 0.34% (5.36 mV)
      - bank 3's macro
 
 The power comes from the testbench's workload run, in which every port is
@@ -406,7 +443,7 @@ The views have no derates and no clock uncertainty, because OpenSTA's
 ``write_timing_model`` ignores ``set_timing_derate``. The block's own 5%
 OCV on a port path is therefore missing from the setup and hold arcs. It is
 about 5% of the port's data delay plus 5% of the insertion delay. For
-``cl_data[0]`` in the base of run r26 the view gives a setup of -1.71 ns at
+``cl_data[0]`` in the base of run r30 the view gives a setup of -1.71 ns at
 ss where the derated path needs -1.45 ns, and a hold of 2.09 ns where it
 needs 2.35 ns. At ff the difference is 0.10 ns on both. On outputs the
 top's own cell derate on the view's clock-to-output arcs makes up for it.
@@ -431,17 +468,19 @@ extraction has a single rule set and so cannot tell the corners apart.
    * - Outline
      - Nets
      - Wire capacitance at ss, tt, ff
-   * - base (r26)
+   * - base (r30)
      - 37,761
      - 477.8, 442.7, 395.3 pF
-   * - reduced (r18)
-     - 38,791
-     - 487.1, 450.7, 401.7 pF
+   * - reduced (r30)
+     - 38,025
+     - 476.6, 441.1, 393.2 pF
 
-These totals equal sign-off's figures for the same databases. In run r26
+These totals equal sign-off's figures for the same databases. In run r30
 the base's netlist, ss SPEF and ``func.sdc`` read into OpenSTA give
-sign-off's worst setup slack of -1.00 ns and hold slack of +0.32 ns at ss,
-and +0.053 ns of hold at ff with the ff SPEF.
+sign-off's worst functional setup slack of -1.00 ns and a hold slack of
++0.32 ns at ss, and a hold slack of +0.053 ns at ff with the ff SPEF. Read
+the same way, the reduced outline's views give that outline's figures from
+sign-off, -0.06 ns and +0.28 ns at ss and +0.042 ns at ff.
 
 Constraints
 -----------

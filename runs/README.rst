@@ -386,6 +386,26 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - r26's
      - r26's
+   * - r30
+     - base
+     - make signoff of the release commit, GDS, sign-off
+     - -1.00
+     - signoff: 49 endpoints
+     - +0.053 (ff), removal met
+     - 230 (allowed)
+     - 0
+     - 40,222
+     - 503,248 (signoff)
+   * - r30
+     - reduced
+     - make signoff of the release commit, GDS, sign-off (ECO round stopped, router's database)
+     - -0.06
+     - signoff: 11 endpoints
+     - +0.014 (ff, shift)
+     - 408
+     - 0
+     - 40,424
+     - 503,753 (signoff)
    * - r31
      - base
      - placement density 0.62, global route (trial)
@@ -409,4 +429,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
-``r31-place-density.rst``.
+``r30-make-signoff.rst``, ``r31-place-density.rst``.
