@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r30: make signoff of the release commit, both outlines
-=====================================================
+======================================================
 
 ``make signoff`` of commit ``5480848`` in a clean clone, with
 ``SIGNOFF_ARGS=--record``, on 7 threads for each outline, driven as in
