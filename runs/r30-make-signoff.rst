@@ -141,9 +141,36 @@ reduced database and sign-off SPEFs. It misses at both corners:
    dl_clk passes at both corners (skew 0.116 and 0.044 ns)
 
 The mended check gave the same verdicts on the base's database as before
-(skew 1.443 ns and 10 slew pins at slow). Among the reduced tree's slow
-pins are antenna diodes on clock nets (``ANTENNA_95/DIODE``); the reduced
-tree was not read further in this run.
+(skew 1.443 ns and 10 slew pins at slow).
+
+The reduced tree's cause, read from the two final databases: the tree
+builder put the roots and first-level buffers of both ``core_clk`` trees
+in channel A instead of channel B, where the base has them.
+
+.. code-block:: text
+
+                                  base (um)       reduced (um)
+   core_clk pin buffer            (852, 1,504)    (852, 1,423)
+   register tree root, clkbuf_0   (1,199, 947)    (1,190, 506)
+     first level                  (843, 938)      (839, 509)
+                                  (1,553, 941)    (1,543, 506)
+   gates' tree root, clkbuf_0     (1,414, 941)    (1,568, 694)
+     first level                  (1,061, 938)    (1,568, 337)
+                                  (1,767, 938)    (2,325, 642)
+
+The registers' centre is about as far from channel A as from channel B:
+at (742, 733) um in the base it is 232 um from channel B's middle and
+251 um from channel A's, and at (753, 713) um in the reduced outline it
+is 231 um from A's and 252 um from B's. That fits the flip, though the
+builder's own choice of its root's place was not traced. In the reduced
+outline the pin buffer drives about 1,250 um of wire down to the roots
+(base about 900 um) with an antenna diode on it (``ANTENNA_95``), and the
+gates' first-level buffer at (1,568, 337) um drives twelve leaf buffers
+spread over the hub up to 1.1 mm away (``clknet_1_0_0_core_clk``, another
+antenna diode on it), which gives the 1.74 ns slew at
+``clkbuf_leaf_9_core_clk`` and the late mean insertion. The fix for a
+later run is to place the roots and first levels by script after the tree
+is built, on the pin's side of the sinks, in both outlines.
 
 Reading of the base's placement and global route
 ================================================
