@@ -620,6 +620,21 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   r16, r18, r19). The global router keeps the clock layers only for nets
   that drive buffers, so a long leaf net also ran on met1 and met2. Moved,
   the long wire is on the net above, with one load, on met3 and met4.
+* The trunk of ``core_clk`` (the builder's root of the register tree and
+  of the clock gates' tree, the buffers in a chain below each, and the
+  buffers that those drive) stands in the channel between the north macro
+  row and the row below it, the channel nearest the clock pin, at the x
+  the builder gave it (``flow/clock_roots.tcl``). The builder puts its root
+  at the centre of the sinks' bounding box, which lies on bank 3, and
+  legalization takes it to the nearer channel. In the base that is the
+  north channel; in the reduced outline of run r30 the box's centre lay
+  208 um from both edges of bank 3 and the trunk went into the south
+  channel, 1,250 um from the pin, with the clock gates' first level driving
+  leaves up to 1.1 mm away: 2.0 ns of skew and 1.74 ns of clock-pin slew at
+  ss on the final layout. With the trunk in the north channel, the reduced
+  outline's sinks at the end of the balance below spread over 0.62 ns on
+  placement parasitics (3.60 to 4.21 ns), against 0.95 ns in run r30; the
+  base's trunk already stands there and does not move (run r32).
 * A ``clkbuf_16`` is placed just inside the north edge at each clock pin.
   Without it the port's driver saw the whole wire down to the tree's root
   (1.29 ns of slew at ss in run r05).
@@ -814,11 +829,15 @@ legalizes only the new and resized cells and routes again only the nets on
 cells that changed or moved; every other wire stays. Wire repeaters are
 left out: sized on nets whose new pieces had no parasitics yet, they gave
 a ``clkbuf_1`` driving 1 pF (run r19e). Where the detailed route stops on
-pins that lost their access point (DRT-1231), the nets on those pins' cells
-are routed again; a round that still ends with violations writes no
-database (run r21). Legalization keeps one site free on each side of the
-cells it moves, since a delay cell abutted to two unchanged flops had
-left their reset pins without access. The finishing steps take the round's
+pins without an access point (DRT-1231), the cell of each such pin moves
+by one site to a free side, which changes its offset to the track grid,
+and the nets on it are routed again, at most twice. The router's pin
+access step counts such pins from the first global route on (two in the
+reduced outline of run r30, none of the round's changes within 6 um of the
+cell that stopped it), so the likely cause is the cell's place on the grid.
+Each detailed route of the round is bounded at 20 iterations: run r30's
+second attempt was still routing after 42 minutes. A round that still
+ends with violations writes no database (run r21). The finishing steps take the round's
 database only when its extracted timing is no worse than the router's:
 worst setup and hold within 10 ps and total setup slack no lower. The
 file ``5_5_eco.choice`` says which database was taken, with both sets of

@@ -94,14 +94,53 @@ utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $tou
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
 
 # The detailed route of the changed nets can stop on pins of nets that it
-# did not touch, which have lost their access point (DRT-1231, seen on run
-# r21's ECO round). The nets on those pins' cells lose their wires too, are
-# routed again globally, and the detailed route runs again, at most twice.
+# did not touch, which have no access point (DRT-1231, seen on run r21's ECO
+# round and again on the reduced outline of run r30, on the RESET_B pin of
+# bank 1's read control write_count[6]). The pin access step of both the
+# router and the ECO round counted two pins without an access point there
+# (#stdCellPinNoAp): the access is decided per cell master, orientation and
+# offset to the track grid, so the likely cause is the cell's place on the grid,
+# not the ECO's changes (none of them stood within 6 um of that cell). Such
+# a cell moves by one site to a free side, which changes its offset; its
+# nets lose their wires and are routed again, at most twice.
+#
+# Each route is bounded: run r30's second attempt was still routing after
+# 42 minutes. A round that has not closed within the bound fails below, and
+# make keeps the router's database.
+set ::eco_route_iterations 20
+
+# A free site beside a cell in its row, left first; "" when both are taken
+proc free_side {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set core [$block getCoreArea]
+    foreach dx [list [expr {-$site}] $site] {
+        set x0 [expr {[$box xMin] + $dx}]
+        set x1 [expr {[$box xMax] + $dx}]
+        if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
+        set free 1
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+            if {[$obox xMax] <= $x0 || [$obox xMin] >= $x1} continue
+            set free 0
+            break
+        }
+        if {$free} {
+            return $dx
+        }
+    }
+    return ""
+}
+
 proc route_changed_nets {drc_file} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $drc_file -verbose 1 \
+            -droute_end_iter $::eco_route_iterations} message]
         set text [utl::redirectStringEnd]
         puts -nonewline $text
         if {!$failed} {
@@ -118,6 +157,15 @@ proc route_changed_nets {drc_file} {
             if {$inst eq "NULL"} {
                 error "ECO detailed route: no cell for pin $pin"
             }
+            set dx [free_side $inst]
+            if {$dx eq ""} {
+                error "ECO detailed route: no free site beside [$inst getName] for its pin without access"
+            }
+            lassign [$inst getLocation] x y
+            set kept [$inst getPlacementStatus]
+            $inst setLocation [expr {$x + $dx}] $y
+            $inst setPlacementStatus $kept
+            utl::info FLW 963 "ECO: [$inst getName] moved [format %.2f [ord::dbu_to_microns $dx]] um for an access point"
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -125,8 +173,6 @@ proc route_changed_nets {drc_file} {
                     odb::dbWire_destroy [$net getWire]
                     incr nets
                 }
-                $iterm disconnect
-                $iterm connect $net
             }
         }
         global_route -end_incremental -congestion_report_file $drc_file.congestion-$attempt.rpt

@@ -87,6 +87,10 @@ pins:
 # extracted timing is no worse than the router's: worst setup and hold
 # within 10 ps and total setup slack no lower. 5_5_eco.choice says which
 # database was taken and why (run r21's round ended with 609 shorts).
+# A round is stopped after ECO_LIMIT seconds and counts as not closed: the
+# base's round took 8 minutes in run r30, and the reduced outline's round in
+# run r30 was still routing its second attempt after 42 minutes.
+ECO_LIMIT = 2700
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -102,7 +106,7 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	if ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco \
 	  ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb \
-	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
+	  timeout $(ECO_LIMIT) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
 	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco \
 	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
 	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco $(SUMMARY)); \
@@ -115,7 +119,7 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS $$after against $$before"; \
 	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	else \
-	  echo "kept the router's database: the ECO round did not close ($$(tail -n 1 $(ECO_LOGS)/5_5_eco.log))" \
+	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line: $$(tail -n 1 $(ECO_LOGS)/5_5_eco.log))" \
 	    | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	fi
 	touch $@
