@@ -138,11 +138,12 @@ proc free_side {inst} {
 proc route_changed_nets {drc_file} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $drc_file -verbose 1 \
-            -droute_end_iter $::eco_route_iterations} message]
-        set text [utl::redirectStringEnd]
-        puts -nonewline $text
+        # The router's lines go to the log as they come and are kept for
+        # the pins that stopped it
+        set ::eco_route_text ""
+        set failed [catch {tee -variable ::eco_route_text [list detailed_route -output_drc $drc_file \
+            -verbose 1 -droute_end_iter $::eco_route_iterations]} message]
+        set text $::eco_route_text
         if {!$failed} {
             return
         }
