@@ -416,6 +416,16 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - not counted
      - not counted
+   * - r32
+     - reduced
+     - clock trunk in the north channel, tree and global route on r30's placement; ECO retry on r30's routed database (trials)
+     - +0.42 at global route
+     - not timed
+     - -0.48 at global route
+     - 361
+     - not routed (ECO attempt 2 stopped after 44 min)
+     - not counted
+     - not counted
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -429,4 +439,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
-``r30-make-signoff.rst``, ``r31-place-density.rst``.
+``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``.
