@@ -426,6 +426,26 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed (ECO attempt 2 stopped after 44 min)
      - not counted
      - not counted
+   * - r33
+     - base
+     - make signoff of the release commit, GDS, sign-off (the same layout as r30)
+     - -1.00
+     - signoff: 49 endpoints
+     - +0.053 (ff), removal met
+     - 230 (allowed)
+     - 0
+     - 40,222
+     - 503,248 (signoff)
+   * - r33
+     - reduced
+     - make signoff of the release commit, GDS, sign-off (clock trunk in the north channel, ECO round taken)
+     - +0.007
+     - 0
+     - +0.017 (ff, shift)
+     - 361
+     - 0
+     - 40,270
+     - 503,789 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -439,4 +459,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
-``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``.
+``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``.

@@ -16,16 +16,16 @@ fieldfare_hpf-base,timed_endpoints,39539
 fieldfare_hpf-base,wire_length_um,2.44826e+06
 fieldfare_hpf-reduced,bench_clusters_per_kcycle,1000
 fieldfare_hpf-reduced,bench_latency_cycles,13
-fieldfare_hpf-reduced,cell_area_um2,503753
+fieldfare_hpf-reduced,cell_area_um2,503789
 fieldfare_hpf-reduced,core_area_um2,3.36338e+06
 fieldfare_hpf-reduced,die_area_um2,3.44401e+06
 fieldfare_hpf-reduced,excepted_endpoints,214
 fieldfare_hpf-reduced,exceptions,14
-fieldfare_hpf-reduced,hold_slack_ns,0.013715
+fieldfare_hpf-reduced,hold_slack_ns,0.0172
 fieldfare_hpf-reduced,max_delays_ns,12.475
 fieldfare_hpf-reduced,period_ns,12.475
-fieldfare_hpf-reduced,power_mw,108.716
-fieldfare_hpf-reduced,setup_slack_ns,-0.060199
+fieldfare_hpf-reduced,power_mw,108.926
+fieldfare_hpf-reduced,setup_slack_ns,0.007052
 fieldfare_hpf-reduced,synth_cells,29515
 fieldfare_hpf-reduced,timed_endpoints,39539
-fieldfare_hpf-reduced,wire_length_um,2.40842e+06
+fieldfare_hpf-reduced,wire_length_um,2.41742e+06
