@@ -11,24 +11,27 @@ and their behaviour are specified in the Fieldfare-HPF Interface
 Specification, and the files of each hand-off with their checksums are
 listed in the Fieldfare-HPF Hand-off Manifest.
 
-The block is not signed off. The figures below come from run r30, a
-``make signoff`` of commit ``5480848`` in a clean checkout that built both
-outlines, and each outline's hand-off views were written from its routed
-database. The base of run r30 is the same as that of run r26, whose views
-differ from r30's only in the date in the SPEF headers and GDS records.
-The reduced outline's views come from its router's database, because its
-ECO round did not finish in that run, so they carry none of that round's
-sizing or hold buffers.
+The block is not signed off. The figures below come from run r33, a
+``make signoff`` of commit ``562e157`` in a clean checkout that built both
+outlines without intervention. The base of run r33 is the same as that of
+runs r30 and r26 cell for cell, and its views differ from r30's only in
+the dates in the SPEF headers and GDS records. Each outline's hand-off
+views were written from the database of its ECO round. In run r30 the
+reduced outline's round did not finish and its views came from the
+router's database. In run r33 the round closed, so the reduced views now
+carry its sizing and hold buffers.
 
-Sign-off of the base ended open on three checks (antenna, slack and
-electrical). Setup at ss misses by 1.00 ns on 49 endpoints, 175 pins are
-over the slew limit and 5 over the capacitance limit at ss, and 5 nets
-break an antenna rule. Sign-off of the reduced outline failed on the clocks
-check and ended open on the same three checks. Its port registers sit up to
-0.87 ns from the mean ``core_clk`` arrival at ss in functional mode, against
-0.5 ns, and one register clock pin has a slew of 216 ps at tt, against
-150 ps. Setup at ss misses by 0.06 ns on 11 endpoints, 227 pins are over
-the slew limit at ss, and 19 nets break an antenna rule.
+Sign-off gives SIGNOFF OPEN for both outlines of run r33. The base is open
+on three checks (antenna, slack and electrical). Setup at ss misses by
+1.00 ns on 49 endpoints, 175 pins are over the slew limit and 5 over the
+capacitance limit at ss, and 5 nets break an antenna rule. The reduced
+outline meets setup and hold, with a setup slack of +0.007 ns at ss and
+a hold slack of +0.017 ns at ff in shift, and is open on the clocks,
+electrical and antenna checks. Two of its register clock pins are over the
+150 ps slew limit at tt, the worst at 265 ps, and in shift mode its port
+registers sit up to 1.23 ns from the mean ``core_clk`` arrival at ss,
+against 1.2 ns. At ss, 284 pins are over the slew limit and 1 over the
+capacitance limit, and 16 nets break an antenna rule.
 
 Outlines
 ========
@@ -61,17 +64,27 @@ own timing views.
      - 55 on each of the west and east edges
      - 52 on each edge
    * - placed cells
-     - 40,222 (r30)
-     - 40,424 (r30)
+     - 40,222 (r33)
+     - 40,270 (r33)
    * - ``core_clk`` mean arrival at ss, tt, ff
-     - 3.81, 2.16, 1.43 ns (r30)
-     - 4.29, 2.43, 1.59 ns (r30)
+     - 3.81, 2.16, 1.43 ns (r33)
+     - 4.14, 2.35, 1.54 ns (r33)
    * - ``dl_clk`` mean arrival at ss, tt, ff
-     - 1.54, 0.87, 0.59 ns (r30)
-     - 1.60, 0.90, 0.61 ns (r30)
+     - 1.54, 0.87, 0.59 ns (r33)
+     - 1.58, 0.90, 0.60 ns (r33)
    * - worst setup slack at ss, worst hold slack
-     - -1.00 ns, +0.053 ns at ff (r30)
-     - -0.06 ns, +0.014 ns at ff in shift (r30)
+     - -1.00 ns, +0.053 ns at ff (r33)
+     - +0.007 ns, +0.017 ns at ff in shift (r33)
+
+Each logic region is budgeted at 65% of its rows when placed and at 70%
+once built, with the clock tree and the repair and hold buffers. The
+project's floorplan check (``scripts/checks/floorplan.tcl``) holds the
+final database to that budget and to the planned macros, pins, layers and
+scan chains. In run r33 it passes on the base, whose fullest region (the
+west strip) is built at 69.9%, and misses one item on the reduced outline.
+Its west region was placed at 63.1% and is built at 70.3% of its rows. In
+run r30, whose reduced outline had none of the ECO round's buffers, the
+same region was built at 69.8%.
 
 The abstract obstructs every layer from the wells to met5 over the whole
 die, so no top-level wire may cross the block. The top routes around it
@@ -117,7 +130,7 @@ the neighbours can be placed before a hand-off.
 West and east pins stay below 1,012.93 um, 70% of the reduced die height,
 so they hold in both outlines. ``scripts/checks/pins_match.tcl BASE.odb
 REDUCED.odb`` compares the two databases and fails on any difference. On
-the routed databases of run r30 it found all 544 west and 34 east pins at
+the routed databases of run r33 it found all 544 west and 34 east pins at
 the base's coordinates and layer, and the 54 north pins in the same order
 with the same x and layer, 78.88 um lower. Each database also matched its
 own pin file.
@@ -179,16 +192,16 @@ with the loads below.
      - held high
 
 Because the budgets count from the mean register, the top must see the
-block's insertion delay. At ss in the base of run r30 an input on
+block's insertion delay. At ss in the base of run r33 an input on
 ``cl_data`` may arrive as late as 3.81 + 4.4 = 8.21 ns after the edge at
 the ``core_clk`` pin, and ``ser_data`` is valid by 3.81 + 12.475 - 5.0 =
 11.29 ns. In that base the registers on port paths sit within 0.39 ns of
 the mean at ss in functional mode (limit 0.5 ns) and within 0.93 ns in
-shift (limit 1.2 ns). In the reduced outline of run r30 the mean at ss is
-4.29 ns, and the port registers sit within 0.87 ns of it in both modes.
-That meets the limit in shift but misses it in functional mode on 13 of
-the 544 port registers, the latest being the packer's ``ser_data[23]``
-register at 5.16 ns.
+shift (limit 1.2 ns). In the reduced outline of run r33 the mean at ss is
+4.14 ns. The port registers sit within 0.27 ns of it in functional mode,
+but within 1.23 ns in shift, which misses the limit on 7 of the 2,787
+registers on port paths in that mode. The latest is the ``odd_last``
+register of bank 6's pair arbiter, at 5.37 ns.
 
 Clocks
 ======
@@ -224,12 +237,12 @@ registers:
    * - Outline
      - ``core_clk`` at ss, tt, ff
      - ``dl_clk`` at ss, tt, ff
-   * - base (r30)
+   * - base (r33)
      - 3.12 to 4.87, 1.76 to 2.78, 1.18 to 1.81 ns
      - 1.40 to 1.48, 0.80 to 0.84, 0.54 to 0.57 ns
-   * - reduced (r30)
-     - 3.41 to 5.70, 1.93 to 3.21, 1.30 to 2.04 ns
-     - 1.43 to 1.59, 0.81 to 0.91, 0.55 to 0.61 ns
+   * - reduced (r33)
+     - 3.41 to 5.29, 1.94 to 3.00, 1.29 to 1.94 ns
+     - 1.42 to 1.57, 0.80 to 0.89, 0.55 to 0.60 ns
 
 ``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]``
 reports the insertion delay, skew and worst clock-pin slew of both trees
@@ -240,36 +253,44 @@ pin of either tree is over the SDC's ``set_max_transition``, or over
 150 ps at the typical corner. Without a SPEF it estimates wires from the
 placement.
 
-On the routed base of run r30, with sign-off's SPEFs, the check failed at
-both corners on the ``core_clk`` skew, which was 1.44 ns at slow and
-0.55 ns at fast, between a gated head buffer entry of port 13 and level-1
-merge node 5. At slow 10 pins of the ``core_clk`` tree were also over 0.75 ns,
-the worst being 0.96 ns at the input of bank 3's SRAM clock buffer. The
-``dl_clk`` tree passed at both corners.
+On the routed base of runs r30 and r33, with sign-off's SPEFs, the check
+fails at both corners on the ``core_clk`` skew, which is 1.44 ns at slow
+and 0.55 ns at fast, between a gated head buffer entry of port 13 and
+level-1 merge node 5. At slow 10 pins of the ``core_clk`` tree are also
+over 0.75 ns, the worst being 0.96 ns at the input of bank 3's SRAM clock
+buffer. The ``dl_clk`` tree passes at both corners.
 
-In the make of run r30 the check stopped on the reduced outline with a
-Tcl error (``invalid command name "NULL"``) while it named the earliest and
-latest sinks, because a sink had no pin in the database. After the fix
-(commit ``8b8b837``) it was run again on r30's reduced database with
-sign-off's SPEFs. It fails at both corners on every ``core_clk`` limit,
-with 43 clock pins over 0.75 ns at slow and 12 at fast. The ``dl_clk``
-tree passes, with a skew of 0.116 ns at slow and 0.044 ns at fast.
+In run r30 the tree builder left the trunk of the reduced outline's
+``core_clk`` tree in the south channel, far from the clock pin, and the
+skew at slow was 2.02 ns. The flow now places the trunk in the north
+channel (``flow/clock_roots.tcl``), as the base has it (Fieldfare-HPF
+Specification, section Clock trees). That took the skew at slow to
+1.68 ns in run r33, but the check still fails at both corners on every
+``core_clk`` limit, with 32 clock pins over 0.75 ns at slow and 3 at fast.
+The ``dl_clk`` tree passes, with a skew of 0.108 ns at slow and 0.039 ns
+at fast.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reduced outline, r30, ``core_clk``
+   * - Reduced outline, r33, ``core_clk``
      - Slow
      - Fast
    * - skew
-     - 2.02 ns (limit 0.5 ns)
-     - 0.69 ns (limit 0.2 ns)
+     - 1.680 ns (limit 0.5 ns)
+     - 0.576 ns (limit 0.2 ns)
    * - mean insertion delay
-     - 4.51 ns (limit 4.2 ns)
-     - 1.67 ns (limit 1.6 ns)
+     - 4.346 ns (limit 4.2 ns)
+     - 1.616 ns (limit 1.6 ns)
    * - worst clock-pin slew
-     - 1.74 ns (limit 0.75 ns)
-     - 0.83 ns (limit 0.75 ns)
+     - 1.790 ns (limit 0.75 ns)
+     - 0.860 ns (limit 0.75 ns)
+
+The latest sinks at both corners are bank 6's write side, behind the leaf
+buffer ``clkbuf_leaf_446_core_clk_regs``, whose input has the worst slew of
+the tree. It is driven by the level-1 buffer
+``clkbuf_6_38__f_core_clk_regs`` at (850, 552) um across 1.2 mm of wire,
+with antenna diodes on that net.
 
 Resets
 ======
@@ -330,9 +351,9 @@ edge near the scan pins. The hand-off holds the order of every chain in
 ``scan_chains.txt``, one line per flop (chain, position, clock, instance).
 The reduced outline implements the frozen netlist and so keeps the base's
 chains. Its chain file is copied from the frozen netlist's rather than
-stitched afresh, and in run r30 it is identical to the base's. Sign-off's
-frozen check of that reduced outline passed with no change against the
-frozen netlist.
+stitched afresh, and in run r33 it is identical to the base's. In that
+run sign-off's frozen check of the reduced outline found no change of
+logic against the frozen netlist.
 
 ``scripts/checks/scan_shift`` simulates a stitched database or netlist in
 Icarus with the kit's cell models and the SRAM model. It shifts the
@@ -344,7 +365,7 @@ pattern 0011, then 0101, through every chain and fails unless each
    R=build/flow-base/results/sky130hd/fieldfare_hpf/base
    scripts/checks/scan_shift $R/6_final.odb $R/scan_chains.txt
 
-On the routed databases of both outlines of run r30 all 16 chains passed
+On the routed databases of both outlines of run r33 all 16 chains passed
 at the lengths above.
 
 Supplies and IR drop
@@ -370,13 +391,13 @@ top's grid up to the pins comes on top of it.
      - Drop on ``VDD``
      - Drop on ``VSS``
      - Worst place
-   * - base (r30)
+   * - base (r33)
      - 108.7 mW
      - 0.34% (5.37 mV)
      - 0.33% (5.26 mV)
      - bank 3's macro
-   * - reduced (r30)
-     - 108.7 mW
+   * - reduced (r33)
+     - 108.9 mW
      - 0.34% (5.48 mV)
      - 0.34% (5.36 mV)
      - bank 3's macro
@@ -391,7 +412,12 @@ Hand-off views
 ``make handoff VARIANT=base`` (or ``reduced``) writes the views of a routed
 outline into ``build/handoff-VARIANT``. It takes the flow's final database,
 GDS, pin file and scan chain file, and runs the flow first only when one of
-them is missing.
+them is missing. The final database is the ECO round's when that round
+closes with timing no worse than the router's, and the router's otherwise
+(``5_5_eco.choice`` says which). In run r33 both outlines took the ECO
+round's database. The reduced outline's round took its worst setup slack
+from -0.593 to +0.007 ns and its worst hold slack from -0.045 to
++0.047 ns, on the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +469,11 @@ The views have no derates and no clock uncertainty, because OpenSTA's
 ``write_timing_model`` ignores ``set_timing_derate``. The block's own 5%
 OCV on a port path is therefore missing from the setup and hold arcs. It is
 about 5% of the port's data delay plus 5% of the insertion delay. For
-``cl_data[0]`` in the base of run r30 the view gives a setup of -1.71 ns at
-ss where the derated path needs -1.45 ns, and a hold of 2.09 ns where it
-needs 2.35 ns. At ff the difference is 0.10 ns on both. On outputs the
-top's own cell derate on the view's clock-to-output arcs makes up for it.
+``cl_data[0]`` in the base of runs r30 and r33 the view gives a setup of
+-1.71 ns at ss where the derated path needs -1.45 ns, and a hold of
+2.09 ns where it needs 2.35 ns. At ff the difference is 0.10 ns on both.
+On outputs the top's own cell derate on the view's clock-to-output arcs
+makes up for it.
 The port budgets above include the block's OCV, so a top that meets the
 budgets meets the block's sign-off. A top that times the inputs by the
 views alone should keep about 0.3 ns at ss and 0.1 ns at ff on each input
@@ -468,19 +495,21 @@ extraction has a single rule set and so cannot tell the corners apart.
    * - Outline
      - Nets
      - Wire capacitance at ss, tt, ff
-   * - base (r30)
+   * - base (r33)
      - 37,761
      - 477.8, 442.7, 395.3 pF
-   * - reduced (r30)
-     - 38,025
-     - 476.6, 441.1, 393.2 pF
+   * - reduced (r33)
+     - 38,067
+     - 478.6, 443.0, 394.8 pF
 
 These totals equal sign-off's figures for the same databases. In run r30
 the base's netlist, ss SPEF and ``func.sdc`` read into OpenSTA give
 sign-off's worst functional setup slack of -1.00 ns and a hold slack of
-+0.32 ns at ss, and a hold slack of +0.053 ns at ff with the ff SPEF. Read
-the same way, the reduced outline's views give that outline's figures from
-sign-off, -0.06 ns and +0.28 ns at ss and +0.042 ns at ff.
++0.32 ns at ss, and a hold slack of +0.053 ns at ff with the ff SPEF. The
+base's views of run r33 are the same files but for the SPEF dates. The
+reduced outline's views of run r33 have not been read back this way. For
+them sign-off gives a functional setup slack of +0.007 ns and a hold slack
+of +0.134 ns at ss, and a hold slack of +0.047 ns at ff.
 
 Constraints
 -----------
