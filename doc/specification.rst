@@ -829,15 +829,21 @@ legalizes only the new and resized cells and routes again only the nets on
 cells that changed or moved; every other wire stays. Wire repeaters are
 left out: sized on nets whose new pieces had no parasitics yet, they gave
 a ``clkbuf_1`` driving 1 pF (run r19e). Where the detailed route stops on
-pins without an access point (DRT-1231), the cell of each such pin moves
-by one site to a free side, which changes its offset to the track grid,
-and the nets on it are routed again, at most twice. The router's pin
-access step counts such pins from the first global route on (two in the
-reduced outline of run r30, none of the round's changes within 6 um of the
-cell that stopped it), so the likely cause is the cell's place on the grid.
-Each detailed route of the round is bounded at 20 iterations: run r30's
-second attempt was still routing after 42 minutes. A round that still
-ends with violations writes no database (run r21). The finishing steps take the round's
+pins without an access point (DRT-1231), the round lists the cells of
+those pins and stops, and make runs it again in a new session. There each
+listed cell moves one site to a free side after legalization, which
+changes its offset to the track grid, and its nets are routed again. At
+most three rounds are run. The router's pin access step counts such pins
+from the first global route on (two in the reduced outline of run r30,
+none of the round's changes within 6 um of the cell that stopped it), so
+the likely cause is the cell's place on the grid. A second route in the
+same session does not work: in run r32 it started from the stopped
+attempt's 60 violations and had 6,446 at 30% of its first iteration. On
+run r30's reduced database the third round closed with both cells moved,
+taking setup from -0.060 to -0.036 ns and hold from +0.005 to +0.050 ns
+(run r32). Each detailed route of a round is bounded at 20 iterations,
+and make stops a round after 2,700 s. A round that still ends with
+violations writes no database (run r21). The finishing steps take the round's
 database only when its extracted timing is no worse than the router's:
 worst setup and hold within 10 ps and total setup slack no lower. The
 file ``5_5_eco.choice`` says which database was taken, with both sets of

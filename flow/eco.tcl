@@ -75,40 +75,6 @@ foreach entry $status {
 }
 check_placement
 
-# Every net on a new, resized or moved cell loses its wire and is routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
-
-global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
-
-# The detailed route of the changed nets can stop on pins of nets that it
-# did not touch, which have no access point (DRT-1231, seen on run r21's ECO
-# round and again on the reduced outline of run r30, on the RESET_B pin of
-# bank 1's read control write_count[6]). The pin access step of both the
-# router and the ECO round counted two pins without an access point there
-# (#stdCellPinNoAp): the access is decided per cell master, orientation and
-# offset to the track grid, so the likely cause is the cell's place on the grid,
-# not the ECO's changes (none of them stood within 6 um of that cell). Such
-# a cell moves by one site to a free side, which changes its offset; its
-# nets lose their wires and are routed again, at most twice.
-#
-# Each route is bounded: run r30's second attempt was still routing after
-# 42 minutes. A round that has not closed within the bound fails below, and
-# make keeps the router's database.
-set ::eco_route_iterations 20
-
 # A free site beside a cell in its row, left first; "" when both are taken
 proc free_side {inst} {
     set block [ord::get_db_block]
@@ -135,50 +101,89 @@ proc free_side {inst} {
     return ""
 }
 
-proc route_changed_nets {drc_file} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        # The router's lines go to the log as they come and are kept for
-        # the pins that stopped it
-        set ::eco_route_text ""
-        set failed [catch {tee -variable ::eco_route_text [list detailed_route -output_drc $drc_file \
-            -verbose 1 -droute_end_iter $::eco_route_iterations]} message]
-        set text $::eco_route_text
-        if {!$failed} {
-            return
+# Cells whose pins had no access point in an earlier round move one site
+if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
+    set list [open $::env(ECO_SHIFT)]
+    set names [split [string trim [read $list]] \n]
+    close $list
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO: no cell $name to move for an access point"
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins] || $attempt == 3} {
-            error "ECO detailed route failed: $message"
+        set dx [free_side $inst]
+        if {$dx eq ""} {
+            error "ECO: no free site beside $name for its pin without an access point"
         }
-        global_route -start_incremental
-        set nets 0
-        foreach {line pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "ECO detailed route: no cell for pin $pin"
-            }
-            set dx [free_side $inst]
-            if {$dx eq ""} {
-                error "ECO detailed route: no free site beside [$inst getName] for its pin without access"
-            }
-            lassign [$inst getLocation] x y
-            set kept [$inst getPlacementStatus]
-            $inst setLocation [expr {$x + $dx}] $y
-            $inst setPlacementStatus $kept
-            utl::info FLW 963 "ECO: [$inst getName] moved [format %.2f [ord::dbu_to_microns $dx]] um for an access point"
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr nets
-                }
-            }
-        }
-        global_route -end_incremental -congestion_report_file $drc_file.congestion-$attempt.rpt
-        utl::info FLW 962 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $nets nets on their cells routed again"
+        lassign [$inst getLocation] x y
+        set kept [$inst getPlacementStatus]
+        $inst setLocation [expr {$x + $dx}] $y
+        $inst setPlacementStatus $kept
+        utl::info FLW 963 "ECO: $name moved [format %.2f [ord::dbu_to_microns $dx]] um for an access point"
     }
+    check_placement
+}
+
+# Every net on a new, resized or moved cell loses its wire and is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
+
+# The detailed route of the changed nets can stop on pins of nets that it
+# did not touch, which have no access point (DRT-1231, seen on run r21's ECO
+# round and again on the reduced outline of run r30, on the RESET_B pin of
+# bank 1's read control write_count[6]). The pin access step of both the
+# router and the ECO round counted two pins without an access point there
+# (#stdCellPinNoAp): the access is decided per cell master, orientation and
+# offset to the track grid, so the likely cause is the cell's place on the
+# grid, not the ECO's changes (none of them stood within 6 um of that cell).
+#
+# A second route in the same session is no retry: in run r32 it began with
+# the first attempt's 60 violations and had 6,446 at 30% of its first
+# iteration, as if the stopped attempt's state had carried over. So a
+# round that stops on such pins lists their cells in ECO_SHIFT.new and
+# fails; make then runs the round again in a new session with ECO_SHIFT,
+# and each listed cell moves one site to a free side after legalization,
+# which changes its offset, and its nets are routed again.
+#
+# Each route is bounded: the second attempt of run r30 was still routing
+# after 42 minutes. A round that has not closed within the bound fails
+# below, and make keeps the router's database.
+set ::eco_route_iterations 20
+
+proc route_changed_nets {drc_file} {
+    # The router's lines go to the log as they come and are kept for the
+    # pins that stopped it
+    set ::eco_route_text ""
+    set failed [catch {tee -variable ::eco_route_text [list detailed_route -output_drc $drc_file \
+        -verbose 1 -droute_end_iter $::eco_route_iterations]} message]
+    if {!$failed} {
+        return
+    }
+    set cells {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_text] {
+        lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    if {[llength $cells] && [info exists ::env(ECO_SHIFT)]} {
+        set list [open $::env(ECO_SHIFT).new w]
+        puts $list [join [lsort -unique $cells] \n]
+        close $list
+        error "ECO detailed route stopped on [llength $cells] pins without an access point (DRT-1231); their cells are listed in $::env(ECO_SHIFT).new for the next round"
+    }
+    error "ECO detailed route failed: $message"
 }
 route_changed_nets $::env(ECO_OUT).drc.rpt
 

@@ -91,6 +91,10 @@ pins:
 # base's round took 8 minutes in run r30, and the reduced outline's round in
 # run r30 was still routing its second attempt after 42 minutes.
 ECO_LIMIT = 2700
+# Cells whose pins had no access point in a round's detailed route; the
+# round runs again in a new session with them moved (flow/eco.tcl), at
+# most three rounds in all
+ECO_SHIFT = $(FLOW_RESULTS)/5_5_eco.shift
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -104,9 +108,17 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
 	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.choice
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
-	if ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco \
-	  ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb \
-	  timeout $(ECO_LIMIT) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/5_5_eco.log 2>&1; then \
+	rm -f $(ECO_SHIFT) $(ECO_SHIFT).new $(ECO_LOGS)/5_5_eco-*.log
+	closed=0; log=$(ECO_LOGS)/5_5_eco.log; \
+	for round in 1 2 3; do \
+	  ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco \
+	    ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb ECO_SHIFT=$(ECO_SHIFT) \
+	    timeout $(ECO_LIMIT) $(OPENROAD) flow/eco.tcl > $$log 2>&1 && { closed=1; break; }; \
+	  [ -s $(ECO_SHIFT).new ] || break; \
+	  cat $(ECO_SHIFT).new >> $(ECO_SHIFT); rm $(ECO_SHIFT).new; \
+	  log=$(ECO_LOGS)/5_5_eco-$$((round + 1)).log; \
+	done; \
+	if [ $$closed = 1 ]; then \
 	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco \
 	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
 	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco $(SUMMARY)); \
@@ -119,7 +131,7 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS $$after against $$before"; \
 	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	else \
-	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line: $$(tail -n 1 $(ECO_LOGS)/5_5_eco.log))" \
+	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line of $$(basename $$log): $$(tail -n 1 $$log))" \
 	    | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	fi
 	touch $@

@@ -98,3 +98,40 @@ router's database, as for any round that does not close. The round's
 router lines now reach the log as they come (commit ``562e157``); they
 were captured until the route returned, so that r30's second attempt
 left nothing in the log.
+
+Retry in a new session
+======================
+
+With the router's lines in the log, the round was run again on r30's
+routed database (2 threads) to see what the second attempt does. It
+starts from the first attempt's state rather than afresh:
+
+.. code-block:: text
+
+   attempt 1   Completing 50% with 33 violations
+               [ERROR DRT-1231] Pin g_bank\[1\].u_read_control\/g_side\[0\].write_count\[6\]$_DFF_PN0_/RESET_B ...
+               Completing 70% with 60 violations
+   attempt 2   Completing 10% with 60 violations
+               Completing 30% with 6446 violations   (4 min 31 s)
+
+So the retry now runs in a new session (``flow/eco.tcl`` and
+``flow/flow.mk``, after release 1.0). A round that stops on such pins
+writes their cells to ``5_5_eco.shift.new`` and fails; make adds them to
+``5_5_eco.shift`` and runs the round again, and the new round moves each
+listed cell one site to a free side after legalization. The make target
+was run on r30's reduced database with 3 threads:
+
+.. code-block:: text
+
+   round 1   DRT-1231 on bank 1's write_count[6] RESET_B (as in r30)
+   round 2   write_count[6] moved 0.46 um, 109 nets routed again;
+             DRT-1231 on g_port[9].u_head_buffer/read_select[1] RESET_B
+   round 3   both cells moved, 115 nets routed again; 237, 57 and 76 violations
+             after the router's first three iterations, then 0
+   took the ECO round's database: setup WNS, TNS, hold WNS
+     -0.060 -0.441 0.005 before, -0.036 -0.036 0.050 after
+
+The two cells are the two pins that the router's pin access counts. The
+three rounds took 27 minutes on 3 threads. The round's own antenna check
+found 27 nets on the new database, against 19 that sign-off found on the
+router's. This form has not run in a whole ``make signoff``.

@@ -44,7 +44,7 @@ Open, with figures, causes and the attempts made in `signoff/pending`:
 - Antennas: 5 nets in the base, 16 in the reduced outline.
 - The clock trees against the specification's skew, insertion and slew targets: the base's skew (own check 1.443 and 0.545 ns), and in the reduced outline two items of sign-off's clocks check and the own check's misses. The trunk in the north channel (r32, r33) took the reduced skew from 2.024 to 1.680 ns. What is left is level-1 buffers centred over leaves that lie far apart, with antenna diodes on their nets (r33).
 - The reduced outline's west region, built at 70.3% against 70%.
-- The ECO round's retry after a pin without an access point (DRT-1231) runs in the same session, which does not work (r32); in run r33 no pin stopped the round, so it closed.
+- The ECO round's retry after a pin without an access point (DRT-1231). In release 1.0 it runs in the same session, which does not work (r32); in run r33 no pin stopped the round, so it closed. After the release, make runs the retry as a new round in a new session with the pins' cells moved one site; on r30's reduced database that closed in three rounds (r32), but it has not run in a whole `make signoff`, so the figures here do not rest on it.
 - Sign-off's `rtl` check passes with one of its 25,842 compare points (`u_page_packer.ser_data[9]`) resting on 20,000 random cycles rather than a proof, in both outlines.
 
 The design is one flat level, so there is no hierarchy to time flat.
