@@ -146,8 +146,9 @@ Each item has its row in ``signoff/pending`` with the attempts made on it.
   ns, and the reduced outline misses two items of sign-off's clocks check
   as well as the own check's skew, insertion and slew. The trunk in the
   north channel brought the reduced skew from 2.024 to 1.680 ns (runs r32
-  and r33). Level-1 buffers that are centred over leaves far apart, with
-  antenna diodes on their nets, are what remains.
+  and r33). What remains are level-1 buffers whose loads lie on both
+  sides of a macro, left where the builder put them, with antenna diodes
+  on their nets.
 - The reduced outline's west region is built at 70.3% against 70%.
 - The ECO round's retry after a pin without an access point runs in the
   same session, which does not close (run r32). No such pin stopped run

@@ -112,12 +112,13 @@ The trunk took the reduced skew from 2.024 to 1.680 ns at ss and the mean
 insertion from 4.509 to 4.346 ns, but not to the targets. The latest
 registers (5.64 ns at ss) are bank 6's write side under
 ``clkbuf_leaf_446_core_clk_regs`` at (1,570, 1,050) um. The level-1 buffer
-above it, ``clkbuf_6_38__f_core_clk_regs``, was moved to the centre of
-its five leaf buffers by ``flow/clock_buffers.tcl``, at (850, 552) um,
-which leaves 1.2 mm of wire to this leaf, and that net carries antenna
-diodes. Its 1.79 ns of slew at ss makes the leaf late. The centring rule
-serves leaves that lie together, and fails where a level-1 buffer's leaves
-lie far apart, which the rule should check before it moves a buffer.
+above it, ``clkbuf_6_38__f_core_clk_regs``, stands where the builder put
+it, at (850, 552) um. ``flow/clock_buffers.tcl`` left it there because the
+centre of its loads lies on bank 3 (FLW-0951), and at the end of the tree
+stage it drives five cells. That leaves 1.2 mm of wire to this leaf, with
+antenna diodes on it, and its 1.79 ns of slew at ss makes the leaf late.
+A buffer whose loads lie on both sides of a macro needs a buffer for each
+side, which neither the builder nor our scripts put in.
 
 Sign-off with the new pending rows
 ==================================

@@ -42,7 +42,7 @@ Open, with figures, causes and the attempts made in `signoff/pending`:
 - Setup at ss on level-1 node 5's round trip in the base (-1.00 ns). The global router sends the link round through the south and west strips (run r25), past a hub whose logic spills into channel A's mouth at placement (r30). A timing-driven global route left the route unchanged (r25), the node placed in channel A overflowed global routing (r27), and a higher placement density kept the hub's logic in but overflowed global routing over the hub (r31). What is left needs less logic in the hub, fewer long links into it, a new pairing of banks, or a registered link.
 - Slew and capacitance (base 175 and 5 pins at ss, reduced 284 and 1), from the route stage's repair on global-route parasitics. Driver sizing took the base's to 112 and 1 on unchanged wires, but as an ECO step its reroute made them worse (r28), so it is not in the flow.
 - Antennas: 5 nets in the base, 16 in the reduced outline.
-- The clock trees against the specification's skew, insertion and slew targets: the base's skew (own check 1.443 and 0.545 ns), and in the reduced outline two items of sign-off's clocks check and the own check's misses. The trunk in the north channel (r32, r33) took the reduced skew from 2.024 to 1.680 ns. What is left is level-1 buffers centred over leaves that lie far apart, with antenna diodes on their nets (r33).
+- The clock trees against the specification's skew, insertion and slew targets: the base's skew (own check 1.443 and 0.545 ns), and in the reduced outline two items of sign-off's clocks check and the own check's misses. The trunk in the north channel (r32, r33) took the reduced skew from 2.024 to 1.680 ns. What is left are level-1 buffers whose loads lie on both sides of a macro, left where the builder put them, with antenna diodes on their nets (r33).
 - The reduced outline's west region, built at 70.3% against 70%.
 - The ECO round's retry after a pin without an access point (DRT-1231). In release 1.0 it runs in the same session, which does not work (r32); in run r33 no pin stopped the round, so it closed. After the release, make runs the retry as a new round in a new session with the pins' cells moved one site; on r30's reduced database that closed in three rounds (r32), but it has not run in a whole `make signoff`, so the figures here do not rest on it.
 - Sign-off's `rtl` check passes with one of its 25,842 compare points (`u_page_packer.ser_data[9]`) resting on 20,000 random cycles rather than a proof, in both outlines.
