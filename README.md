@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline as routed, run r33 (the same layout as r26 and r30): grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r26-base-routed.png)
 
-Release 1.0 is commit `3c3a3d9`, which adds `doc/release.rst`, the release notes. Its flow is that of commit `562e157`, and run r33 is `make signoff` of that commit in a clean clone, which built both outlines end to end without intervention (`runs/r33-make-signoff.rst`). Neither outline is signed off. The list of open items in `signoff/pending` changed after the run, so `signoff run` was run again on r33's databases with it, and the verdicts here are from that run. The base gives SIGNOFF OPEN with 26 checks passing, DRC, LVS, routing, equivalence, crossings, clocks, power and IR drop among them, and misses setup by 1.00 ns at ss on 49 endpoints of the merge tree's longest loop, with 175 pins over the slew limit, 5 over the capacitance limit and 5 antenna nets. The reduced outline implements the frozen netlist with the base's scan chains and pins and gives SIGNOFF OPEN with 27 checks passing. It meets setup and hold (+0.007 ns at ss, +0.017 ns at ff after its ECO round), and its frozen-netlist check, equivalence, DRC, LVS and routing pass, with its west and east pins matching the base's on the routed databases. It is open on two clock items (two clock pins at 265 ps against 150 ps at tt, and port skew in shift mode 1.231 ns against 1.2 ns), on 284 slew pins and 1 capacitance pin at ss, and on 16 antenna nets. Every open item is in `signoff/pending` with its figure, cause and attempts. The figures below name their run, and `runs/README.rst` has the run table and a record of each run.
+Release 1.0 is commit `3c3a3d9`, which adds `doc/release.rst`, the release notes (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Its flow is that of commit `562e157`, and run r33 is `make signoff` of that commit in a clean clone, which built both outlines end to end without intervention (`runs/r33-make-signoff.rst`). Neither outline is signed off. The list of open items in `signoff/pending` changed after the run, so `signoff run` was run again on r33's databases with it, and the verdicts here are from that run. The base gives SIGNOFF OPEN with 26 checks passing, DRC, LVS, routing, equivalence, crossings, clocks, power and IR drop among them, and misses setup by 1.00 ns at ss on 49 endpoints of the merge tree's longest loop, with 175 pins over the slew limit, 5 over the capacitance limit and 5 antenna nets. The reduced outline implements the frozen netlist with the base's scan chains and pins and gives SIGNOFF OPEN with 27 checks passing. It meets setup and hold (+0.007 ns at ss, +0.017 ns at ff after its ECO round), and its frozen-netlist check, equivalence, DRC, LVS and routing pass, with its west and east pins matching the base's on the routed databases. It is open on two clock items (two clock pins at 265 ps against 150 ps at tt, and port skew in shift mode 1.231 ns against 1.2 ns), on 284 slew pins and 1 capacitance pin at ss, and on 16 antenna nets. Every open item is in `signoff/pending` with its figure, cause and attempts. The figures below name their run, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
