@@ -83,7 +83,7 @@ its nets are routed again (``flow/eco.tcl``).
 The round run again on r30's routed database with that retry (6 threads):
 attempt 1 stopped on the same pin as in r30, the cell moved 0.46 um, and
 attempt 2 began routing. It was still in the router's search and repair
-44 minutes later, on one to two cores, and was stopped by hand (the
+44 minutes later, on one to two cores, and was stopped (the
 router's lines of that attempt were captured, see below, so its iteration
 is not known, nor whether the moved pin stopped it again). Moving the
 cell did not make the second attempt short, and what holds that attempt

@@ -13,7 +13,7 @@ runs r26 and r30:
    make -k signoff-reduced FLOW_THREADS=7 SIGNOFF_ARGS=--record
 
 Nothing was carried over from an earlier run, no stage was restarted and
-nothing was stopped by hand. The base took 1 h 39 min and the reduced
+nothing was stopped from outside the make. The base took 1 h 39 min and the reduced
 outline 2 h 21 min from the base's placement. Commit ``562e157`` differs
 from r30's ``5480848`` in the flow by the clock trunk in the north channel
 (``flow/clock_roots.tcl``) and by the ECO round's bounds and retry
