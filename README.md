@@ -33,7 +33,7 @@ Both columns are from run r33 (commit `562e157`) unless a cell names another run
 
 ## Status
 
-Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes, the clock trees of both outlines with their balance of branches and the reduced outline's trunk, hold and removal in both outlines, setup in the reduced outline, detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines, the hand-off views of both outlines (run r33, listed in the Fieldfare-HPF Hand-off Manifest), the committed pin files, the locked limits with the base die area goal, `make signoff` of one commit end to end for both outlines (run r33), and release 1.0 with its notes.
+Closed: the specification and interface, the design review table, the protocol models, the reference model and testbench (12 runs, 98.4% of lines and 98.0% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, with the reduced outline's trunk in the north channel (their skew, insertion and slew targets are open, below), hold and removal in both outlines, setup in the reduced outline, detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines, the hand-off views of both outlines (run r33, listed in the Fieldfare-HPF Hand-off Manifest), the committed pin files, the locked limits with the base die area goal, `make signoff` of one commit end to end for both outlines (run r33), and release 1.0 with its notes.
 
 RTL freeze: the RTL and testbench are frozen at commit `0f8fd38`, the last commit that changed `rtl/` or `design.json`. The base implements its synthesis (31,491 cells); the reduced outline implements the frozen netlist, that synthesis with the base's scan chains (Fieldfare-HPF Specification, section Frozen netlist). No RTL change has been made: the setup miss is the merge tree's round trip between the east strip and the hub, and the registered link or new pairing of banks that would cut it is not taken yet.
 
