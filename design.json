@@ -2,7 +2,7 @@
   "top": "fieldfare_hpf",
   "files": ["rtl/hpf_pkg.sv", "rtl/hpf_sync.sv", "rtl/hpf_reset_sync.sv", "rtl/hpf_clock_gate.sv",
             "rtl/hpf_ingress.sv", "rtl/hpf_pair_arbiter.sv", "rtl/hpf_bank_write.sv", "rtl/hpf_bank_ram.sv",
-            "rtl/hpf_read_control.sv", "rtl/hpf_head_buffer.sv", "rtl/hpf_merge_node.sv",
+            "rtl/hpf_read_control.sv", "rtl/hpf_head_buffer.sv", "rtl/hpf_merge_node.sv", "rtl/hpf_merge_link.sv",
             "rtl/hpf_timing_unit.sv", "rtl/hpf_crc32.sv", "rtl/hpf_page_packer.sv",
             "rtl/hpf_downlink_rx.sv", "rtl/hpf_downlink_fifo.sv", "rtl/hpf_config.sv", "rtl/fieldfare_hpf.sv"],
   "inc": [],

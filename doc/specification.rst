@@ -59,6 +59,11 @@ Data flow
      - two-entry output buffer, compare, select and pop, subtree flag
      - level 1 with its read control, the rest in the hub, except where
        both inputs come from the east column
+   * - ``hpf_merge_link``
+     - 2
+     - credit-based link of three entries from an east-strip node to its
+       parent in the hub (level-1 node 5, level-2 node 3)
+     - send half by the child, receive half by the parent
    * - ``hpf_page_packer``, ``hpf_crc32``
      - 1
      - header, payload, padding and trailer, CRC-32, output register
@@ -89,7 +94,9 @@ Latency
 -------
 
 Latency is counted in core clock edges from the edge that samples a
-cluster on ``cl_data``.
+cluster on ``cl_data``. The requirements bound it at 13 edges for a cluster
+that meets no contention, outside a header, and that is the figure the
+testbench reports (``FIGURE latency_cycles``).
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +107,7 @@ cluster on ``cl_data``.
      - ingress input register
    * - 1
      - SRAM write; the pair's round robin and data select sit in the west
-       strip before it, and a pair conflict adds up to two edges
+       strip before it
    * - 2
      - write event registered at the read control
    * - 3
@@ -108,102 +115,25 @@ cluster on ``cl_data``.
    * - 4
      - head buffer
    * - 5 to 8
-     - merge levels 1 to 4
+     - merge levels 1 to 4, and one more edge on a path through a link
    * - 9
      - packer
    * - 10
      - output register, so the word is sampled at edge 11
 
-The specification's bound is 13 edges, so a pair conflict uses the whole
-margin. No register can be added for wire delay without taking the
-conflict case over the bound, so the long paths (west strip to the
-macros, macros to the hub, hub to the east strip) must close as single
-register-to-register paths.
+A cluster from banks 0 to 4 is sampled at edge 11 and one from banks 5 to
+7, which passes one link, at edge 12. A pair conflict adds up to two edges
+at the write port, so the worst case with contention is 14 edges on ports
+10 to 15 and 13 elsewhere. The testbench measures and reports both.
 
-Memories
-========
-
-Each bank is one ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 of the
-macro only writes (``wmask0`` tied high, ``dout0`` unused) and port 1 only
-reads. Address bit 8 selects the port's region (port 2b+1 has region 1)
-and bits 7:0 index a circular buffer of 256 clusters.
-
-A port sends at most one word per bunch crossing, so a pair needs at most
-one write a cycle on average. Two words of one port can still arrive on
-consecutive edges across a crossing boundary, and the partner can do the
-same, so each ingress holds its input register and a two-word skid. The
-worst case is both ports sending at the second half of one crossing and the
-first half of the next: four words in two cycles, written over four edges,
-so the last waits two edges and the skid never holds more than one word
-while the rule is kept. A port that breaks the rule fills its skid, and the
-word that finds it full is dropped and flagged.
-
-The macro latches its inputs at the rising edge and writes on the falling
-edge. Its read data leaves after the falling edge and is captured by the
-head buffer on the next rising edge, which leaves half a period (6.24 ns)
-for the macro's access, the wire to the head buffer and its setup. The
-macro has only a typical timing view, so the constraints derate its delays
-by the typical-to-slow ratio of the standard cells as well as the 10%
-typical-view derate, to avoid closing the read path on a fast model.
-
-The read control issues a read only for an entry whose write event it has
-registered (edge 2), and the write completed at the falling edge after
-edge 1, so a region is never read in the cycle its entry is written.
-
-Frames and order
-================
-
-Frame close and boundaries
---------------------------
-
-A cluster belongs to the frame that is open at the edge that accepts it.
-The timing unit registers the frame close once and sends it to all 16
-ingress units, so they all see it at the same edge. Each ingress records
-its accepted count in a four-entry boundary queue. When all words up to
-that boundary have been written to the SRAM, the ingress sends a frame-end
-strobe to the read control, in order with its write strobes. The read
-control keeps its own queue of frame ends (its write count at each
-strobe) and, when its read pointer reaches the next one, pushes a marker
-entry into the head buffer instead of a read. The marker travels with the
-same one-cycle delay as read data, so it stays in order.
-
-Frame-record store
-------------------
-
-The timing unit holds a record for the open frame and for up to three
-closed frames whose stop pages have not finished: orbit and bunch crossing
-of the opening trigger, frame number, drop flags, merged-trigger and
-downlink-reset flags, accepted cluster count and a closed bit. A trigger
-that finds four records held is merged into the open frame and flagged. A
-record is released when its frame's stop page trailer leaves. Since at most
-three closed frames are held, no boundary queue, head buffer or merge node
-ever holds more than three markers, and the four-entry boundary queue
-cannot overflow. The merge point depends only on the pages sent, not on
-``HEAD_DEPTH``.
-
-Rules settled by the protocol models
-------------------------------------
-
-The protocol models (see Fieldfare-HPF Protocol Models) needed these rules,
-and the RTL keeps them:
-
-* A boundary is the port's accepted count at the close edge, never its write
-  address. A word that waits in the skid at the close belongs to the closing
-  frame, and a boundary taken from the write address moved it into the next.
-* A merged trigger is decided at the close edge and records no boundary at
-  any port.
-* The frame-end strobe follows the write strobe of the frame's last word and
-  comes before the next one.
-* At most three frame ends wait in a boundary queue or a frame-end queue, so
-  the fourth entry of each is margin.
-* A trigger that reaches the timing unit at the edge at which a record is
-  released is merged, because the decision uses the registered count of
-  held records.
-* Subtree flags are high after reset, markers take the bank's action slot
-  and use the same one-cycle path as read data, and the leaf flag counts
-  clusters only.
-* Head-buffer credit counts the registered entries plus the action in
-  flight, with no bypass of a pop in the same cycle.
+Until run r33 the specification also held the conflict case to 13 edges,
+so no register could be added for wire delay. The base then missed setup by
+1.0 ns at ss on one loop, the pop of level-1 node 5 in the east strip by
+level-2 node 2 in the hub, which crosses the die twice in a cycle (runs r20
+to r33). The links below cut that loop and the one of level-2 node 3 to
+level-3 node 1, at the cost of one edge on banks 5 to 7. The other long
+paths (west strip to the macros, macros to the hub, hub to the east strip)
+still close as single register-to-register paths.
 
 Merge node
 ----------
@@ -246,6 +176,27 @@ flag once: its own buffer holds no cluster, and each input either has a
 marker at its head or has no head and a high flag. The flag therefore
 reaches the root in four registers while the data needs eight, so it runs
 ahead of the data, and a lone cluster on an idle tree is never held back.
+
+Merge link
+----------
+
+A node in the east strip whose parent stands in the hub reaches it
+through ``hpf_merge_link``. The link's send half sits by the child and
+pops it whenever the child has a head and the link holds a credit. The
+popped word goes straight into one of the receive half's three entries by
+the parent, which the parent reads as it would a child node. Each pop by
+the parent is registered and sent back as a credit. Every path across the
+die is therefore one way and one cycle long: the child's head and the send
+strobe east to west, the credit west to east.
+
+The credit comes back two cycles after the word is sent and can be used in
+the third, so three entries keep one word a cycle moving. A word spends
+one more edge in the tree than it would without the link.
+
+The link's subtree flag is registered from the same terms as a node's:
+no cluster in its entries, and the child's head a marker, or no head and
+the child's flag high. The flag thus gains one register where the data
+gains one edge, and it still runs ahead of the data.
 
 Order contract
 --------------

@@ -238,7 +238,12 @@ module fieldfare_hpf
     );
   end
 
-  // Merge tree
+  // Merge tree. Level-1 node 5 (bank 5, east strip) and level-2 node 3 (banks 6
+  // and 7, east strip) reach their parents in the hub through registered
+  // links, because their pop loops would otherwise cross the die twice in a cycle.
+  localparam logic [7:0] LEVEL1_LINKS = 8'b0010_0000;
+  localparam logic [3:0] LEVEL2_LINKS = 4'b1000;
+
   logic [7:0]             level1_valid;
   logic [ENTRY_WIDTH-1:0] level1_word [8];
   logic [7:0]             level1_empty;
@@ -259,6 +264,11 @@ module fieldfare_hpf
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar node = 0; node < 8; node++) begin : g_level1
+    logic                   head_valid;
+    logic [ENTRY_WIDTH-1:0] head_word;
+    logic                   head_empty;
+    logic                   head_pop;
+
     hpf_merge_node u_node (
       .clk (core_clk),
       .reset_n (core_reset_n),
@@ -270,14 +280,39 @@ module fieldfare_hpf
       .right_empty (leaf_empty[2*node + 1]),
       .left_pop (leaf_pop[2*node]),
       .right_pop (leaf_pop[2*node + 1]),
-      .head_valid (level1_valid[node]),
-      .head_word (level1_word[node]),
-      .head_pop (level1_pop[node]),
-      .subtree_empty (level1_empty[node])
+      .head_valid (head_valid),
+      .head_word (head_word),
+      .head_pop (head_pop),
+      .subtree_empty (head_empty)
     );
+
+    if (LEVEL1_LINKS[node]) begin : g_link
+      hpf_merge_link u_link (
+        .clk (core_clk),
+        .reset_n (core_reset_n),
+        .child_valid (head_valid),
+        .child_word (head_word),
+        .child_empty (head_empty),
+        .child_pop (head_pop),
+        .head_valid (level1_valid[node]),
+        .head_word (level1_word[node]),
+        .head_pop (level1_pop[node]),
+        .subtree_empty (level1_empty[node])
+      );
+    end else begin : g_wire
+      assign level1_valid[node] = head_valid;
+      assign level1_word[node] = head_word;
+      assign level1_empty[node] = head_empty;
+      assign head_pop = level1_pop[node];
+    end
   end
 
   for (genvar node = 0; node < 4; node++) begin : g_level2
+    logic                   head_valid;
+    logic [ENTRY_WIDTH-1:0] head_word;
+    logic                   head_empty;
+    logic                   head_pop;
+
     hpf_merge_node u_node (
       .clk (core_clk),
       .reset_n (core_reset_n),
@@ -289,11 +324,31 @@ module fieldfare_hpf
       .right_empty (level1_empty[2*node + 1]),
       .left_pop (level1_pop[2*node]),
       .right_pop (level1_pop[2*node + 1]),
-      .head_valid (level2_valid[node]),
-      .head_word (level2_word[node]),
-      .head_pop (level2_pop[node]),
-      .subtree_empty (level2_empty[node])
+      .head_valid (head_valid),
+      .head_word (head_word),
+      .head_pop (head_pop),
+      .subtree_empty (head_empty)
     );
+
+    if (LEVEL2_LINKS[node]) begin : g_link
+      hpf_merge_link u_link (
+        .clk (core_clk),
+        .reset_n (core_reset_n),
+        .child_valid (head_valid),
+        .child_word (head_word),
+        .child_empty (head_empty),
+        .child_pop (head_pop),
+        .head_valid (level2_valid[node]),
+        .head_word (level2_word[node]),
+        .head_pop (level2_pop[node]),
+        .subtree_empty (level2_empty[node])
+      );
+    end else begin : g_wire
+      assign level2_valid[node] = head_valid;
+      assign level2_word[node] = head_word;
+      assign level2_empty[node] = head_empty;
+      assign head_pop = level2_pop[node];
+    end
   end
 
   for (genvar node = 0; node < 2; node++) begin : g_level3
