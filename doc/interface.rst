@@ -306,11 +306,13 @@ Latency
 -------
 
 With no contention and outside a header, a cluster sampled on ``cl_data`` at
-edge n can be sampled on ``ser_data`` at edge n+11. No contention means that
-no other cluster is in the block and no other port's cluster is sampled
-from edge n-1 to n+2. When the other port of its pair sent a word at the
-same edge or one edge before, the word can wait up to two more edges for
-the bank's write port. The specification's bound is 13.
+edge n can be sampled on ``ser_data`` at edge n+11 on ports 0 to 9 and at
+edge n+12 on ports 10 to 15, whose words pass one registered link in the
+merge tree. No contention means that no other cluster is in the block and
+no other port's cluster is sampled from edge n-1 to n+2. The bound is 13
+edges. When the other port of its pair sent a word at the same edge or one
+edge before, the word can wait up to two more edges for the bank's write
+port, so it leaves by edge n+13 on ports 0 to 9 and n+14 on ports 10 to 15.
 
 Between the SRAM read of a cluster and its word on ``ser_data`` fewer than
 32 clusters of the same port are held, so a port's occupancy is at least

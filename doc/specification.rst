@@ -122,9 +122,12 @@ testbench reports (``FIGURE latency_cycles``).
      - output register, so the word is sampled at edge 11
 
 A cluster from banks 0 to 4 is sampled at edge 11 and one from banks 5 to
-7, which passes one link, at edge 12. A pair conflict adds up to two edges
-at the write port, so the worst case with contention is 14 edges on ports
-10 to 15 and 13 elsewhere. The testbench measures and reports both.
+7, which passes one link, at edge 12. A word whose pair partner writes at
+the same edge or the edge before waits up to two edges more at the write
+port, so such a cluster is sampled by edge 14 on ports 10 to 15 and by edge
+13 elsewhere. The testbench measures and reports both cases. Traffic on the
+other ports has no latency bound, since a cluster then waits in the tree
+behind smaller keys.
 
 Until run r33 the specification also held the conflict case to 13 edges,
 so no register could be added for wire delay. The base then missed setup by
@@ -134,6 +137,91 @@ to r33). The links below cut that loop and the one of level-2 node 3 to
 level-3 node 1, at the cost of one edge on banks 5 to 7. The other long
 paths (west strip to the macros, macros to the hub, hub to the east strip)
 still close as single register-to-register paths.
+
+Memories
+========
+
+Each bank is one ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 of the
+macro only writes (``wmask0`` tied high, ``dout0`` unused) and port 1 only
+reads. Address bit 8 selects the port's region (port 2b+1 has region 1)
+and bits 7:0 index a circular buffer of 256 clusters.
+
+A port sends at most one word per bunch crossing, so a pair needs at most
+one write a cycle on average. Two words of one port can still arrive on
+consecutive edges across a crossing boundary, and the partner can do the
+same, so each ingress holds its input register and a two-word skid. The
+worst case is both ports sending at the second half of one crossing and the
+first half of the next: four words in two cycles, written over four edges,
+so the last waits two edges and the skid never holds more than one word
+while the rule is kept. A port that breaks the rule fills its skid, and the
+word that finds it full is dropped and flagged.
+
+The macro latches its inputs at the rising edge and writes on the falling
+edge. Its read data leaves after the falling edge and is captured by the
+head buffer on the next rising edge, which leaves half a period (6.24 ns)
+for the macro's access, the wire to the head buffer and its setup. The
+macro has only a typical timing view, so the constraints derate its delays
+by the typical-to-slow ratio of the standard cells as well as the 10%
+typical-view derate, to avoid closing the read path on a fast model.
+
+The read control issues a read only for an entry whose write event it has
+registered (edge 2), and the write completed at the falling edge after
+edge 1, so a region is never read in the cycle its entry is written.
+
+Frames and order
+================
+
+Frame close and boundaries
+--------------------------
+
+A cluster belongs to the frame that is open at the edge that accepts it.
+The timing unit registers the frame close once and sends it to all 16
+ingress units, so they all see it at the same edge. Each ingress records
+its accepted count in a four-entry boundary queue. When all words up to
+that boundary have been written to the SRAM, the ingress sends a frame-end
+strobe to the read control, in order with its write strobes. The read
+control keeps its own queue of frame ends (its write count at each
+strobe) and, when its read pointer reaches the next one, pushes a marker
+entry into the head buffer instead of a read. The marker travels with the
+same one-cycle delay as read data, so it stays in order.
+
+Frame-record store
+------------------
+
+The timing unit holds a record for the open frame and for up to three
+closed frames whose stop pages have not finished: orbit and bunch crossing
+of the opening trigger, frame number, drop flags, merged-trigger and
+downlink-reset flags, accepted cluster count and a closed bit. A trigger
+that finds four records held is merged into the open frame and flagged. A
+record is released when its frame's stop page trailer leaves. Since at most
+three closed frames are held, no boundary queue, head buffer or merge node
+ever holds more than three markers, and the four-entry boundary queue
+cannot overflow. The merge point depends only on the pages sent, not on
+``HEAD_DEPTH``.
+
+Rules settled by the protocol models
+------------------------------------
+
+The protocol models (see Fieldfare-HPF Protocol Models) needed these rules,
+and the RTL keeps them:
+
+* A boundary is the port's accepted count at the close edge, never its write
+  address. A word that waits in the skid at the close belongs to the closing
+  frame, and a boundary taken from the write address moved it into the next.
+* A merged trigger is decided at the close edge and records no boundary at
+  any port.
+* The frame-end strobe follows the write strobe of the frame's last word and
+  comes before the next one.
+* At most three frame ends wait in a boundary queue or a frame-end queue, so
+  the fourth entry of each is margin.
+* A trigger that reaches the timing unit at the edge at which a record is
+  released is merged, because the decision uses the registered count of
+  held records.
+* Subtree flags are high after reset, markers take the bank's action slot
+  and use the same one-cycle path as read data, and the leaf flag counts
+  clusters only.
+* Head-buffer credit counts the registered entries plus the action in
+  flight, with no bypass of a pop in the same cycle.
 
 Merge node
 ----------
