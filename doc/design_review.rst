@@ -6,7 +6,9 @@ The plan was reviewed before design work started, from the requirements and
 the plan alone. Each row gives the failing case that was shown, its
 severity, the fix that went into the plan or the specification, and the
 test or run that covers it. A second review of the plan added the rows
-R2-1 to R2-5, and the protocol models added M-1 and M-2. F-1 is a change
+R2-1 to R2-5, and the protocol models added M-1 and M-2. A third review
+of the plan, after RTL freeze, added the rows R3-1 to R3-5 on the registered
+merge links. F-1 is a change
 of the floorplan that the global-route runs forced; it is listed with its
 failing case and runs in the same form, and has had no separate review. "Open" in the last column
 means the covering test or run has not passed yet; the README lists what is
@@ -232,3 +234,100 @@ open.
      - Runs r06 to r10: global-route overflow from 21,066 (base after the
        tree, r06) to 85 (reduced placement, r10); r11 for both outlines
        after the tree.
+   * - R3-1
+     - The pop loop of level-1 node 5 (east strip) by level-2 node 2 (hub)
+       crosses the die twice in one cycle and missed setup by 1.0 ns at ss
+       in every layout run (r20 to r33). The loop of level-2 node 3 by
+       level-3 node 1 has the same form.
+     - serious
+     - ``hpf_merge_link`` on both loops, with three entries by the parent
+       and credits by the child. We checked the plan and the RTL and found
+       these sound. Every path across the die is one way, and the link's
+       flag register is the only one that takes terms from both halves.
+       A credit used in cycle c can be used again in cycle c+3, so three
+       entries carry one word a cycle. A stand-alone simulation of a node,
+       a link and a node passed 200 words in 200 cycles with the parent
+       popping every cycle, and with random stalls it never wrote a full
+       entry or reordered a word. A popped word goes straight into an
+       entry that the flag sees, so the link acts as one more tree level
+       with one more flag register, and a lone cluster at level-2 node 2
+       cannot pass a smaller key of its frame held in the link or in node
+       5. Markers pass in order and use credits like clusters. Nothing can
+       deadlock, because every pop by the parent returns a credit and an
+       empty link holds at least two. A core reset leaves both halves
+       empty (three credits, flag high) at the same edge. The exact-order
+       premise of more than 11 earlier clusters a port still holds on
+       ports 10 to 15, because both ports of the pair must meet it (24
+       clusters against at most 15 places from the level-1 buffer to the
+       packer). A port then holds about 20 clusters between its SRAM read
+       and ``ser_data`` at depth 4, under the 32 that the throttle check
+       allows. Not checked: the pipeline model has no link, and the
+       four-state, scan shift and timing checks were not run on the new
+       RTL.
+     - Latency run; setup at ss in the next layout run (open). Every
+       other testbench run passes on the links, with 1,000 clusters per
+       1,000 payload slots in ``workload``. Pipeline model with a link
+       between a level-1 node and the root (open).
+   * - R3-2
+     - The Interface Specification, section Latency, still gives edge n+11
+       on every port with no contention and 13 with a busy partner. With
+       the links a lone cluster on port 10 sampled at edge n is sampled on
+       ``ser_data`` at n+12, and up to n+14 when port 11 sends at the same
+       edge or the one before. The testbench's latency run fails on the link commit (worst
+       latency 14 edges over 208 probes against 13, lone probes 12). The
+       specification's worst case of 14 with contention holds only for a
+       busy partner, since other ports' clusters can delay a word without
+       bound.
+     - moderate
+     - The bound of 13 applies to the figure with no contention, which is
+       what the requirements say. The Interface Specification gives n+11
+       on ports 0 to 9 and n+12 on ports 10 to 15, with up to two edges
+       more when the partner is busy. ``FIGURE latency_cycles`` is the
+       worst lone probe, and each port is held to its own bound (11 or 12,
+       13 or 14 with a busy partner). The Verification document's latency
+       figure and the README's row follow.
+     - Testbench run ``latency`` on every port in both phases (open).
+   * - R3-3
+     - The specification change also removed the sections Memories and
+       Frames and order, with the frame boundaries, the frame-record store
+       and the rules settled by the protocol models. The models' decisions
+       (boundary at the accepted count, flags high after reset, head-buffer
+       credit without bypass, a trigger at a release edge merged) are then
+       stated nowhere in the plan, and the release notes cite the section
+       Memories.
+     - moderate
+     - Both sections go back unchanged. The links change none of their
+       rules.
+     - Both sections were restored in the commit after the link commit,
+       identical to the text before it.
+   * - R3-4
+     - Both receive halves stand in the hub beside their parents. A
+       stand-alone synthesis of ``hpf_merge_link`` gives 3,969 um2 and 207
+       cells before scan replacement, nearly all of it in the receive half
+       (99 entry flip-flops and the read select). Added to the hub of run
+       r30 (239,885 um2 of cells on 384,099 um2 of rows, 62.5%), about
+       8,000 um2 takes it to about 64.5%, and the reduced outline from
+       63.0% to about 65.1%, against the 65% placed budget, where the
+       placer already pushed hub cells into the gaps. This is an estimate.
+     - moderate
+     - None in the plan yet. The next placement reports the hub with the
+       links in it, and the base's utilization rises by about 0.6 points,
+       inside the floorplan check's window of 2.
+     - Placement density of the hub in both outlines; placed cell count
+       and utilization in the run table (open).
+   * - R3-5
+     - The specification's section RTL freeze still names commit
+       ``0f8fd38`` as the last change to the RTL and its synthesis of
+       31,491 cells as the base's netlist, and the README says that no RTL
+       change was made. Run r33's databases, and the frozen netlist written
+       from its base, have no links, so the reduced outline of r33 is not
+       equivalent to the RTL.
+     - minor
+     - The freeze moves to the commit of the links. The base is
+       synthesized and built again, the frozen netlist is written from
+       it, and the reduced outline is rebuilt from that. The base is not
+       signed off yet, so the rule that the netlist stays frozen after
+       base sign-off is kept.
+     - The next ``make signoff``: the base's synthesis and placed cell
+       count, and the reduced outline's equivalence with the new frozen
+       netlist (open).
