@@ -281,10 +281,14 @@ The credit comes back two cycles after the word is sent and can be used in
 the third, so three entries keep one word a cycle moving. A word spends
 one more edge in the tree than it would without the link.
 
-The link's subtree flag is registered from the same terms as a node's:
-no cluster in its entries, and the child's head a marker, or no head and
-the child's flag high. The flag thus gains one register where the data
-gains one edge, and it still runs ahead of the data.
+The link's subtree flag is combinational: no cluster in its entries, and
+the child's head a marker, or no head and the child's flag high. It adds no
+register to the flag's path, so the flag runs as far ahead of the data as
+it would without the link. A registered flag would lag the data of the
+sibling subtree by one edge, and the pipeline model showed a frame that was
+complete in the regions leaving out of key order with it (Protocol Models,
+pipeline model). The flag's path from the child's registers to the parent's
+pop is one way across the die, as the data's is.
 
 Order contract
 --------------

@@ -71,8 +71,10 @@ module hpf_merge_link
 
   assign head_valid = |(full & read_select);
 
-  // Subtree flag: no cluster in the entries nor at the child's head, which
-  // itself is a marker or has an empty subtree behind it
+  // The subtree flag is combinational, from the entries and the child's head
+  // and flag registers. A registered flag would lag the data of the sibling
+  // subtree by one edge, and a frame that was complete in the regions could
+  // then leave out of key order (the pipeline model's exact-order check).
   logic holds_cluster;
   logic child_done;
 
@@ -84,13 +86,6 @@ module hpf_merge_link
   end
 
   assign child_done = child_valid ? child_word[MARKER_BIT] : child_empty;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      subtree_empty <= 1'b1;
-    end else begin
-      subtree_empty <= !holds_cluster && child_done;
-    end
-  end
+  assign subtree_empty = !holds_cluster && child_done;
 
 endmodule

@@ -15,7 +15,6 @@ package hpf_ref_pkg;
   localparam int FRAMES_HELD = 4;
   localparam int CROSSINGS_PER_ORBIT = 3564;
   localparam int LATENCY_BOUND = 13;
-  localparam int LONE_LATENCY_BOUND = 11;
   localparam logic [31:0] PADDING = 32'hFFFF_FFFF;
   localparam logic [7:0] VERSION = 8'h01;
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB8_8320;
@@ -69,6 +68,22 @@ package hpf_ref_pkg;
   localparam byte PROBE_NONE = 0;
   localparam byte PROBE_LONE = 1;
   localparam byte PROBE_PAIR = 2;
+
+  // latency bounds in edges
+  // Banks 5 to 7 (ports 10 to 15) reach the hub through a merge link, which adds one edge, and a
+  // pair conflict adds up to two at the write port.
+  localparam int LONE_LATENCY_BOUND = 11;
+  localparam int LINKED_FIRST_PORT = 10;
+  localparam int LINK_EDGES = 1;
+  localparam int CONFLICT_EDGES = 2;
+
+  function automatic int lone_latency_bound(int port);
+    return LONE_LATENCY_BOUND + (port >= LINKED_FIRST_PORT ? LINK_EDGES : 0);
+  endfunction
+
+  function automatic int contention_latency_bound(int port);
+    return lone_latency_bound(port) + CONFLICT_EDGES;
+  endfunction
 
   // CRC-32, reflected, bytes of a word from bits 7:0 up
   function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [31:0] word);
@@ -252,6 +267,12 @@ package hpf_ref_pkg;
     int latency_count;
     int lone_latency_max;
     int lone_count;
+    int contention_latency_max;
+    int contention_count;
+    int lone_port_max[PORTS];
+    int lone_port_count[PORTS];
+    int contention_port_max[PORTS];
+    int contention_port_count[PORTS];
     longint payload_words;
     longint payload_slots;
     int measured_pages;
@@ -731,7 +752,14 @@ package hpf_ref_pkg;
         if (latency > latency_max) latency_max = latency;
         if (words[index].probe == PROBE_LONE) begin
           lone_count++;
+          lone_port_count[port]++;
           if (latency > lone_latency_max) lone_latency_max = latency;
+          if (latency > lone_port_max[port]) lone_port_max[port] = latency;
+        end else begin
+          contention_count++;
+          contention_port_count[port]++;
+          if (latency > contention_latency_max) contention_latency_max = latency;
+          if (latency > contention_port_max[port]) contention_port_max[port] = latency;
         end
       end
     endfunction

@@ -14,7 +14,7 @@ const
   LATENCY: 5;
 
   -- quiet cycles in which any held cluster or marker must leave
-  DRAIN_BOUND: 11;
+  DRAIN_BOUND: 12;
 
   -- The packer can hold the root for header, trailer and stop-page cycles.
   -- A stall is only tried while the root buffer holds a word.
@@ -29,6 +29,22 @@ const
   -- Set true to put a register between the read control and level 1. The
   -- run script expects the exact-order check to fail with it.
   LEAF_FLAG_REGISTERED: false;
+
+  -- Level-1 node 1 reaches the root through a credit-based link of
+  -- LINK_DEPTH entries, as level-1 node 5 reaches level-2 node 2 in the
+  -- block. The link adds one cycle to banks behind it.
+  LINK: true;
+  LINK_DEPTH: 3;
+  LINK_SIDE: 1;
+
+  -- Set false to drop the child's head and flag from the link's flag. The
+  -- run script expects the exact-order check to fail with it.
+  LINK_FLAG_CHILD_TERM: true;
+
+  -- Set true to register the link's flag, one cycle behind the data of the
+  -- sibling subtree. The run script expects the exact-order check to fail
+  -- with it.
+  LINK_FLAG_REGISTERED: false;
 
   NODES: 3;
   ROOT: 2;
@@ -80,6 +96,14 @@ type
     flag: boolean;
   end;
 
+  link_t: record
+    entry: array[0..LINK_DEPTH-1] of item_t;
+    count: 0..LINK_DEPTH;
+    credits: 0..LINK_DEPTH;
+    credit_return: boolean;
+    flag: boolean;
+  end;
+
   -- none, left cluster, right cluster, marker pair
   choice_t: 0..3;
 
@@ -90,6 +114,7 @@ var
   last_grant: array[bank_t] of side_t;
   node: array[node_t] of node_state_t;
   leaf_register: array[port_t] of boolean;
+  link: link_t;
 
   -- environment
   closes: 0..MAX_CLOSES;
@@ -107,7 +132,7 @@ var
   lone_active: boolean;
   lone_port: port_t;
   lone_seq: seq_t;
-  lone_age: 0..LATENCY;
+  lone_age: 0..LATENCY+1;
   drain_cycles: 0..DRAIN_BOUND;
   arrival_cycle: count_t;
   accepted_cycle: array[port_t] of array[seq_t] of count_t;
@@ -161,11 +186,62 @@ begin
 end;
 
 
+-- link
+
+function linked(n: node_t; s: side_t): boolean;
+begin
+  return LINK & n = ROOT & s = LINK_SIDE;
+end;
+
+-- cycles that a lone cluster of port p spends in the link
+function link_delay(p: port_t): 0..1;
+begin
+  if LINK & p / 2 = LINK_SIDE then
+    return 1;
+  else
+    return 0;
+  end;
+end;
+
+function link_holds_cluster(): boolean;
+begin
+  return exists i: 0..LINK_DEPTH-1 do
+    i < link.count & link.entry[i].kind = CLUSTER
+  end;
+end;
+
+-- The send half pops the child whenever it has a head and a credit.
+function link_sends(): boolean;
+begin
+  return LINK & node[LINK_SIDE].count > 0 & link.credits > 0;
+end;
+
+function link_child_done(): boolean;
+begin
+  if node[LINK_SIDE].count > 0 then
+    return node[LINK_SIDE].entry[0].kind = MARKER;
+  else
+    return node[LINK_SIDE].flag;
+  end;
+end;
+
+function link_flag_next(): boolean;
+begin
+  if LINK_FLAG_CHILD_TERM then
+    return !link_holds_cluster() & link_child_done();
+  else
+    return !link_holds_cluster();
+  end;
+end;
+
+
 -- tree inputs
 
 function child_has_head(n: node_t; s: side_t): boolean;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    return link.count > 0;
+  elsif n = ROOT then
     return node[s].count > 0;
   else
     return head[2 * n + s].count > 0;
@@ -174,7 +250,9 @@ end;
 
 function child_head(n: node_t; s: side_t): item_t;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    return link.entry[0];
+  elsif n = ROOT then
     return node[s].entry[0];
   else
     return head[2 * n + s].entry[0];
@@ -183,7 +261,9 @@ end;
 
 function child_kind(n: node_t; s: side_t): kind_t;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    return link.entry[0].kind;
+  elsif n = ROOT then
     return node[s].entry[0].kind;
   else
     return head[2 * n + s].entry[0].kind;
@@ -192,7 +272,9 @@ end;
 
 function child_frame(n: node_t; s: side_t): frame_t;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    return link.entry[0].frame;
+  elsif n = ROOT then
     return node[s].entry[0].frame;
   else
     return head[2 * n + s].entry[0].frame;
@@ -201,7 +283,9 @@ end;
 
 function child_key(n: node_t; s: side_t): key_t;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    return key(link.entry[0]);
+  elsif n = ROOT then
     return key(node[s].entry[0]);
   else
     return key(head[2 * n + s].entry[0]);
@@ -210,7 +294,13 @@ end;
 
 function child_flag(n: node_t; s: side_t): boolean;
 begin
-  if n = ROOT then
+  if linked(n, s) then
+    if LINK_FLAG_REGISTERED then
+      return link.flag;
+    else
+      return link_flag_next();
+    end;
+  elsif n = ROOT then
     return node[s].flag;
   elsif LEAF_FLAG_REGISTERED then
     return leaf_register[2 * n + s];
@@ -270,17 +360,30 @@ begin
   return 0;
 end;
 
+procedure pop_node(s: side_t);
+begin
+  for i: 0..NODE_DEPTH-1 do
+    if i < NODE_DEPTH-1 then
+      node[s].entry[i] := node[s].entry[i + 1];
+    end;
+  end;
+  undefine node[s].entry[NODE_DEPTH-1];
+  node[s].count := node[s].count - 1;
+end;
+
 procedure pop_child(n: node_t; s: side_t);
 var p: port_t;
 begin
-  if n = ROOT then
-    for i: 0..NODE_DEPTH-1 do
-      if i < NODE_DEPTH-1 then
-        node[s].entry[i] := node[s].entry[i + 1];
+  if linked(n, s) then
+    for i: 0..LINK_DEPTH-1 do
+      if i < LINK_DEPTH-1 then
+        link.entry[i] := link.entry[i + 1];
       end;
     end;
-    undefine node[s].entry[NODE_DEPTH-1];
-    node[s].count := node[s].count - 1;
+    undefine link.entry[LINK_DEPTH-1];
+    link.count := link.count - 1;
+  elsif n = ROOT then
+    pop_node(s);
   else
     p := 2 * n + s;
     for i: 0..HEAD_DEPTH-1 do
@@ -342,7 +445,8 @@ begin
             & head[p].count = 0
           end)
        & (forall b: bank_t do !flight[b].valid end)
-       & (forall n: node_t do node[n].count = 0 end);
+       & (forall n: node_t do node[n].count = 0 end)
+       & link.count = 0;
 end;
 
 procedure check_output(item: item_t);
@@ -452,6 +556,10 @@ var
   pushed: array[node_t] of item_t;
   flag_next: array[node_t] of boolean;
   leaf_next: array[port_t] of boolean;
+  send: boolean;
+  sent_item: item_t;
+  link_popped: boolean;
+  link_flag: boolean;
   grant: array[bank_t] of 0..2;
   landing: array[bank_t] of flight_t;
   was_empty: boolean;
@@ -474,7 +582,7 @@ begin
       undefine lone_port;
       undefine lone_seq;
       undefine lone_age;
-    elsif lone_age = LATENCY then
+    elsif lone_age = LATENCY + link_delay(lone_port) then
       error "lone cluster held back past the data-path latency";
     else
       lone_age := lone_age + 1;
@@ -501,6 +609,18 @@ begin
   for q: port_t do
     leaf_next[q] := leaf_flag(q);
   end;
+  send := link_sends();
+  if send then
+    sent_item := node[LINK_SIDE].entry[0];
+  else
+    undefine sent_item;
+  end;
+  link_popped := LINK & (choice[ROOT] = LINK_SIDE + 1 | choice[ROOT] = 3);
+  if LINK & LINK_FLAG_REGISTERED then
+    link_flag := link_flag_next();
+  else
+    undefine link_flag;
+  end;
   for b: bank_t do
     grant[b] := bank_grant(b);
     landing[b] := flight[b];
@@ -518,7 +638,7 @@ begin
     node[ROOT].count := node[ROOT].count - 1;
   end;
 
-  -- node pops, then pushes
+  -- node and link pops, then pushes
   for n: node_t do
     if choice[n] = 1 then
       pop_child(n, 0);
@@ -528,6 +648,9 @@ begin
       pop_child(n, 0);
       pop_child(n, 1);
     end;
+  end;
+  if send then
+    pop_node(LINK_SIDE);
   end;
   for n: node_t do
     if choice[n] != 0 then
@@ -542,6 +665,24 @@ begin
     end;
     if n != ROOT then
       node[n].flag := flag_next[n];
+    end;
+  end;
+
+  -- The popped word enters the link at once, and the parent's pop comes
+  -- back as a credit one cycle later.
+  if LINK then
+    if send then
+      link.entry[link.count] := sent_item;
+      link.count := link.count + 1;
+    end;
+    if send & !link.credit_return then
+      link.credits := link.credits - 1;
+    elsif link.credit_return & !send then
+      link.credits := link.credits + 1;
+    end;
+    link.credit_return := link_popped;
+    if LINK_FLAG_REGISTERED then
+      link.flag := link_flag;
     end;
   end;
   if LEAF_FLAG_REGISTERED then
@@ -700,6 +841,21 @@ begin
     node[n].flag := true;
   end;
   undefine node[ROOT].flag;
+  undefine link.entry;
+  link.count := 0;
+  if LINK then
+    link.credits := LINK_DEPTH;
+    link.credit_return := false;
+    if LINK_FLAG_REGISTERED then
+      link.flag := true;
+    else
+      undefine link.flag;
+    end;
+  else
+    link.credits := 0;
+    undefine link.credit_return;
+    undefine link.flag;
+  end;
   closes := 0;
   arrivals := 0;
   out_frame := 0;
@@ -730,8 +886,14 @@ invariant "head buffer within its depth"
 invariant "region within its depth"
   forall p: port_t do region[p].written - region[p].read <= REGION_DEPTH end;
 
+invariant "link credits match its free entries"
+  !LINK | link.credits + link.count + (link.credit_return ? 1 : 0) = LINK_DEPTH;
+
 invariant "an empty tree has sent every cluster"
   tree_holds_nothing() -> forall p: port_t do emitted[p] = region[p].written end;
 
 cover "lone cluster timed to its last cycle"
-  STRONG_ORDER | lone_active & lone_age = LATENCY - 1;
+  STRONG_ORDER | lone_active & lone_age = LATENCY - 1 + link_delay(lone_port);
+
+cover "link out of credits"
+  !LINK | link.credits = 0;

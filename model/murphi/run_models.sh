@@ -85,12 +85,16 @@ run_model hpf_frames_boundary_at_write hpf_frames.m \
   "cluster at a node input belongs to the node's frame" \
   's/BOUNDARY_AT_WRITE: false;/BOUNDARY_AT_WRITE: true;/'
 
-# pipeline model
+# pipeline model, with the link on level-1 node 1
 run_model hpf_merge_pipeline hpf_merge_pipeline.m pass
+
+run_model hpf_merge_pipeline_no_link hpf_merge_pipeline.m pass \
+  's/LINK: true;/LINK: false;/' \
+  's/DRAIN_BOUND: 12;/DRAIN_BOUND: 11;/'
 
 run_model hpf_merge_pipeline_head1 hpf_merge_pipeline.m pass \
   's/HEAD_DEPTH: 2;/HEAD_DEPTH: 1;/' \
-  's/DRAIN_BOUND: 11;/DRAIN_BOUND: 16;/'
+  's/DRAIN_BOUND: 12;/DRAIN_BOUND: 17;/'
 
 run_model hpf_merge_pipeline_strong_order hpf_merge_pipeline.m \
   "strong order claim: passed by a larger key accepted later" \
@@ -106,13 +110,21 @@ run_model hpf_merge_pipeline_no_flight_term hpf_merge_pipeline.m \
   "frame without late clusters left out of key order" \
   '/& !cluster_in_flight(p)$/d'
 
+run_model hpf_merge_pipeline_link_flag hpf_merge_pipeline.m \
+  "frame without late clusters left out of key order" \
+  's/LINK_FLAG_CHILD_TERM: true;/LINK_FLAG_CHILD_TERM: false;/'
+
+run_model hpf_merge_pipeline_link_flag_registered hpf_merge_pipeline.m \
+  "frame without late clusters left out of key order" \
+  's/LINK_FLAG_REGISTERED: false;/LINK_FLAG_REGISTERED: true;/'
+
 run_model hpf_merge_pipeline_short_latency hpf_merge_pipeline.m \
   "lone cluster held back past the data-path latency" \
   's/LATENCY: 5;/LATENCY: 4;/'
 
 run_model hpf_merge_pipeline_short_drain hpf_merge_pipeline.m \
   "tree did not drain with no input" \
-  's/DRAIN_BOUND: 11;/DRAIN_BOUND: 10;/'
+  's/DRAIN_BOUND: 12;/DRAIN_BOUND: 11;/'
 
 if [ "$failures" -ne 0 ]; then
   echo "run_models: $failures run(s) failed"
