@@ -16,7 +16,10 @@ frame.
 Both models are sized at the smallest tree where requests meet: four ports
 in two pairs under a two-level tree (two level-1 nodes and a root), so the
 two ports of a bank compete for its read port, both level-1 nodes compete
-at the root, and markers of several frames are in flight at once.
+at the root, and markers of several frames are in flight at once. In the
+pipeline model, level-1 node 1 reaches the root through a merge link, as
+level-1 node 5 reaches level-2 node 2 in the block, so the root has one
+input with a link and one without.
 
 Running the models
 ==================
@@ -36,11 +39,12 @@ Built-in deadlock detection is off in both models because their finite
 budgets of clusters and triggers end every run in a state with nothing left
 to do. Progress is checked by the properties below instead.
 
-The figures below are from one run of the script on the project machine
-with two threads, which took 8 min 38 s in total. Run times vary by about a
-factor of two with the machine's load. With two threads the verifier does
-not search strictly breadth first, so the state count at which a
-counterexample is found, and the trace itself, can differ from run to run.
+The figures below are from one run of the script (``make model``) on the
+project machine with two threads, on the RTL with the combinational link
+flag. Run times vary by about a factor of two with the machine's load.
+With two threads the verifier does not search strictly breadth first, so
+the state count at which a counterexample is found, and the trace itself,
+can differ from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -54,53 +58,67 @@ counterexample is found, and the trace itself, can differ from run to run.
      - message model
      - no error
      - 2,676,872
-     - 118 s
+     - 155 s
    * - ``hpf_frames_boundary_at_write``
      - boundary taken from the bank's write address
      - cluster in the wrong frame
-     - 878
+     - 1,376
      - 0 s
    * - ``hpf_merge_pipeline``
-     - pipeline model, ``HEAD_DEPTH`` 2
+     - pipeline model with the link, ``HEAD_DEPTH`` 2
+     - no error
+     - 1,792,335
+     - 214 s
+   * - ``hpf_merge_pipeline_no_link``
+     - pipeline model without the link, drain bound 11
      - no error
      - 1,112,409
-     - 111 s
+     - 128 s
    * - ``hpf_merge_pipeline_head1``
-     - pipeline model, ``HEAD_DEPTH`` 1
+     - ``HEAD_DEPTH`` 1, drain bound 17
      - no error
-     - 1,523,028
-     - 165 s
+     - 2,032,373
+     - 230 s
    * - ``hpf_merge_pipeline_strong_order``
      - the older order claim as a property
      - counterexample
-     - 44,423
-     - 3 s
+     - 2,039,769
+     - 211 s
    * - ``hpf_merge_pipeline_leaf_register``
      - a register between read control and level 1
      - exact-order failure
-     - 99,179
-     - 6 s
+     - 8,084
+     - 0 s
    * - ``hpf_merge_pipeline_no_flight_term``
      - leaf flag without its read-in-flight term
      - exact-order failure
-     - 12,234
-     - 0 s
+     - 6,327
+     - 1 s
+   * - ``hpf_merge_pipeline_link_flag``
+     - link flag without the child's head and flag
+     - exact-order failure
+     - 6,312
+     - 1 s
+   * - ``hpf_merge_pipeline_link_flag_registered``
+     - link flag registered, as a node's is
+     - exact-order failure
+     - 90,946
+     - 7 s
    * - ``hpf_merge_pipeline_short_latency``
      - latency bound of 4 cycles instead of 5
      - latency failure
-     - 14,700
-     - 0 s
+     - 42,598
+     - 3 s
    * - ``hpf_merge_pipeline_short_drain``
-     - drain bound of 10 cycles instead of 11
+     - drain bound of 11 cycles instead of 12
      - drain failure
-     - 813,452
-     - 73 s
+     - 1,248,362
+     - 119 s
 
-The strong-order run found its counterexample after 146 s in an earlier run
-of the same model, so its time depends strongly on the thread schedule.
-The last four runs break one stated rule each. They show that the checks of
-the pipeline model can fail, and that its latency and drain bounds are
-exact at this size.
+The strong-order run once took 146 s, so its time depends strongly on the
+thread schedule. The last six runs break one stated rule each. They show
+that the checks of the pipeline model can fail, and that its latency and
+drain bounds are exact at this size.
 
 Message model
 =============
@@ -264,13 +282,21 @@ registers at its start and written at its end.
 6. Each cluster that arrives is written to its region and seen by the read
    control from the next cycle. A cluster that arrives with a close
    belongs to the new frame.
+7. The link between level-1 node 1 and the root pops the node's head
+   whenever it holds a credit, and the word is in one of its three entries
+   at the end of the cycle. The root reads the link's oldest entry as it
+   would a node's head. A pop by the root returns a credit one cycle later,
+   so it can be used in the cycle after that. The link's flag is
+   combinational: no cluster in its entries, and node 1's head a marker,
+   or no head and node 1's flag high. Its credits start at three.
 
 A cluster's arrival in the model is its write event registered at the
 read control, edge 2 of the latency table in the plan for a cluster sampled
 at edge 0, or edge 4 after a pair conflict. A lone cluster then reads at
 the next cycle, reaches its head buffer one cycle later, and climbs one
-level a cycle, so it leaves the root buffer 5 cycles after its arrival. In
-the full tree the same path ends at the packer at edge 9.
+level a cycle, so it leaves the root buffer 5 cycles after its arrival, or
+6 through the link. In the full tree the same path ends at the packer at
+edge 9, or 10 through a link.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +307,8 @@ the full tree the same path ends at the packer at edge 9.
      - 4, 2, 3
    * - head depth
      - 2, and 1 in a second run
-   * - region depth, node buffer
-     - 2, 2
+   * - region depth, node buffer, link entries
+     - 2, 2, 3
    * - time bins
      - 0 and 1
    * - budget per run
@@ -318,22 +344,27 @@ wherever the first one holds, and it leaves late clusters unrestricted.
      - holds
    * - (d) no deadlock
      - with no arrival, no close and the packer taking a word every cycle,
-       the tree holds nothing after at most 11 cycles (16 with
-       ``HEAD_DEPTH`` 1)
-     - holds, and 11 is exact
+       the tree holds nothing after at most 12 cycles (17 with
+       ``HEAD_DEPTH`` 1, 11 without the link)
+     - holds, and 12 is exact
    * - (e) exact key order
      - within a frame whose clusters all arrived before the cycle in
        which a level-1 node first took one of them, every cluster's key is
        at least the key of the one before it
-     - holds
+     - holds with the link and without it. With the link's flag
+       registered it fails (see Flag through the link)
    * - (f) lone cluster
      - a cluster that arrives alone in a tree holding no cluster, marker
-       or queued frame end leaves 5 cycles later when no other arrival,
-       close or stall comes meanwhile
+       or queued frame end leaves 5 cycles later, 6 through the link, when
+       no other arrival, close or stall comes meanwhile
      - holds, and the bound is exact
    * - (g) older claim
      - a cluster is never passed by a larger key that arrived after it
      - false, see below
+   * - (h) link credits
+     - the link's credits, its full entries and a credit on its way back
+       add up to three, and the link runs out of credits in some state
+     - holds, and reached
 
 The drain bound also covers markers, so it shows that every closed frame
 ends while the packer keeps taking words.
@@ -342,7 +373,10 @@ The pipeline model leaves out the ingress, the skid and the bank's write
 arbitration (a cluster appears at its write event), the page packer except
 for its stalls, the frame records and merged triggers, drops, resets and
 configuration. It has two tree levels, so only one flag register lies
-between a leaf and the root. At this size the node flag's own-buffer term
+between a leaf and the root, with or without the link. The link's
+entries are a shifted queue rather than the RTL's rotating selects, and
+the block's second link, between two nodes above level 1, is not
+modelled. At this size the node flag's own-buffer term
 never decides anything: with the term removed every check still passes,
 because a level-1 buffer is always seen as a head by the root. Whether the
 term matters at levels 2 and 3 is not covered. Time bins span only two
@@ -476,14 +510,40 @@ in node 0's buffer after cycle 14, in the root buffer after cycle 15 and
 leaves in cycle 16, which is 5 cycles. The testbench's latency run covers
 this path at full size.
 
+Flag through the link
+---------------------
+
+The link first registered its flag, as a node does, and with that the
+exact-order check failed. A run with one thread, which searches breadth
+first, gave this trace after 647,223 states. In cycle 1 port 0 writes bin
+1 (A). In cycle 3 port 0 writes bin 1 (B) and port 2 writes bin 0 (C), all
+in frame 0. Node 0 takes A in cycle 4, after C arrived, so frame 0 has no
+late cluster and must leave as C, A, B. C's read in flight takes node 1's
+flag low at the end of cycle 4, but the registered link flag followed only
+at the end of cycle 5. In cycle 5 the root saw no head at the link and its
+flag still high, so it took A. C passed node 1 and the link in cycles 6
+and 7 and left after A. Without the link the root reads node 1's flag
+directly and waits for C.
+
+The register delayed the flag of the link's subtree by one cycle while the
+sibling subtree's data gained none. In the block the same race would have
+been a cluster of banks 5 to 7 whose write event is registered one edge
+before a level-1 node of banks 0 to 4 registers the frame's first cluster.
+The link's flag is therefore combinational, from its entries and the
+child's head and flag registers, so the flag's path gains no register.
+With it every check passes, and the run with the registered flag
+(``hpf_merge_pipeline_link_flag_registered``) stays in the script as a
+case that must fail.
+
 Drain
 -----
 
-With a bound of 10 cycles, frame 0 closes empty in cycle 1, where port 1
-writes bin 1 into frame 1, and frame 1 closes in cycle 2, where ports 0 and
-3 write bin 0 and bin 1 into frame 2. The packer takes a word every cycle, and the
-tree is empty 11 cycles after the last input. The trace also shows a stale
-low flag. When node 0's buffer empties, its flag stays low for one more
+With the link and a bound of 11 cycles, frame 0 closes empty in cycle 1,
+and frame 1 closes in cycle 2, where port 0 writes bin 0 and ports 2 and 3
+write bin 1 into frame 2. The packer takes a word every cycle, and the tree
+is empty 12 cycles after the last input. Without the link, a bound of 10
+cycles failed on a similar case after 11 cycles, and that trace also
+showed a stale low flag. When node 0's buffer empties, its flag stays low for one more
 cycle, so node 1's cluster waits one cycle at the root. Order is not
 affected, but a cluster that follows another subtree's cluster within a
 few cycles can take one cycle more than the lone-cluster latency.
@@ -546,3 +606,8 @@ and the specification must state them.
    * - older order claim
      - false, so only the three rules of the specification's section Order
        within a frame may be stated
+   * - merge link
+     - three entries, a credit returned one cycle after the parent's pop,
+       and a combinational flag from the entries and the child's head or
+       flag. A registered flag lags the sibling subtree's data by one cycle
+       and breaks the exact-order rule

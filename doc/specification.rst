@@ -468,12 +468,20 @@ per 1,000 payload slots at depth 4).
 RTL freeze
 ==========
 
-The RTL and the testbench are frozen at commit ``0f8fd38``, the last
-commit that changed ``rtl/`` or ``design.json``. Its synthesis (31,491
-cells) is the netlist that the base implements. After freeze an RTL
-change needs a reason from a report, a review or a failing test. The
-reduced outline implements the frozen netlist described below, which is
-this synthesis with the base's scan chains.
+The RTL was first frozen at commit ``0f8fd38`` (31,491 cells in
+synthesis). After freeze an RTL change needs a reason from a report, a
+review or a failing test. One change has been made since: the merge links
+(section Merge link), because the pop loop of level-1 node 5 missed setup
+by 1.0 ns at ss in every layout run from r20 to r33 and placement could not
+shorten it. The change was reviewed against the requirements and the
+changed plan (Design Review, rows R3-1 to R3-5), and the testbench, the
+coverage and mutant runs and the protocol models were run again on it.
+The RTL is now frozen at commit ``ac055d8``, the last commit that changed
+``rtl/`` or ``design.json``, and its synthesis (32,064 cells, run r35) is
+the netlist that the base implements. The reduced outline implements the
+frozen netlist described below, which is this synthesis with the base's
+scan chains. The base was not signed off before the change, so both
+outlines are built again from it.
 
 The outline follows the final cell area (logic, taps, clock and repair
 buffers, no fill). The best routed run of the base (r16) holds 513,681 um2
