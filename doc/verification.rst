@@ -186,9 +186,15 @@ together (Verilator, one thread), of which ``order`` takes 2 s.
      - 24.95
      - One cluster opens a page, then a lone cluster on every port in both
        halves of the crossing, alone, with the pair's partner at the same
-       edge, at the edge before, and at both.
-     - The latency figure, and 11 edges for a cluster with no contention
-       (section Latency; DR-1, DR-8).
+       edge, at the edge before, and at both. Last, eight frame closes,
+       each with one lone probe on port 10 or 11, 4 to 7 edges after the
+       core edge that follows the trigger's ``dl_clk`` edge.
+     - The latency figure. A lone probe takes at most 11 edges on ports 0
+       to 9 and 12 on ports 10 to 15, which pass a merge link. A probe with
+       a busy partner takes at most 13 and 14 edges (section Latency;
+       DR-1, DR-8). A probe at a close is held to the lone bound when it
+       leaves in the page that was open at its edge, and each of the two
+       ports must have probes on both sides of the close.
    * - ``test=order``
      - 25.05
      - Two rounds of a frame of 100 clusters on every port, then a frame
@@ -337,7 +343,8 @@ It prints how many did.
    * - Lone cluster latency
      - The lone probes of the ``latency`` run, on every port in both halves
        of the crossing.
-     - At most 11 edges. The run prints the worst, which is 11 on the RTL.
+     - At most 11 edges on ports 0 to 9 and 12 on ports 10 to 15. The run
+       prints the worst of each group, which is 11 and 12 on the RTL.
 
 The recipe of the protocol models for the older claim names only the two
 empty frames. In the block, X then still reaches the root before L and Y
@@ -361,7 +368,11 @@ already right. The new clusters are also read in right behind the earlier
 frame's end, before the node can pass it, which hides the missing
 read-in-flight term. That second argument is not a proof: a head buffer
 that runs dry at the end of the earlier frame while its partner wins the
-read port could still show the fault.
+read port could still show the fault. On ports 10 to 15 a merge link adds
+three entries above the level-1 node, so the first argument needs more than
+14 clusters there. The testbench keeps the Interface Specification's
+figure of 11, so for those ports the premise alone does not prove that the
+level-1 node is still in the earlier frame.
 
 Figures
 =======
@@ -373,9 +384,51 @@ a cycle after a page's header and before its first padding word or its
 trailer. The run fails under 1,000.
 
 ``FIGURE latency_cycles N`` comes from the latency run. N is the worst
-count of edges from the edge that samples a probe cluster on ``cl_data``
-to the edge at which it can be sampled on ``ser_data``. The run fails above
-13, or when a probe with no contention takes more than 11.
+count of edges over the lone probes, from the edge that samples the probe
+on ``cl_data`` to the edge at which it can be sampled on ``ser_data``. A
+lone probe meets no contention and no header, which is how the
+requirements define latency. The probes with a busy partner are reported
+on their own line::
+
+   contention probes: worst latency 14 edges (13 on ports 0 to 9, 14 on ports 10 to 15), over 176 probes
+
+Each port is held to its own bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Lone probe
+     - Busy partner
+   * - 0 to 9 (banks 0 to 4)
+     - 11
+     - 13
+   * - 10 to 15 (banks 5 to 7, through a merge link)
+     - 12
+     - 14
+
+The run also fails when any port has no probe of either kind on
+``ser_data``, or when a lone probe takes more than 13 edges. In the bench
+run of sign-off (``--only lock,design,bench``) on the RTL with the merge
+links, N is 12, and the worst lone probes are 11 edges on ports 0 to 9 and
+12 on ports 10 to 15. Setting any one bound a step lower (the link's edge,
+the conflict's two edges or the 11 edges) fails the run on the ports
+concerned.
+
+The probes around a frame close test the merge link's subtree flag while
+its child shows a marker. Because ``dl_clk`` runs at exactly half the rate
+of ``core_clk`` in this run, every close comes the same number of edges
+after the trigger's ``dl_clk`` edge, so the last probe that still lands in
+the closing frame is on that frame's last edge. In the sign-off run above
+this is the probe 5 edges after the core edge that follows the ``dl_clk``
+edge. It
+reaches level-3 node 1 in the cycle in which the frame's marker from banks
+6 and 7 first heads level-2 node 3, while the link above that node is
+empty. The link's flag must then be high, so the probe leaves after 12
+edges like any other lone probe on those ports. The later probes fall into
+the next frame and wait for its header, so they are only counted::
+
+   closing probes on port 10: 2 in the page open at their edge, 2 behind the next frame's header
 
 Running
 =======
@@ -389,10 +442,12 @@ the RTL, the SRAM model ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``,
 Surviving mutants
 =================
 
-Two mutants of the sign-off draw survive every run. We looked at both in
-the RTL and found no input sequence within the specification that makes
-them visible at the ports, so they are listed here rather than answered by
-a test.
+Two mutants of the sign-off draw survive every run (``--only
+lock,design,bench,coverage,mutants`` on the RTL with the merge links: 28 of
+30 caught over all modules and 20 of 20 in control logic, with 98.5% of
+lines and 98.1% of branches covered). We looked at each in the RTL and
+found no input sequence within the specification that makes it visible at
+the ports, so they are listed here rather than answered by a test.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +480,12 @@ a test.
        leaves that timing free, and outside the premise it leaves the order
        free.
 
+The draw also inverts the marker bit of the child's head in the subtree
+flag of ``hpf_merge_link``, in the link above level-2 node 3. The
+``latency`` run catches it with the probes around a frame close. The
+inverted flag is low while the child shows the frame's marker, so level-3
+node 1 holds the probe on port 10 or 11 for one edge and it takes 13.
+
 Not checked
 ===========
 
@@ -434,9 +495,11 @@ Not checked
 * The claim that triggers one orbit apart never merge at any load, which
   would need several orbits of full traffic.
 * Exact key order outside frames that meet the premise above. Other frames
-  are held to per-port order only. So a register in the leaf flag, or a
-  leaf flag without its read-in-flight term, would pass every run (see
-  Cases from the protocol models).
+  are held to per-port order only. So a register in the leaf flag, a leaf
+  flag without its read-in-flight term, or a registered flag in the merge
+  link would pass every run. The protocol models catch all three (section
+  Cases from the protocol models, and Frame-order protocol models, section
+  Flag through the link).
 * Latency with a header in the way, and the time from the tree's offer to
   a page start, except through the throughput figure.
 * The orbit counter beyond a few orbits and the sequence numbers beyond a

@@ -533,6 +533,14 @@ module fieldfare_hpf_tb;
         model.fail($sformatf("port %0d: worst latency with a busy partner %0d edges over %0d probes, bound %0d", p,
                              model.contention_port_max[p], model.contention_port_count[p], contention_latency_bound(p)));
     end
+
+    // the probes around a close must reach both sides of it
+    for (int p = 10; p < 12; p++) begin
+      $display("closing probes on port %0d: %0d in the page open at their edge, %0d behind the next frame's header", p,
+               model.close_open_count[p], model.close_header_count[p]);
+      if (model.close_open_count[p] == 0 || model.close_header_count[p] == 0)
+        model.fail($sformatf("port %0d: the probes around a frame close did not reach both frames, so none was on a frame's last edge", p));
+    end
   endfunction
 
   // runs
@@ -563,6 +571,7 @@ module fieldfare_hpf_tb;
   task automatic run_latency();
     int at_edge;
     int partner;
+    int dl_edge;
     power_up(0, 1);
     send_sync();
     dl_flush();
@@ -579,6 +588,24 @@ module fieldfare_hpf_tb;
           if (busy == 2 || busy == 3) schedule(partner, at_edge - 1, random_word(partner, 50), PROBE_PAIR);
           cycles(40);
         end
+      end
+    end
+
+    // Lone probes on ports 10 and 11 from 4 to 7 edges after the core edge that follows the
+    // trigger's dl_clk edge, one close for each. One of them falls on the last edge of its
+    // frame and reaches the hub in the cycle in which the frame's end from banks 6 and 7 first
+    // shows at the head of their subtree, where it must not be held back. The later ones fall
+    // into the next frame.
+    for (int port = 10; port < 12; port++) begin
+      for (int offset = 4; offset <= 7; offset++) begin
+        schedule(0, edge_count + 4, random_word(0, 1));
+        cycles(60);
+        dl_edge = dl_edge_count + 8;
+        dl_at[dl_edge] = dl_word(DL_TRIGGER, rng.below(4096));
+        schedule(port, model.edge_after(dl_edge_time(dl_edge)) + offset, random_word(port, 50), PROBE_CLOSE);
+        dl_flush();
+        cycles(30);
+        wait_quiet(300, 1);
       end
     end
     drain();
@@ -1297,7 +1324,7 @@ module fieldfare_hpf_tb;
     while ((dl_phase_ps - core_low_ps) % 25 != 7 || (dl_phase_ps % core_period_ps) < 700 || (dl_phase_ps % core_period_ps) > core_period_ps - 700)
       dl_phase_ps++;
     case (test_name)
-      "frames", "workload", "header": watchdog_ns = 1_000_000;
+      "frames", "workload", "header", "latency": watchdog_ns = 1_000_000;
       "order": watchdog_ns = 3_000_000;
       default: watchdog_ns = 700_000;
     endcase

@@ -68,6 +68,10 @@ package hpf_ref_pkg;
   localparam byte PROBE_NONE = 0;
   localparam byte PROBE_LONE = 1;
   localparam byte PROBE_PAIR = 2;
+  // A lone cluster sent around a frame close. It is held to the lone bound when it leaves in the
+  // page that was open at its edge. One that fell into the next frame waits for that frame's
+  // header, so it is only counted.
+  localparam byte PROBE_CLOSE = 3;
 
   // latency bounds in edges
   // Banks 5 to 7 (ports 10 to 15) reach the hub through a merge link, which adds one edge, and a
@@ -273,6 +277,8 @@ package hpf_ref_pkg;
     int lone_port_count[PORTS];
     int contention_port_max[PORTS];
     int contention_port_count[PORTS];
+    int close_open_count[PORTS];
+    int close_header_count[PORTS];
     longint payload_words;
     longint payload_slots;
     int measured_pages;
@@ -746,11 +752,18 @@ package hpf_ref_pkg;
       current.words.push_back(index);
       outputs.push_back(index);
       words_sent++;
+      if (words[index].probe == PROBE_CLOSE) begin
+        if (page.header_edge > words[index].at_edge) begin
+          close_header_count[port]++;
+          return;
+        end
+        close_open_count[port]++;
+      end
       if (words[index].probe != PROBE_NONE) begin
         latency = latency_edges(words[index].at_edge, at_edge);
         latency_count++;
         if (latency > latency_max) latency_max = latency;
-        if (words[index].probe == PROBE_LONE) begin
+        if (words[index].probe != PROBE_PAIR) begin
           lone_count++;
           lone_port_count[port]++;
           if (latency > lone_latency_max) lone_latency_max = latency;
