@@ -477,7 +477,7 @@ shorten it. The change was reviewed against the requirements and the
 changed plan (Design Review, rows R3-1 to R3-5), and the testbench, the
 coverage and mutant runs and the protocol models were run again on it.
 The RTL is now frozen at commit ``ac055d8``, the last commit that changed
-``rtl/`` or ``design.json``, and its synthesis (32,064 cells, run r35) is
+``rtl/`` or ``design.json``, and its synthesis (32,056 standard cells, run r35) is
 the netlist that the base implements. The reduced outline implements the
 frozen netlist described below, which is this synthesis with the base's
 scan chains. The base was not signed off before the change, so both

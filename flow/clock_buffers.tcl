@@ -136,8 +136,132 @@ proc centre_clock_buffers {limit_um level} {
     return $moved
 }
 
+# A buffer whose loads lie in two groups on either side of a macro gets a
+# twin for the far group, so that each buffer can stand at the centre of its
+# own group. Left as one net, the centre lies on the macro, the buffer stays
+# where the builder put it and one of the groups ends a long leaf wire: port
+# 10's head-buffer gates gave 402 ps of clock slew at tt on 76 pins (run
+# r35), and level-1 buffers of the reduced outline 265 ps (run r33).
+# Returns the number of buffers added.
+proc split_clock_buffers {gap_um level} {
+    set block [ord::get_db_block]
+    set gap [ord::microns_to_dbu $gap_um]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 4} continue
+        set buffer [$driver getInst]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
+        set loads {}
+        set inside 1
+        foreach sink $sinks {
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                set inside 0
+                break
+            }
+            if {![$master isSequential] && [dummy_load $inst]} continue
+            if {$level == 0 ? ![$master isSequential] : ![leaf_buffer $inst]} {
+                set inside 0
+                break
+            }
+            lassign [$sink getAvgXY] found x y
+            lappend loads [list $sink $x $y]
+        }
+        if {!$inside || [llength $loads] < 4} continue
+
+        # The widest empty band across the loads, in x or in y, must hold a
+        # macro edge to edge
+        set best 0
+        foreach axis {1 2} {
+            set sorted [lsort -integer -index $axis $loads]
+            for {set i 1} {$i < [llength $sorted]} {incr i} {
+                set low [lindex $sorted [expr {$i - 1}] $axis]
+                set high [lindex $sorted $i $axis]
+                if {$high - $low > $best} {
+                    set best [expr {$high - $low}]
+                    set cut [list $axis $low $high $i $sorted]
+                }
+            }
+        }
+        if {$best < $gap} continue
+        lassign $cut axis low high index sorted
+        set spanned 0
+        foreach macro $macros {
+            if {$axis == 1} {
+                set spanned [expr {$spanned || ([$macro xMin] >= $low && [$macro xMax] <= $high)}]
+            } else {
+                set spanned [expr {$spanned || ([$macro yMin] >= $low && [$macro yMax] <= $high)}]
+            }
+        }
+        if {!$spanned} continue
+
+        # The twin takes the group farther from the buffer
+        set near [lrange $sorted 0 [expr {$index - 1}]]
+        set far [lrange $sorted $index end]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+        if {abs($driver_position - $high) < abs($driver_position - $low)} {
+            lassign [list $far $near] near far
+        }
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} continue
+        set name [$buffer getName]_far
+        set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+        set twin_net [odb::dbNet_create $block [$net getName]_far]
+        $twin_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $twin_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        foreach iterm [$twin getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $twin_net
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            lassign $load sink x y
+            $sink disconnect
+            $sink connect $twin_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $twin setPlacementStatus PLACED
+        incr added
+        utl::info FLW 954 "[$buffer getName]: [llength $far] of [llength $loads] loads across a macro go to a twin buffer"
+    }
+    return $added
+}
+
 set total 0
 foreach level {0 1} {
+    set added [split_clock_buffers 200 $level]
+    utl::info FLW 955 "level $level: $added clock buffers split across a macro"
     incr total [centre_clock_buffers 40 $level]
 }
 utl::info FLW 953 "$total clock buffers moved to the centre of their loads"
