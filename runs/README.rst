@@ -446,6 +446,36 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 40,270
      - 503,789 (signoff)
+   * - r34
+     - base
+     - merge links with a registered flag, stopped in the first antenna round after detailed routing
+     - -0.52 (global route)
+     - not reported
+     - +0.05 (global route)
+     - not reported
+     - 0
+     - not counted
+     - not measured
+   * - r35
+     - base
+     - make signoff with the merge links, GDS, sign-off
+     - +0.016
+     - 0
+     - +0.041 (ff)
+     - not reported
+     - 0
+     - 41,458 (final database, without taps and fill)
+     - 515,118 (signoff)
+   * - r35
+     - reduced
+     - the same commit, stopped after global route for run r36
+     - +0.60 (global route)
+     - not reported
+     - +0.05 (global route)
+     - not reported
+     - not routed
+     - not counted
+     - not measured
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -459,4 +489,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r23-balanced-tree-route-order.rst``, ``r24-make-signoff.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
-``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``.
+``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
+``r35-merge-link.rst``.
