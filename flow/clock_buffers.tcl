@@ -51,60 +51,82 @@ proc leaf_buffer {inst} {
     return 1
 }
 
+# The buffer and loads of a clock net that a clock buffer drives, for leaf
+# nets (level 0) or nets that drive leaf buffers (level 1): a list of the
+# buffer, its loads as {iterm x y} and its dummy loads, or "" for any other
+# net
+proc clock_net_loads {net level} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return ""
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq ""} {
+        return ""
+    }
+    set buffer [$driver getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} {
+        return ""
+    }
+    set loads {}
+    set dummies {}
+    foreach sink $sinks {
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            return ""
+        }
+        if {![$master isSequential] && [dummy_load $inst]} {
+            lappend dummies $inst
+            continue
+        }
+        if {$level == 0 ? ![$master isSequential] : ![leaf_buffer $inst]} {
+            return ""
+        }
+        lassign [$sink getAvgXY] found x y
+        lappend loads [list $sink $x $y]
+    }
+    return [list $buffer $loads $dummies]
+}
+
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    return $boxes
+}
+
 # One pass over the clock nets, for leaf nets (level 0) or the nets that
 # drive leaf buffers (level 1); returns the number of buffers moved
 proc centre_clock_buffers {limit_um level} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
     set core [$block getCoreArea]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
-        }
-    }
+    set macros [macro_boxes]
     set moved 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lappend sinks $iterm
-            }
-        }
-        if {$driver eq "" || [llength $sinks] < 2} continue
-        set buffer [$driver getInst]
-        if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
-        # The net drives registers, clock gates and clock buffers only
-        set inside 1
-        set loads 0
-        set dummies {}
+        set found [clock_net_loads $net $level]
+        if {$found eq ""} continue
+        lassign $found buffer load_list dummies
+        set loads [llength $load_list]
+        if {$loads < 2} continue
         set sum_x 0.0
         set sum_y 0.0
-        foreach sink $sinks {
-            set inst [$sink getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                set inside 0
-                break
-            }
-            if {![$master isSequential] && [dummy_load $inst]} {
-                lappend dummies $inst
-                continue
-            }
-            if {$level == 0 ? ![$master isSequential] : ![leaf_buffer $inst]} {
-                set inside 0
-                break
-            }
-            lassign [$sink getAvgXY] found x y
+        foreach load $load_list {
+            lassign $load sink x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
-            incr loads
         }
-        if {!$inside || $loads < 2} continue
         set x [expr {int($sum_x / $loads)}]
         set y [expr {int($sum_y / $loads)}]
         set box [$buffer getBBox]
@@ -146,45 +168,14 @@ proc centre_clock_buffers {limit_um level} {
 proc split_clock_buffers {gap_um level} {
     set block [ord::get_db_block]
     set gap [ord::microns_to_dbu $gap_um]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
-        }
-    }
+    set macros [macro_boxes]
     set added 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lappend sinks $iterm
-            }
-        }
-        if {$driver eq "" || [llength $sinks] < 4} continue
-        set buffer [$driver getInst]
-        if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
-        set loads {}
-        set inside 1
-        foreach sink $sinks {
-            set inst [$sink getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                set inside 0
-                break
-            }
-            if {![$master isSequential] && [dummy_load $inst]} continue
-            if {$level == 0 ? ![$master isSequential] : ![leaf_buffer $inst]} {
-                set inside 0
-                break
-            }
-            lassign [$sink getAvgXY] found x y
-            lappend loads [list $sink $x $y]
-        }
-        if {!$inside || [llength $loads] < 4} continue
+        set found [clock_net_loads $net $level]
+        if {$found eq ""} continue
+        lassign $found buffer loads dummies
+        if {[llength $loads] < 4} continue
+        set driver [$buffer getFirstOutput]
 
         # The widest empty band across the loads, in x or in y, must hold a
         # macro edge to edge
