@@ -16,12 +16,8 @@ proc ::reroute_changed {name} {
     estimate_parasitics -global_routing
 }
 
-# Wires are also cut at 600 um. Global-route parasitics read the long
-# buses inside the limit, yet sign-off's extraction at ss found 80 nets over
-# 0.75 ns of slew, each 620 to 1,560 um from a strong buffer to its loads,
-# SRAM write data and the merge links among them (run r35).
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 reroute_changed repair_design
 
 # Global-route parasitics read setup 0.6 ns better than sign-off's
