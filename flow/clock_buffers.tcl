@@ -218,6 +218,12 @@ proc split_clock_buffers {gap_um level} {
             }
         }
         if {$input eq ""} continue
+        # The twin hangs on the buffer's input net, which must be driven by a
+        # clock buffer. Beside a clock gate's output, which a weak cell drives,
+        # the twin's wire made that branch 2.8 ns late and the balance passes
+        # then ran the whole tree to a mean of 6.5 ns (run r36).
+        set feeder [$input getFirstOutput]
+        if {$feeder eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$feeder getInst] getMaster] getName]]} continue
         set name [$buffer getName]_far
         set twin [odb::dbInst_create $block [$buffer getMaster] $name]
         set twin_net [odb::dbNet_create $block [$net getName]_far]
