@@ -671,6 +671,17 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   r16, r18, r19). The global router keeps the clock layers only for nets
   that drive buffers, so a long leaf net also ran on met1 and met2. Moved,
   the long wire is on the net above, with one load, on met3 and met4.
+* Before that move, a buffer whose loads lie in two groups on either side
+  of a macro (an empty band of at least 200 um that holds the macro from
+  edge to edge) gets a twin of the same size for the far group, placed at
+  that group's centre and fed from the buffer's own input net. Without it
+  the centre of the loads lies on the macro, the buffer stays where the
+  builder put it, and one group hangs on a long leaf wire: in run r35 the
+  registers under port 10's head-buffer gates stood at x = 1,570 um, west
+  of bank 5, and at x = 2,320 to 2,360 um in the east strip, and gave 402
+  ps of clock slew at tt on 76 pins. A twin hangs only on a net that a
+  clock buffer drives. Beside a clock gate's output, which a small cell
+  drives, its wire made the branch 2.8 ns late (run r36).
 * The trunk of ``core_clk`` (the builder's root of the register tree and
   of the clock gates' tree, the buffers in a chain below each, and the
   buffers that those drive) stands in the channel between the north macro
