@@ -264,10 +264,13 @@ open.
        allows. Not checked: the pipeline model has no link, and the
        four-state, scan shift and timing checks were not run on the new
        RTL.
-     - Latency run; setup at ss in the next layout run (open). Every
-       other testbench run passes on the links, with 1,000 clusters per
-       1,000 payload slots in ``workload``. Pipeline model with a link
-       between a level-1 node and the root (open).
+     - Latency run; run r35, where the base met setup at ss at sign-off
+       (+0.016 ns) with no path of the loop among the worst. Every other
+       testbench run passes on the links, with 1,000 clusters per 1,000
+       payload slots in ``workload``. The pipeline model with a link
+       between a level-1 node and the root passes, and fails with the
+       link's flag registered (Frame-order protocol models, section Flag
+       through the link).
    * - R3-2
      - The Interface Specification, section Latency, still gives edge n+11
        on every port with no contention and 13 with a busy partner. With
@@ -286,7 +289,8 @@ open.
        worst lone probe, and each port is held to its own bound (11 or 12,
        13 or 14 with a busy partner). The Verification document's latency
        figure and the README's row follow.
-     - Testbench run ``latency`` on every port in both phases (open).
+     - Testbench run ``latency`` on every port in both phases, which
+       passes with a figure of 12 edges.
    * - R3-3
      - The specification change also removed the sections Memories and
        Frames and order, with the frame boundaries, the frame-record store
@@ -313,8 +317,9 @@ open.
      - None in the plan yet. The next placement reports the hub with the
        links in it, and the base's utilization rises by about 0.6 points,
        inside the floorplan check's window of 2.
-     - Placement density of the hub in both outlines; placed cell count
-       and utilization in the run table (open).
+     - Run r35: the base placed the hub at 63.7% and the west strip at
+       64.1%, inside 65%, but built them at 70.3% and 72.0%, over the 70%
+       budget (open).
    * - R3-5
      - The specification's section RTL freeze still names commit
        ``0f8fd38`` as the last change to the RTL and its synthesis of
@@ -328,6 +333,6 @@ open.
        it, and the reduced outline is rebuilt from that. The base is not
        signed off yet, so the rule that the netlist stays frozen after
        base sign-off is kept.
-     - The next ``make signoff``: the base's synthesis and placed cell
-       count, and the reduced outline's equivalence with the new frozen
-       netlist (open).
+     - Run r35 synthesized 32,056 cells and built and signed off the base
+       from them. The reduced outline's equivalence with the new frozen
+       netlist is in run r37 (open until it passes).
