@@ -11,19 +11,41 @@ and their behaviour are specified in the Fieldfare-HPF Interface
 Specification, and the files of each hand-off with their checksums are
 listed in the Fieldfare-HPF Hand-off Manifest.
 
-The block is not signed off. The figures below come from run r33, a
-``make signoff`` of commit ``562e157`` in a clean checkout that built both
-outlines without intervention. The base of run r33 is the same as that of
-runs r30 and r26 cell for cell, and its views differ from r30's only in
-the dates in the SPEF headers and GDS records. Each outline's hand-off
-views were written from the database of its ECO round. In run r30 the
-reduced outline's round did not finish and its views came from the
-router's database. In run r33 the round closed, so the reduced views now
-carry its sizing and hold buffers.
+Since release 1.0 the RTL has changed once. Two credit-based registered
+links (``hpf_merge_link``) now sit in the merge tree, one between level-1
+node 5 and level-2 node 2 and one between level-2 node 3 and level-3 node
+1, because the pop loops between the east strip and the hub crossed the die
+twice in a cycle. A cluster of ports 10 to 15 (banks 5 to 7) passes one
+link and so takes one more core edge. With no contention its word can be
+sampled on ``ser_data`` 12 edges after the cluster was sampled on
+``cl_data``, against 11 on ports 0 to 9 and a bound of 13, and a busy pair
+partner can add up to two edges (Fieldfare-HPF Interface Specification,
+section Latency). The RTL is now frozen at commit ``ac055d8``, whose
+synthesis has 32,056 standard cells against 31,491 at the first freeze, and
+both outlines are built from its netlist (Fieldfare-HPF Specification,
+sections Merge link and RTL freeze).
+
+The layout of both outlines is being built again from that netlist. Until
+it is handed off, the hand-off views and every layout figure in these
+notes (cell counts, clock arrivals and skews, port register spreads, chain
+lengths, slacks, IR drop, SPEF totals and view ranges) are those of run
+r33, the layout of release 1.0 without the merge links. None of them has
+been measured on the current design.
+
+The block is not signed off. Run r33 was a ``make signoff`` of commit
+``562e157`` in a clean checkout that built both outlines without
+intervention. The base of run r33 is the same as that of runs r30 and r26
+cell for cell, and its views differ from r30's only in the dates in the
+SPEF headers and GDS records. Each outline's hand-off views were written
+from the database of its ECO round. In run r30 the reduced outline's round
+did not finish and its views came from the router's database. In run r33
+the round closed, so the reduced views now carry its sizing and hold
+buffers.
 
 Sign-off gives SIGNOFF OPEN for both outlines of run r33. The base is open
 on three checks (antenna, slack and electrical). Setup at ss misses by
-1.00 ns on 49 endpoints, 175 pins are over the slew limit and 5 over the
+1.00 ns on 49 endpoints, on the pop loop of level-1 node 5 that the merge
+links were added to cut. 175 pins are over the slew limit and 5 over the
 capacitance limit at ss, and 5 nets break an antenna rule. The reduced
 outline meets setup and hold, with a setup slack of +0.007 ns at ss and
 a hold slack of +0.017 ns at ff in shift, and is open on the clocks,
@@ -307,6 +329,11 @@ them like any other input and must hold both high while shifting.
 Scan chains
 ===========
 
+The flop counts and chain lengths below are those of run r33's frozen
+netlist, without the merge links. The links add registers, so the current
+netlist's chains are longer. Their order and lengths will come with its
+hand-off.
+
 Every register is a scan flip-flop except the two stages of each
 synchronizer and reset synchronizer, which stay plain so that no scan
 multiplexer sits in a crossing. There are 16 chains with 8,423 flops in
@@ -408,6 +435,9 @@ at 1.60 V.
 
 Hand-off views
 ==============
+
+The views handed off so far are those of run r33, which carry release
+1.0's netlist without the merge links.
 
 ``make handoff VARIANT=base`` (or ``reduced``) writes the views of a routed
 outline into ``build/handoff-VARIANT``. It takes the flow's final database,
