@@ -55,7 +55,35 @@ both fed by clock buffers, and the balance ended tighter than r35's:
    setup after the route stage's       +0.60 ns          +0.28 ns
      repair (global-route parasitics)
 
-REDUCED_RESULT
+The reduced outline ran on to sign-off. Its ECO round found setup at
+-0.504 ns and left it at -0.507 ns, on bank 5's write data from port 11's
+skid (15 endpoints), the paths that the bound had buffered.
+
+.. code-block:: text
+
+                                       r33 (release 1.0)     r36
+   SIGNOFF                             OPEN, 27 passed       FAIL, 25 passed
+   setup at ss                         +0.007 ns             -0.507 ns (15 endpoints)
+   hold                                +0.017 ns             +0.028 ns
+   clocks (sign-off)                   2 items fail          pass
+   slew pins at ss / tt / ff           284 / 93 / 40         62 / 29 / 8
+   capacitance pins at ss              1                     1 (place13279/X, 467 fF)
+   antenna nets                        16                    12
+   own check, core_clk skew ss / ff    1.680 / 0.576 ns      0.581 / 0.214 ns
+   own check, clock-pin slew at ss     1.790 ns on 32 pins   0.752 ns on 1 pin
+   own check, mean insertion ss / ff   4.346 / 1.616 ns      4.117 / 1.534 ns
+   region west / hub built             70.3% / under 70%     73.2% / 71.0%
+   utilization                                               50.5% (target 47%, window 2)
+
+Sign-off's clocks check failed only because the open-items list still
+held the reduced outline's clock row, and frozen, equivalence, DRC, LVS
+and routing passed. The own pin comparison could not run, because this
+clone built the base only to placement, and it counts as failed.
+
+The twins took the reduced outline's clock skew at ss from 1.680 to 0.581
+ns and its clock slew misses from 32 pins to one. The wire-length bound
+took the slew misses from 284 to 62 pins, but cost 0.5 ns of setup that
+the ECO round's sizing could not win back, and 0.8% of cell area (the repair's own count).
 
 Decision
 ========
