@@ -476,6 +476,46 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - not counted
      - not measured
+   * - r36
+     - base
+     - twin clock buffers and a 600 um wire-length bound from the tree stage; the balance diverged, stopped after global route
+     - -1.33 (global route)
+     - not reported
+     - +0.05 (global route)
+     - not reported
+     - not routed
+     - not counted
+     - not measured
+   * - r36
+     - reduced
+     - the same from the tree stage to sign-off
+     - -0.507
+     - signoff: 15 endpoints
+     - +0.028
+     - 224 (allowed)
+     - 0
+     - not counted
+     - 532,480 (signoff)
+   * - r37
+     - base
+     - final flow from the tree stage, GDS, sign-off (ECO retry after DRT-1231 in a second round)
+     - +0.108
+     - 0
+     - +0.048
+     - 288 (allowed)
+     - 0
+     - 41,030 (final database, without taps and fill)
+     - 512,657 (signoff)
+   * - r37
+     - reduced
+     - final flow from r36's tree stage at global route, GDS, sign-off
+     - +0.022
+     - 0
+     - +0.029
+     - 224 (allowed)
+     - 0
+     - 40,963 (final database, without taps and fill)
+     - 512,246 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -490,4 +530,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
-``r35-merge-link.rst``.
+``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``.
