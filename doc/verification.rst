@@ -352,7 +352,7 @@ arrive, and the frame leaves as X, L, Y. The two clusters ahead of X keep
 the root busy, so that X waits one level below it, where Y overtakes it.
 
 We ran each order case against copies of the RTL with the fault of its
-model run put in by hand. The boundary taken from the write address fails
+model run written into the copy. The boundary taken from the write address fails
 the ``order`` run with a boundary error at each of the eight points, and
 also fails ``frames`` and ``random`` with seed 2. A register in the leaf flag, and the leaf flag without its
 read-in-flight term, pass all twelve runs. Both faults do reorder the
