@@ -121,6 +121,17 @@ Run on r37's two routed databases it passes:
    ok    34 east pins at exactly the base's coordinates and layer (0 differ)
    ok    54 north pins keep their x offset and layer and move down with the edge (0 differ)
 
+Sign-off again
+==============
+
+``signoff run`` on r37's two databases at commit ``240bb16``, with its
+open items and with r37's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fieldfare_hpf-base (not signed off): 27 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN fieldfare_hpf-reduced (not signed off): 28 passed; open: antenna, electrical; not applicable: lock, rebuilt, levels, faults
+
 Not checked
 ===========
 

@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline as routed, run r37 (the final flow): grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r37-base-routed.png)
 
-Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`, and run r35 is `make signoff` of that commit in a clean clone. The tree stage now gives a clock buffer whose loads lie on either side of a macro a twin for the far group (runs r36, r37). Run r37 built both outlines on that flow, restarted in r35's clones from the tree stage (base) and from global route on r36's tree (reduced). Both outlines of r37 meet setup and hold at every corner and pass sign-off's clocks, frozen-netlist, equivalence, DRC, LVS, routing, power and IR checks. Neither is signed off: sign-off, run again on r37's databases with the open items of this README's commit, gives SIGNOFF OPEN for both, on slew (base 301 pins at ss, reduced 152) and antennas (4 and 15 nets). The project's own checks still miss the clock-tree skew and pin-slew targets and the west strip's built density in both outlines. The hand-off views in the Fieldfare-HPF Hand-off Manifest are r37's. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`, and run r35 is `make signoff` of that commit in a clean clone. The tree stage now gives a clock buffer whose loads lie on either side of a macro a twin for the far group (runs r36, r37). Run r37 built both outlines on that flow, restarted in r35's clones from the tree stage (base) and from global route on r36's tree (reduced). Both outlines of r37 meet setup and hold at every corner and pass sign-off's clocks, frozen-netlist, equivalence, DRC, LVS, routing, power and IR checks. Neither is signed off: `signoff run` on r37's databases at commit `240bb16`, whose open items and recorded figures are those of this README's commit, gives SIGNOFF OPEN for both (27 and 28 checks passing), on slew (base 301 pins at ss, reduced 152) and antennas (4 and 15 nets). The project's own checks still miss the clock-tree skew and pin-slew targets and the west strip's built density in both outlines. The hand-off views in the Fieldfare-HPF Hand-off Manifest are r37's. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
@@ -29,7 +29,7 @@ Both columns are from run r37 unless a cell names another run.
 | Cells | about 38,000 placed | 32,056 in synthesis; 41,030 on the final layout without taps and fill, 512,657 um2 | 40,963, 512,246 um2 |
 | Static IR drop and power | 3% per rail at ss | 0.34% (5.42 mV) at 109.8 mW | 0.34% (5.43 mV) at 109.4 mW |
 | Scan and four-state checks | every chain shifts, no X after reset | 16 chains pass, four-state simulation passes | 16 chains pass, four-state simulation passes |
-| Sign-off | SIGNOFF PASS in both outlines | SIGNOFF OPEN (antenna, electrical), run again on r37's database with this commit's open items | SIGNOFF OPEN (antenna, electrical), likewise |
+| Sign-off | SIGNOFF PASS in both outlines | SIGNOFF OPEN, 27 passed, open: antenna, electrical (`signoff run` on r37's database at commit `240bb16`) | SIGNOFF OPEN, 28 passed, open: antenna, electrical (likewise) |
 
 ## Status
 
