@@ -35,6 +35,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FIELDFARE_SDC = $(SDC_FILE)
 export FLOW_FREE_TEST_PINS = 1
 
+# Estimates before detailed routing take, at each corner, the wire and cut
+# resistances of sign-off's extraction (flow/layer_rc.tcl): the platform's
+# table has about half the slow corner's met1 and met2 resistance
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Synthesis
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)

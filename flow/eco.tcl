@@ -10,7 +10,6 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(FLOW_SCRIPTS) $root/flow
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 
 # Both corners, as the flow repairs: setup at ss, hold at ff, each on its
 # own extraction
@@ -21,7 +20,7 @@ set ::clock_tree_built 1
 # the shift mode's removal checks are repaired too
 set ::env(FLOW_FREE_TEST_PINS) 1
 read_sdc $root/constraints/func.sdc
-source $platform/setRC.tcl
+source $root/flow/layer_rc.tcl
 source $root/flow/global_route.tcl
 set_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 *probe* *lpflow*}
 

@@ -11,7 +11,9 @@ read_db $::env(EXTRACT_IN)
 # ff, with the kit's cut resistances, since the platform's technology LEF
 # gives the vias none. With the platform's single model, the ECO stage read
 # -0.39 ns of setup on run r23's routed base where sign-off read -0.99 ns.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+set ::layer_rc_table_only 1
+source [file join [file dirname [info script]] layer_rc.tcl]
+foreach {layer ohms} $::layer_rc::cuts {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A

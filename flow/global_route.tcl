@@ -28,9 +28,10 @@ if {[info commands ::flow_global_route] eq ""} {
 
 # Antenna repair right after global routing: jumpers first, which lift the
 # part of a long lower-layer route next to the gate onto the layer above and
-# need no cell, then diodes for what is left, with a 20% margin on the ratio
-# for the detailed router's own choices. The repairs of slew and timing
-# follow in flow/route_repair.tcl. Jumpers alone took 443 violations to
+# need no cell, then diodes for what is left, with a 30% margin on the ratio
+# for the detailed router's own choices: with 20% the reduced outline of
+# run r37 kept 15 nets up to 18% over the met3 ratio after detailed
+# routing. The repairs of slew and timing follow in flow/route_repair.tcl. Jumpers alone took 443 violations to
 # 321 (run r19). Diodes in the hub had stalled the router when 1,924 went in
 # without the repair of long nets before them (run r12).
 if {[info commands ::flow_repair_antennas] eq ""} {
@@ -40,7 +41,7 @@ if {[info commands ::flow_repair_antennas] eq ""} {
             lappend args -allow_congestion
         }
         if {"-ratio_margin" ni $args} {
-            lappend args -ratio_margin 20
+            lappend args -ratio_margin 30
         }
         set result [::flow_repair_antennas {*}$args]
         source $::env(FLOW_SCRIPTS)/route_repair.tcl

@@ -16,7 +16,7 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]
 set ::env(SIGNOFF_ROLE) $corner
 read_sdc $root/constraints/func.sdc
 
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $root/flow/layer_rc.tcl
 estimate_parasitics -placement
 
 puts "database $::env(DATABASE)"

@@ -63,7 +63,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "from $spef"
 } else {
-    source [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd/setRC.tcl
+    source $root/flow/layer_rc.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
