@@ -811,6 +811,26 @@ the tree against the SDC's limit. For each clock it lists the five
 earliest and five latest sinks with their driver, the clock gate above
 them and their depth, so that a miss can be traced to its branch.
 
+Estimated parasitics
+--------------------
+
+Placement, the clock tree and the route stage repair on estimated
+parasitics. The platform's layer table gives each layer about the
+resistance of the kit's minimum extraction rules (0.89 ohm/um on met1 and
+met2), while sign-off extracts the slow corner with the maximum rules
+(1.66 ohm/um on met1 and met2, 0.23 on met3 and met4). On run r37's routed
+base the 96 nets behind the 301 slew misses at ss ran 78 mm on met1 and
+21 mm on met2 against 19 mm on met3 and met4; ``scan_out[14]``, 2,258 um of
+met1, extracted at 3,791 ohm where the table gives 2,016, and at 0.354 pF
+where it gives 0.388. The repairs therefore saw long nets at about half
+their resistance. The flow gives each corner the wire resistance of the
+extraction rules that sign-off uses for it, the cut resistances that the
+extraction uses, and the platform's capacitances (``flow/layer_rc.tcl``).
+The global router's resistance-aware layer assignment, tried on run r37's
+tree with these resistances, left met1 at 38% of the wire length and took
+the worst setup slack at global route from -0.99 to -1.81 ns, so it is not
+used.
+
 Routing and ECO
 ---------------
 
@@ -827,8 +847,9 @@ The route stage runs in this order:
 #. the flow's repair of slew, capacitance, setup and hold on global-route
    parasitics, with an incremental route after each;
 #. antenna repair, by jumpers first, which lift the wire next to the gate
-   to the layer above and need no cell, then by diodes with a 20% margin
-   on the ratio (``flow/global_route.tcl``);
+   to the layer above and need no cell, then by diodes with a 30% margin
+   on the ratio (``flow/global_route.tcl``; with 20% the reduced outline
+   of run r37 kept 15 nets up to 18% over after detailed routing);
 #. slew and capacitance repair with a 20% margin, then setup repair, then
    hold repair, again on global-route parasitics, each followed by an
    incremental route of the nets it changed (``flow/route_repair.tcl``);
