@@ -6,6 +6,18 @@
 # the repair did not split (run r19). Placed at the pin, the buffer drives
 # the port directly and the long wire is an inner net, which repair_design
 # buffers. Detailed placement legalizes the moved buffers.
+#
+# The buffer is found by its cell, not by the name that the flow's port
+# buffering gives it: the timing-driven global placement replaces some of
+# those buffers with its own (place6928 on ser_data[5] in run r38, one of
+# 10 such ports), and the scan outputs' buffers come from the chain
+# stitching. Left where the placer or the stitching put them, they drove
+# 2.3 to 4.4 mm of wire to the port: 4.44 ns of slew at ser_data[5] and
+# 2.96 ns at scan_out[13] at ss after detailed routing in run r38.
+proc port_buffer {inst} {
+    return [regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} [[$inst getMaster] getName]]
+}
+
 proc buffers_to_pins {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -16,7 +28,7 @@ proc buffers_to_pins {} {
         set iterms [$net getITerms]
         if {[llength $iterms] != 1} continue
         set buffer [[lindex $iterms 0] getInst]
-        if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} continue
+        if {![port_buffer $buffer]} continue
         lassign [$port getFirstPinLocation] placed x y
         if {!$placed} continue
         set master [$buffer getMaster]

@@ -239,7 +239,7 @@ foreach chain $chains {
     }
 
     # The tie cell that held scan_out low gives way to a buffer beside the
-    # last flop, which the detailed placement legalizes later
+    # last flop, which flow/port_buffers.tcl then moves to the pin
     set port_net [$output getNet]
     foreach pin [$port_net getITerms] {
         set tie [$pin getInst]
