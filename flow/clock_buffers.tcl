@@ -119,7 +119,13 @@ proc centre_clock_buffers {limit_um level} {
         if {$found eq ""} continue
         lassign $found buffer load_list dummies
         set loads [llength $load_list]
-        if {$loads < 2} continue
+        # A leaf net with a single register moves too: the builder left bank
+        # 5's read-control register end_queue[0][3] alone on
+        # clkbuf_6_42__f_core_clk_regs, 864 um away, in both outlines of runs
+        # r38 and r39, where it had the earliest arrival (3.667 ns against a
+        # mean of 4.026 ns at ss) and broke the clock slew at tt (186 ps in
+        # the base of r39, 232 ps in the reduced outline of r38, against 150)
+        if {$loads < 2 && $level != 0} continue
         set sum_x 0.0
         set sum_y 0.0
         foreach load $load_list {
