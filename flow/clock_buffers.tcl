@@ -119,12 +119,13 @@ proc centre_clock_buffers {limit_um level} {
         if {$found eq ""} continue
         lassign $found buffer load_list dummies
         set loads [llength $load_list]
-        # A leaf net with a single register moves too: the builder left bank
-        # 5's read-control register end_queue[0][3] alone on
-        # clkbuf_6_42__f_core_clk_regs, 864 um away, in both outlines of runs
-        # r38 and r39, where it had the earliest arrival (3.667 ns against a
-        # mean of 4.026 ns at ss) and broke the clock slew at tt (186 ps in
-        # the base of r39, 232 ps in the reduced outline of r38, against 150)
+        # A leaf net with a single register moves too: bank 5's read-control
+        # register end_queue[0][3], left alone on clkbuf_6_42__f_core_clk_regs
+        # 864 um away once a delay buffer of the builder was bypassed, had the
+        # earliest arrival in both outlines of runs r38 and r39 (3.667 ns
+        # against a mean of 4.026 ns at ss) and broke the clock slew at tt
+        # (186 ps in the base of r39, 232 ps in the reduced outline of r38,
+        # against 150)
         if {$loads < 2 && $level != 0} continue
         set sum_x 0.0
         set sum_y 0.0
@@ -261,6 +262,46 @@ proc split_clock_buffers {gap_um level} {
     return $added
 }
 
+# The builder's own delay buffers hold the register tree back by 0.6 ns
+# at ss to meet its estimate of the gates' branches. The balance passes
+# (flow/clock_balance.tcl) delay those branches themselves, so the builder's
+# delay buffers go first, and before the centring: a register that one of
+# them drove alone, bypassed after it, stayed on its level-6 buffer 864 um
+# away (runs r38 and r39, see centre_clock_buffers).
+proc bypass_delay_buffers {} {
+    set block [ord::get_db_block]
+    set bypassed 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_*_core_clk [$inst getName]]} continue
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$input eq "" || $output eq ""} continue
+        set upper [$input getNet]
+        set lower [$output getNet]
+        foreach iterm [$lower getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $upper
+            }
+        }
+        $output disconnect
+        $input disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $lower
+        incr bypassed
+    }
+    utl::info FLW 960 "$bypassed delay buffers of the tree builder bypassed"
+}
+
+bypass_delay_buffers
 set total 0
 foreach level {0 1} {
     set added [split_clock_buffers 200 $level]
