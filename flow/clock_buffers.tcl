@@ -119,13 +119,12 @@ proc centre_clock_buffers {limit_um level} {
         if {$found eq ""} continue
         lassign $found buffer load_list dummies
         set loads [llength $load_list]
-        # A leaf net with a single register moves too: bank 5's read-control
-        # register end_queue[0][3], left alone on clkbuf_6_42__f_core_clk_regs
-        # 864 um away once a delay buffer of the builder was bypassed, had the
-        # earliest arrival in both outlines of runs r38 and r39 (3.667 ns
-        # against a mean of 4.026 ns at ss) and broke the clock slew at tt
-        # (186 ps in the base of r39, 232 ps in the reduced outline of r38,
-        # against 150)
+        # A leaf net with a single register moves too (in run r40 a delay
+        # buffer of the builder under port 5's head buffer, 336 um). Bank 5's
+        # read-control register end_queue[0][3] is not reached here: after the
+        # balance it stands alone on clkbuf_6_42__f_core_clk_regs, 864 um
+        # away, in runs r38 to r40, and the ECO stage hangs it on a leaf net
+        # beside it (flow/eco.tcl)
         if {$loads < 2 && $level != 0} continue
         set sum_x 0.0
         set sum_y 0.0
@@ -265,9 +264,8 @@ proc split_clock_buffers {gap_um level} {
 # The builder's own delay buffers hold the register tree back by 0.6 ns
 # at ss to meet its estimate of the gates' branches. The balance passes
 # (flow/clock_balance.tcl) delay those branches themselves, so the builder's
-# delay buffers go first, and before the centring: a register that one of
-# them drove alone, bypassed after it, stayed on its level-6 buffer 864 um
-# away (runs r38 and r39, see centre_clock_buffers).
+# delay buffers go first, ahead of the centring, so that the loads they
+# leave on the nets above them are centred with the rest.
 proc bypass_delay_buffers {} {
     set block [ord::get_db_block]
     set bypassed 0

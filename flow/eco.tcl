@@ -43,6 +43,70 @@ foreach inst [$block getInsts] {
 # repeaters sized on a net whose new pieces have no parasitics yet gave a
 # clkbuf_1 driving 1 pF and 21 ns of slew (run r19e).
 global_route -start_incremental
+
+# A register alone on a leaf net of the register tree, far from its buffer,
+# moves to the nearest leaf net of the same tree that drives registers.
+# Bank 5's read-control register end_queue[0][3] stood 864 um from
+# clkbuf_6_42__f_core_clk_regs, its only register, in both outlines of runs
+# r38 and r39: the earliest arrival at ss (3.667 ns against a mean of 4.026)
+# and 186 to 232 ps of clock slew at tt against 150, where sign-off's clocks
+# check failed. The tree stage leaves it there (flow/clock_buffers.tcl).
+proc register_tree_leaf {net} {
+    if {![string match *_core_clk_regs [$net getName]]} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    return [list [$driver getInst] $registers]
+}
+
+proc rehang_stray_registers {limit_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set leaves {}
+    foreach net [$block getNets] {
+        set found [register_tree_leaf $net]
+        if {$found ne "" && [llength [lindex $found 1]] > 1} {
+            lappend leaves [list $net {*}[[lindex $found 0] getLocation]]
+        }
+    }
+    set rewired {}
+    foreach net [$block getNets] {
+        set found [register_tree_leaf $net]
+        if {$found eq "" || [llength [lindex $found 1]] != 1} continue
+        lassign $found buffer registers
+        set pin [lindex $registers 0]
+        lassign [[$pin getInst] getLocation] x y
+        lassign [$buffer getLocation] bx by
+        if {abs($bx - $x) + abs($by - $y) <= $limit} continue
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf candidate lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $candidate $distance]
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best target distance
+        $pin disconnect
+        $pin connect $target
+        lappend rewired $net $target
+        utl::info FLW 974 [format "ECO: %s moved from %s (%.0f um away) to %s (%.0f um)" [[$pin getInst] getName] \
+            [$net getName] [ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]] [$target getName] [ord::dbu_to_microns $distance]]
+    }
+    return $rewired
+}
+set rewired [rehang_stray_registers 300]
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 source $root/flow/removal.tcl
@@ -133,6 +197,9 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach net $rewired {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
