@@ -670,7 +670,10 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   west column, which clocked u_root's registers 1.4 ns after the mean (runs
   r16, r18, r19). The global router keeps the clock layers only for nets
   that drive buffers, so a long leaf net also ran on met1 and met2. Moved,
-  the long wire is on the net above, with one load, on met3 and met4.
+  the long wire is on the net above, with one load, on met3 and met4. A
+  leaf buffer with a single register moves too, and the builder's own
+  delay buffers are bypassed ahead of this step, so that the loads they
+  leave on the nets above are centred with the rest.
 * Before that move, a buffer whose loads lie in two groups on either side
   of a macro (an empty band of at least 200 um that holds the macro from
   edge to edge) gets a twin of the same size for the far group, placed at
@@ -705,13 +708,21 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   gates' branches against the register tree only coarsely: it clocked the
   registers under the gates of ports 10 and 11 0.9 ns before the median and
   those of port 8 0.55 ns after it, and its own delay buffers held the
-  whole register tree back by 0.6 ns. The script removes those delay
-  buffers, then walks the tree from the root in passes and stops at the
+  whole register tree back by 0.6 ns. With those delay buffers removed
+  (see above), the script walks the tree from the root in passes and stops at the
   highest branch whose sinks lie within 0.25 ns. A branch more than 0.10 ns
   early gets a delay cell ahead of its input, and one more than 0.15 ns
   late is hung on the net above its driver. On run r20's placement this
   took the skew at ss from 1.58 to 0.41 ns and the mean arrival from 4.14
   to 3.88 ns, on placement parasitics.
+* After the tree, in runs r38 to r40, bank 5's read-control register
+  ``end_queue[0][3]`` stood alone on a level-6 buffer of the register tree
+  864 um away, with the earliest arrival at ss and 186 to 232 ps of clock
+  slew at tt, where sign-off's clocks check failed in both outlines. The
+  ECO stage hangs a register that is alone on a register-tree leaf net and
+  more than 300 um from its buffer on the nearest leaf net of that tree
+  that drives registers (37 um away for that register on r39's layout),
+  ahead of its timing repair (``flow/eco.tcl``).
 
 Both trees are judged at their sinks: every register clock pin, and for
 ``core_clk`` the 16 SRAM clock pins as well. The 64 clock gates are not
@@ -890,7 +901,13 @@ placement (``flow/port_buffers.tcl``), so that the long wire between a
 port and the logic is an inner net that the repair buffers: the placer had
 left the serializer outputs' buffers in the hub, 1.7 mm from their pins
 (5.3 ns of slew at the ports, run r19). Each scan input gets a buffer at
-its pin when the chains are stitched.
+its pin when the chains are stitched. The buffer is found by its
+cell: the timing-driven global placement replaces some of the flow's port
+buffers with its own (10 ports in run r38), and the scan outputs' buffers
+come from the chain stitching beside each chain's last register, so before
+run r39 those were left where they stood and drove up to 4.4 mm of wire to
+their pins (4.44 ns of slew at ``ser_data[5]`` and 2.96 ns at
+``scan_out[13]`` at ss in run r38).
 
 The flow reads the functional SDC with ``scan_en`` and ``test_mode`` left
 free, so that shift paths are repaired too, and with the reset pins timed
@@ -911,7 +928,10 @@ cells (``flow/removal.tcl``), with both corners loaded as in the flow. It
 legalizes only the new and resized cells and routes again only the nets on
 cells that changed or moved; every other wire stays. Wire repeaters are
 left out: sized on nets whose new pieces had no parasitics yet, they gave
-a ``clkbuf_1`` driving 1 pF (run r19e). Where the detailed route stops on
+a ``clkbuf_1`` driving 1 pF (run r19e). Slew repair (``repair_design``)
+in the round did the same on run r38's routed base: a ``clkbuf_1``
+driving 0.59 pF with 10.77 ns of slew, and setup at ss fell from +0.215
+to -8.526 ns. Where the detailed route stops on
 pins without an access point (DRT-1231), the round lists the cells of
 those pins and stops, and make runs it again in a new session. There each
 listed cell moves one site to a free side after legalization, which
