@@ -516,6 +516,36 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 40,963 (final database, without taps and fill)
      - 512,246 (signoff)
+   * - r38
+     - base
+     - estimates on sign-off's wire resistances, from synthesis; stopped in the ECO stage
+     - +0.215 (extracted, before ECO)
+     - 0
+     - -0.015 (extracted, before ECO)
+     - 267 (allowed)
+     - 0
+     - not counted
+     - not measured
+   * - r38
+     - reduced
+     - the same, from the base's placement to sign-off
+     - +0.077
+     - 0
+     - +0.022
+     - 365 (allowed)
+     - 0
+     - 41,818 (signoff, with diodes)
+     - 517,392 (signoff)
+   * - r39
+     - base
+     - port buffers at their pins, from the placement repair to sign-off
+     - +0.262
+     - 0
+     - +0.051
+     - 243 (allowed)
+     - 0
+     - 41,880 (signoff, with diodes)
+     - 517,295 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -530,4 +560,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r25-loop-detour.rst``, ``r26-make-signoff.rst``, ``r27-node-in-channel.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
-``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``.
+``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
+``r39-port-buffers.rst``.
