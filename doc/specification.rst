@@ -670,10 +670,7 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   west column, which clocked u_root's registers 1.4 ns after the mean (runs
   r16, r18, r19). The global router keeps the clock layers only for nets
   that drive buffers, so a long leaf net also ran on met1 and met2. Moved,
-  the long wire is on the net above, with one load, on met3 and met4. A
-  leaf buffer with a single register moves too, and the builder's own
-  delay buffers are bypassed ahead of this step, so that the loads they
-  leave on the nets above are centred with the rest.
+  the long wire is on the net above, with one load, on met3 and met4.
 * Before that move, a buffer whose loads lie in two groups on either side
   of a macro (an empty band of at least 200 um that holds the macro from
   edge to edge) gets a twin of the same size for the far group, placed at
@@ -708,14 +705,14 @@ surround it (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``,
   gates' branches against the register tree only coarsely: it clocked the
   registers under the gates of ports 10 and 11 0.9 ns before the median and
   those of port 8 0.55 ns after it, and its own delay buffers held the
-  whole register tree back by 0.6 ns. With those delay buffers removed
-  (see above), the script walks the tree from the root in passes and stops at the
+  whole register tree back by 0.6 ns. The script removes those delay
+  buffers, then walks the tree from the root in passes and stops at the
   highest branch whose sinks lie within 0.25 ns. A branch more than 0.10 ns
   early gets a delay cell ahead of its input, and one more than 0.15 ns
   late is hung on the net above its driver. On run r20's placement this
   took the skew at ss from 1.58 to 0.41 ns and the mean arrival from 4.14
   to 3.88 ns, on placement parasitics.
-* After the tree, in runs r38 to r40, bank 5's read-control register
+* After the tree, in runs r38 and r39, bank 5's read-control register
   ``end_queue[0][3]`` stood alone on a level-6 buffer of the register tree
   864 um away, with the earliest arrival at ss and 186 to 232 ps of clock
   slew at tt, where sign-off's clocks check failed in both outlines. The

@@ -199,9 +199,31 @@ proc remove_unloaded {} {
     set ::clock_balance_unloaded {}
 }
 
-# The builder's own delay buffers were bypassed before the buffers were
-# centred (flow/clock_buffers.tcl)
+# The builder's own delay buffers hold the register tree back by 0.6 ns
+# at ss to meet its estimate of the gates' branches. The passes below delay
+# those branches themselves, so the builder's delay buffers go first.
 set block [ord::get_db_block]
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_core_clk [$inst getName]]} continue
+    set input [clock_input $inst]
+    set output [clock_output $inst]
+    if {$input eq "" || $output eq ""} continue
+    set upper [$input getNet]
+    set lower [$output getNet]
+    foreach iterm [$lower getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
+    $output disconnect
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $lower
+    incr bypassed
+}
+utl::info FLW 960 "$bypassed delay buffers of the tree builder bypassed"
 
 set ::clock_balance_cells 0
 set ::clock_balance_unloaded {}

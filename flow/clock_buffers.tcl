@@ -119,13 +119,7 @@ proc centre_clock_buffers {limit_um level} {
         if {$found eq ""} continue
         lassign $found buffer load_list dummies
         set loads [llength $load_list]
-        # A leaf net with a single register moves too (in run r40 a delay
-        # buffer of the builder under port 5's head buffer, 336 um). Bank 5's
-        # read-control register end_queue[0][3] is not reached here: after the
-        # balance it stands alone on clkbuf_6_42__f_core_clk_regs, 864 um
-        # away, in runs r38 to r40, and the ECO stage hangs it on a leaf net
-        # beside it (flow/eco.tcl)
-        if {$loads < 2 && $level != 0} continue
+        if {$loads < 2} continue
         set sum_x 0.0
         set sum_y 0.0
         foreach load $load_list {
@@ -261,45 +255,6 @@ proc split_clock_buffers {gap_um level} {
     return $added
 }
 
-# The builder's own delay buffers hold the register tree back by 0.6 ns
-# at ss to meet its estimate of the gates' branches. The balance passes
-# (flow/clock_balance.tcl) delay those branches themselves, so the builder's
-# delay buffers go first, ahead of the centring, so that the loads they
-# leave on the nets above them are centred with the rest.
-proc bypass_delay_buffers {} {
-    set block [ord::get_db_block]
-    set bypassed 0
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_*_core_clk [$inst getName]]} continue
-        set input ""
-        set output ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq "NULL"} continue
-            if {[$iterm isInputSignal]} {
-                set input $iterm
-            } elseif {[$iterm isOutputSignal]} {
-                set output $iterm
-            }
-        }
-        if {$input eq "" || $output eq ""} continue
-        set upper [$input getNet]
-        set lower [$output getNet]
-        foreach iterm [$lower getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $upper
-            }
-        }
-        $output disconnect
-        $input disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $lower
-        incr bypassed
-    }
-    utl::info FLW 960 "$bypassed delay buffers of the tree builder bypassed"
-}
-
-bypass_delay_buffers
 set total 0
 foreach level {0 1} {
     set added [split_clock_buffers 200 $level]

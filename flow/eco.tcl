@@ -50,7 +50,11 @@ global_route -start_incremental
 # clkbuf_6_42__f_core_clk_regs, its only register, in both outlines of runs
 # r38 and r39: the earliest arrival at ss (3.667 ns against a mean of 4.026)
 # and 186 to 232 ps of clock slew at tt against 150, where sign-off's clocks
-# check failed. The tree stage leaves it there (flow/clock_buffers.tcl).
+# check failed. The tree stage's centring (flow/clock_buffers.tcl) passes
+# over leaf nets with a single register. Moving the builder's delay buffers'
+# bypass ahead of it and letting it move single-register nets (run r40,
+# stopped after global route) left that register where it was and took
+# the reduced outline's setup at global route from +0.46 to -0.43 ns.
 proc register_tree_leaf {net} {
     if {![string match *_core_clk_regs [$net getName]]} {
         return ""
