@@ -546,6 +546,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,880 (signoff, with diodes)
      - 517,295 (signoff)
+   * - r40
+     - base
+     - single-register leaf nets in the tree stage; stopped after global route
+     - +0.40 (global route)
+     - not reported
+     - +0.05 (global route)
+     - not counted
+     - not routed
+     - not counted
+     - not measured
+   * - r40
+     - reduced
+     - the same
+     - -0.43 (global route)
+     - not reported
+     - +0.03 (global route)
+     - not counted
+     - not routed
+     - not counted
+     - not measured
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -561,4 +581,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
 ``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
-``r39-port-buffers.rst``.
+``r39-port-buffers.rst``, ``r40-tree-single-register.rst``.

@@ -80,3 +80,20 @@ that failed sign-off at tt; the same register failed it in r38's reduced
 outline (232.62 ps). The tree stage's centring skips nets with a single
 register, and after the balance that register is still there (run r40).
 Run r40 hangs it on the nearest leaf net in the ECO stage.
+
+Sign-off with the open items
+============================
+
+``signoff run`` on r39's base database at commit ``eb31fa1``, whose open
+items name the stray register under clocks and no longer list antennas for
+the base, with r39's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  electrical   15 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN fieldfare_hpf-base (not signed off): 27 passed; open: clocks, electrical
