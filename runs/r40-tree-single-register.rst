@@ -21,9 +21,9 @@ their r39 clones, 7 threads each.
      reduced
 
 The register still stood alone on its level-6 buffer after the tree stage,
-so the change did not reach its cause, and the reduced outline's tree
-moved the capture clock of bank 6's SRAM 0.66 ns ahead of the launching
-ingress register of port 13 on its write path. Both runs were stopped
+so the change did not reach its cause. The reduced outline's worst path
+at global route ran from port 13's ingress to bank 6's SRAM write data,
+with the SRAM's clock arriving 0.66 ns before the launching register's. Both runs were stopped
 after global route and the tree stage went back to r39's form (commit
 ``f1fcbc9``). The ECO stage's rule for the register (commit ``004e017``)
 hangs it on the nearest leaf net of the register tree instead; on r39's
