@@ -25,14 +25,15 @@ synthesis has 32,056 standard cells against 31,491 at the first freeze, and
 both outlines are built from its netlist (Fieldfare-HPF Specification,
 sections Merge link and RTL freeze).
 
-Run r37 built both outlines from that netlist, and the hand-off views
-listed in the Fieldfare-HPF Hand-off Manifest are r37's. Neither outline
-is signed off: both meet setup, hold and sign-off's clock checks, and
-both are open on slew and antennas (run r37's record). Every
-layout figure in these notes (cell counts, clock arrivals and skews, port
-register spreads, chain lengths, slacks, IR drop, SPEF totals and view
-ranges) is still that of run r33, the layout of release 1.0 without the
-merge links, and has not been measured again on r37's views.
+The hand-off views listed in the Fieldfare-HPF Hand-off Manifest are those
+of run r39 for the base and run r38 for the reduced outline, both built
+from that netlist. Neither outline is signed off: both meet setup and hold,
+and both fail sign-off's clock slew at tt on one register and are open on
+slew (run r39's and run r38's records). Every layout figure in these notes
+(cell counts, clock arrivals and skews, port register spreads, chain
+lengths, slacks, IR drop, SPEF totals and view ranges) is still that of run
+r33, the layout of release 1.0 without the merge links, and has not been
+measured again on the current views.
 
 The block is not signed off. Run r33 was a ``make signoff`` of commit
 ``562e157`` in a clean checkout that built both outlines without
@@ -333,8 +334,8 @@ Scan chains
 
 The flop counts and chain lengths below are those of run r33's frozen
 netlist, without the merge links. The links add registers, and the chain
-file handed off with run r37's views holds 8,645 flops on 16 chains (11
-of 547, 4 of 548 and one of 436).
+file handed off with run r39's base views holds 8,645 flops on 16 chains
+(11 of 547, 4 of 548 and one of 436).
 
 Every register is a scan flip-flop except the two stages of each
 synchronizer and reset synchronizer, which stay plain so that no scan
@@ -438,7 +439,8 @@ at 1.60 V.
 Hand-off views
 ==============
 
-The views handed off now are those of run r37, with the merge links. The
+The views handed off now are those of runs r39 (base) and r38 (reduced
+outline), with the merge links. The
 ranges and totals quoted in this section were measured on run r33's views
 and have not been measured again.
 

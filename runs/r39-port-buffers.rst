@@ -97,3 +97,20 @@ the base, with r39's figures in ``runs/signoff.csv``:
    PASS  drc          3 of 3 items passed
    PASS  record       17 of 17 items passed
    SIGNOFF OPEN fieldfare_hpf-base (not signed off): 27 passed; open: clocks, electrical
+
+Pin comparison and hand-off views
+=================================
+
+``scripts/checks/pins_match.tcl`` on r39's routed base and run r38's routed
+reduced outline, run by itself after both had finished:
+
+.. code-block:: text
+
+   ok    both databases have the same 632 signal ports
+   ok    544 west pins at exactly the base's coordinates and layer (0 differ)
+   ok    34 east pins at exactly the base's coordinates and layer (0 differ)
+   ok    54 north pins keep their x offset and layer and move down with the edge (0 differ)
+
+The Fieldfare-HPF Hand-off Manifest was generated again from r39's base
+views and r38's reduced views (``scripts/views/manifest.py``); the chain
+file holds 8,645 flops on 16 chains (11 of 547, 4 of 548, one of 436).

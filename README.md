@@ -27,7 +27,7 @@ The base column is run r39's (commit `3dfe565`), the reduced column run r38's (c
 | Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check fails: 186.06 ps at tt on one register pin; own check: skew 1.226 and 0.446 ns (missed), mean insertion 4.026 and 1.507 ns, clock-pin slew 1.018 ns on 28 pins at ss (missed) | sign-off's clocks check fails: 232.62 ps at tt on the same register's pin; own check: skew 0.486 ns at ss (met) and 0.206 ns at ff (missed), mean insertion met, clock-pin slew 0.972 ns on 30 pins at ss (missed) |
 | Region density | 65% placed, 70% built | placed at 64.5, 61.9 and 64.1% (west, east, hub); west built at 72.5% and hub 70.3% (missed) | west built at 72.9% and hub 70.7% (missed) |
 | Utilization | base 40%, reduced 47%, each within 2 points | 42.1% (missed by 0.1 point) | 49.1% (missed) |
-| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers on r37's routed databases; not run on r38's, whose base was rebuilt before the comparison |
+| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes on r39's routed base and r38's routed reduced outline (run after both, outside make, since r38's own checks found the base's folder being rebuilt) |
 | Frozen netlist | reduced outline equivalent to the base's netlist | | frozen check and equivalence pass (8,645 flops on 16 chains in the base's order) |
 | Cells | about 38,000 placed | 32,056 in synthesis; 41,880 on the final layout with antenna diodes, without taps and fill, 517,295 um2 | 41,818, 517,392 um2 |
 | Static IR drop and power | 3% per rail at ss | 0.34% (5.45 mV) at 110.2 mW | 0.34% (5.44 mV) at 110.1 mW |
@@ -36,7 +36,7 @@ The base column is run r39's (commit `3dfe565`), the reduced column run r38's (c
 
 ## Status
 
-Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, no antenna net in the base (r39), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r37's databases), the hand-off views of both outlines (run r37), the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
+Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, no antenna net in the base (r39), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r39's base and r38's reduced outline), the hand-off views of both outlines (runs r39 and r38), the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
 
 RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed `rtl/` or `design.json`, and the base implements its synthesis (32,056 cells). The first freeze was commit `0f8fd38` (31,491 cells); the merge links were added after it, with the reason, the review and the new latency figure in the Fieldfare-HPF Specification, sections Latency, Merge link and RTL freeze, and the Design Review, rows R3-1 to R3-5. The testbench changed after `ac055d8` by checks only. The reduced outline implements the frozen netlist, the base's synthesis with the base's scan chains (section Frozen netlist).
 
@@ -48,7 +48,7 @@ Open, with figures, causes and the attempts made in `signoff/pending`:
 - The own clock-tree check: skew 1.226 and 0.446 ns in the base of r39, whose ends are that register and a 2.5 mm leaf net of the register tree; 0.486 ns at ss (met) and 0.206 ns at ff in the reduced outline of r38; clock-pin slew at ss on 28 and 30 pins.
 - Region densities and utilization: the west strip built at 72.5% (r39 base) and 72.9% (r38 reduced) and the hub at 70.3% and 70.7%, against 70%; utilization 42.1% (target 40%) and 49.1% (target 47%).
 - `make signoff` of one commit whole: run r38 ran the whole make at commit `96ee068` from a clean clone (the base to its ECO stage, the reduced outline in a second clone on the base's placement to sign-off); r39 restarted the base at the placement repair after the port-buffer fix, and r41 restarts both outlines at the tree stage.
-- The hand-off views and the Fieldfare-HPF Hand-off Manifest are still run r37's, and the figures in the integration notes run r33's.
+- The figures in the integration notes are still run r33's; the hand-off views they describe are now r39's (base) and r38's (reduced outline), listed in the Fieldfare-HPF Hand-off Manifest.
 - Sign-off's `rtl` check passes with one of its 26,508 compare points (`u_page_packer.ser_data[9]`) resting on 20,000 random cycles rather than a proof.
 
 The design is one flat level, so there is no hierarchy to time flat.
