@@ -566,6 +566,26 @@ the global router's total; DRC counts the detailed router's violations.
      - not routed
      - not counted
      - not measured
+   * - r41
+     - base
+     - ECO rule for a stray register, from the tree stage to sign-off
+     - +0.261
+     - 0
+     - +0.051
+     - 243 (allowed)
+     - 0
+     - 41,880 (signoff, with diodes)
+     - 517,295 (signoff)
+   * - r41
+     - reduced
+     - the same
+     - +0.133
+     - 0
+     - -0.025 (shift mode at ff)
+     - 392 (allowed)
+     - 0
+     - 41,781 (signoff, with diodes)
+     - 520,374 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -581,4 +601,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
 ``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
-``r39-port-buffers.rst``, ``r40-tree-single-register.rst``.
+``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``.
