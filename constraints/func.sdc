@@ -104,9 +104,20 @@ set_max_delay 12.475 -ignore_clock_latency -from [get_ports {core_rst_n dl_rst_n
 # period. Hold does not apply, since the two clocks have no fixed phase.
 # The FIFO words are named by the read register's D pins: every dl_clk path
 # into them starts at the FIFO storage.
+#
+# The flow's session (scan_en and test_mode free) keeps the hold check from
+# the downlink reset into its synchronizer, as the shift mode has it, where
+# dl_rst_n is a port timed by the tester: without it the ECO round never
+# repaired that path, and the reduced outline of run r41 missed hold in the
+# shift mode there by 25 ps at ff. Sign-off reads this file without the
+# flow's switch, so the functional mode keeps the false path.
 set sync_inputs [get_pins {u_downlink_fifo/u_write_pointer_sync.first_stage*/D u_timing_unit/u_downlink_reset_sync.first_stage*/D u_downlink_rx/u_downlink_reset_sync.first_stage*/D}]
 set_max_delay 12.475 -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
+    set_false_path -hold -to $sync_inputs
+} else {
+    set_false_path -hold -to [get_pins {u_downlink_fifo/u_write_pointer_sync.first_stage*/D u_timing_unit/u_downlink_reset_sync.first_stage*/D}]
+}
 set fifo_read [get_pins u_downlink_fifo/event_word*/D]
 set_max_delay 12.475 -ignore_clock_latency -from [get_clocks dl_clk] -to $fifo_read
 set_false_path -hold -from [get_clocks dl_clk] -to $fifo_read
