@@ -1,6 +1,5 @@
 # Layer parasitics for the flow's estimates (placement and global route),
-# each corner on the resistance and capacitance that sign-off's extraction
-# gives it
+# each corner on the resistance that sign-off's extraction gives it
 #
 # The platform's table fits every layer's resistance at about the kit's
 # minimum extraction rules (met1 0.89 ohm/um), and sign-off extracts the slow
@@ -14,29 +13,14 @@
 # 20% margin or not. The platform's via resistances were also ten times
 # too low on via3 and sixty times on via4.
 #
-# So each corner takes the wire resistance of the kit's extraction rules
-# that sign-off uses for it, read here from those rules (the first width's
-# entry of each layer's RESOVER table, in kohm/um), with the cut resistances
-# that flow/extract.tcl gives the extraction.
-#
-# The capacitances of met1 to met4 come from flow/layer_capacitance.tcl, a
-# fit of each layer's capacitance per micron, ground and coupling together,
-# to sign-off's extraction of a routed base at each corner
-# (scripts/views/fit_layer_capacitance.py); li1 and met5 carry no routed
-# wire and keep the platform's fit. With the resistances right, run r39's
-# routed base still read 10 to 35% less capacitance in the global-route
-# estimate than in sign-off's extraction on the nets behind its slew
-# misses (bank 5's net10249: 0.195 pF against 0.258, 0.50 ns of slew
-# against 0.79), so that the repair's 20% margin did not cover them. The
-# platform's fit gives met2 0.136 and met4 0.148 fF/um where the slow
-# corner's extraction of that base gives 0.177 and 0.207; on its nets of
-# more than 300 um it sums to 0.87 of the extraction at ss, 0.92 at tt
-# and 1.03 at ff. The corners are the flow's slow and fast ones; a
+# So the capacitances stay the platform's fit, and each corner takes the
+# wire resistance of the kit's extraction rules that sign-off uses for it,
+# read here from those rules (the first width's entry of each layer's
+# RESOVER table, in kohm/um), with the cut resistances that flow/extract.tcl
+# gives the extraction. The corners are the flow's slow and fast ones; a
 # session of a single corner takes the role in SIGNOFF_ROLE, slow if unset.
 # flow/extract.tcl reads the cut resistances from here and sets
 # ::layer_rc_table_only first, so that nothing else is applied.
-
-source [file join [file dirname [info script]] layer_capacitance.tcl]
 
 namespace eval ::layer_rc {
     # Cut resistances in ohm, as sign-off's extraction reads them
@@ -103,18 +87,9 @@ namespace eval ::layer_rc {
             # The platform's capacitance as that corner holds it (F/m), in
             # the command's units (pF/um); set_layer_rc sets both at once
             set held [sta::find_scene [expr {$scene eq "" ? [lindex $scenes 0] : $scene}]]
-            variable fitted_capacitance
-            if {![dict exists $fitted_capacitance $role]} {
-                error "layer_rc: no fitted capacitance for role $role"
-            }
-            set fitted [dict get $fitted_capacitance $role]
             dict for {layer kohms} [wire_resistance $base.[dict get $rules $role].calibre] {
-                if {[dict exists $fitted $layer]} {
-                    set picofarads [dict get $fitted $layer]
-                } else {
-                    set farads [est::layer_capacitance [$tech findLayer $layer] $held]
-                    set picofarads [expr {[sta::capacitance_sta_ui $farads] / [sta::distance_sta_ui 1.0]}]
-                }
+                set farads [est::layer_capacitance [$tech findLayer $layer] $held]
+                set picofarads [expr {[sta::capacitance_sta_ui $farads] / [sta::distance_sta_ui 1.0]}]
                 set_layer_rc {*}$corner -layer $layer -resistance $kohms -capacitance $picofarads
             }
             foreach {cut ohms} $cuts {
