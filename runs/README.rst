@@ -586,6 +586,56 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,781 (signoff, with diodes)
      - 520,374 (signoff)
+   * - r42
+     - base
+     - capacitances fit to sign-off's extraction, from the route stage to sign-off
+     - +0.535
+     - 0
+     - +0.034
+     - 224 (allowed)
+     - 0
+     - 42,165 (signoff, with diodes)
+     - 521,320 (signoff)
+   * - r42
+     - reduced
+     - the same; stopped after global route
+     - -2.63 (global route)
+     - not reported
+     - +0.05 (global route)
+     - not counted
+     - not routed
+     - not counted
+     - not measured
+   * - r43
+     - base
+     - twin for a buffer whose load centre lies on a macro, from the tree stage to sign-off
+     - +0.382
+     - 0
+     - -0.036
+     - 288 (allowed)
+     - 0
+     - 41,751 (signoff, with diodes)
+     - 519,381 (signoff)
+   * - r44
+     - reduced
+     - r41's reduced outline, ECO stage again with the downlink reset's hold check
+     - +0.133
+     - 0
+     - +0.041
+     - 392 (allowed, r41's route)
+     - 0
+     - 41,782 (signoff, with diodes)
+     - 520,384 (signoff)
+   * - r45
+     - base
+     - r41's base, ECO stage again on the same flow
+     - +0.261
+     - 0
+     - +0.051
+     - 243 (allowed, r41's route)
+     - 0
+     - 41,880 (signoff, with diodes)
+     - 517,295 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -601,4 +651,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r28-slew-sizing.rst``, ``r29-reduced-corner-capacity.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
 ``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
-``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``.
+``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``, ``r42-fitted-capacitance.rst``,
+``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45).
