@@ -26,10 +26,12 @@ both outlines are built from its netlist (Fieldfare-HPF Specification,
 sections Merge link and RTL freeze).
 
 The hand-off views listed in the Fieldfare-HPF Hand-off Manifest are those
-of run r39 for the base and run r38 for the reduced outline, both built
-from that netlist. Neither outline is signed off: both meet setup and hold,
-and both fail sign-off's clock slew at tt on one register and are open on
-slew (run r39's and run r38's records). Every layout figure in these notes
+of run r45 for the base and run r44 for the reduced outline (both run r41's
+layouts with the ECO stage run again), built from that netlist. Neither
+outline is signed off: both meet setup and hold and sign-off's clocks
+check; the base is open on slew, the reduced outline on slew, one
+capacitance pin and 7 antenna nets (the records of runs r41, r44 and
+r45). Every layout figure in these notes
 (cell counts, clock arrivals and skews, port register spreads, chain
 lengths, slacks, IR drop, SPEF totals and view ranges) is still that of run
 r33, the layout of release 1.0 without the merge links, and has not been
@@ -334,7 +336,7 @@ Scan chains
 
 The flop counts and chain lengths below are those of run r33's frozen
 netlist, without the merge links. The links add registers, and the chain
-file handed off with run r39's base views holds 8,645 flops on 16 chains
+file handed off with run r45's base views holds 8,645 flops on 16 chains
 (11 of 547, 4 of 548 and one of 436).
 
 Every register is a scan flip-flop except the two stages of each
@@ -439,7 +441,7 @@ at 1.60 V.
 Hand-off views
 ==============
 
-The views handed off now are those of runs r39 (base) and r38 (reduced
+The views handed off now are those of runs r45 (base) and r44 (reduced
 outline), with the merge links. The
 ranges and totals quoted in this section were measured on run r33's views
 and have not been measured again.
