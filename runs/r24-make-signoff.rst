@@ -58,7 +58,7 @@ net, 16.7 ns of slew, to a gate 87 um away, a wire that the router had
 taken far round. Sizing in the ECO round brought it and the rest to
 -1.00 ns.
 
-Sign-off of the base (``signoff run -D variant=base``, started by hand as
+Sign-off of the base (``signoff run -D variant=base``, started outside make as
 soon as the GDS was written, the same command that ``make signoff-base``
 runs after the hand-off views):
 

@@ -82,7 +82,7 @@ the 103 changed nets stopped on a pin without an access point:
    [INFO FLW-0962] ECO route attempt 1 stopped on 1 pins without access; 6 nets on their cells routed again
 
 Its second attempt was still routing after 42 minutes, against 8 minutes
-for the base's whole round, and was stopped by hand (the openroad process
+for the base's whole round, and was stopped (the openroad process
 was killed) so that the run could finish within its session. The make
 then did what it does for a round that does not close:
 

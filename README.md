@@ -27,7 +27,7 @@ The base column is run r45's (commit `4fe24c9`; its layout is run r41's from com
 | Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check passes; own check: skew 1.110 and 0.409 ns (missed), mean insertion 4.026 and 1.507 ns, clock-pin slew 1.018 ns on 28 pins at ss (missed) | sign-off's clocks check passes; own check: skew 1.000 and 0.394 ns (missed), mean insertion 4.027 and 1.503 ns, clock-pin slew 1.027 ns on 32 pins at ss (missed) |
 | Region density | 65% placed, 70% built | placed at 64.5, 61.9 and 64.1% (west, east, hub); west built at 72.5% and hub 70.3% (missed) | west built at 72.8% and hub 71.1% (missed) |
 | Utilization | base 40%, reduced 47%, each within 2 points | 42.1% (missed by 0.1 point) | 49.4% (missed) |
-| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes on r41's routed base and r44's routed reduced outline (r44's own checks) |
+| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes on r41's routed base and r44's routed reduced outline (r44's own checks), and again on r45's (the same script, run after r45 outside make) |
 | Frozen netlist | reduced outline equivalent to the base's netlist | | frozen check and equivalence pass (8,645 flops on 16 chains in the base's order) |
 | Cells | about 38,000 placed | 32,056 in synthesis; 41,880 on the final layout with antenna diodes, without taps and fill, 517,295 um2 | 41,782, 520,384 um2 |
 | Static IR drop and power | 3% per rail at ss | 0.34% (5.45 mV) at 110.1 mW | 0.34% (5.50 mV) at 110.8 mW |
@@ -36,7 +36,7 @@ The base column is run r45's (commit `4fe24c9`; its layout is run r41's from com
 
 ## Status
 
-Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41), no antenna net in the base (r39 to r45), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's base and r44's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
+Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41), no antenna net in the base (r39 to r45), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's and r45's base and r44's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
 
 RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed `rtl/` or `design.json`, and the base implements its synthesis (32,056 cells). The first freeze was commit `0f8fd38` (31,491 cells); the merge links were added after it, with the reason, the review and the new latency figure in the Fieldfare-HPF Specification, sections Latency, Merge link and RTL freeze, and the Design Review, rows R3-1 to R3-5. The testbench changed after `ac055d8` by checks only. The reduced outline implements the frozen netlist, the base's synthesis with the base's scan chains (section Frozen netlist).
 
