@@ -6,7 +6,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
 
-The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO round hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), and the flow's session keeps the shift mode's hold check on the downlink reset (run r44). The base of run r45 (run r41's layout from the tree stage, its ECO stage again at commit `4fe24c9`) meets setup at +0.261 ns and hold at +0.051 ns and passes every sign-off check but electrical: SIGNOFF OPEN, 27 passed, with 68 slew pins at ss. The reduced outline of run r44 (run r41's reduced outline, its ECO stage again at commit `35dfa21`) meets setup at +0.133 ns and hold at +0.041 ns and is open on electrical (115 slew pins at ss, one capacitance pin) and antenna (7 nets). Neither outline is signed off. Two flow changes were tried and taken back this round: estimates on capacitances fit to sign-off's extraction (run r42) and a twin for a clock buffer whose load centre lies on a macro (run r43). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO round hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), and the flow's session keeps the shift mode's hold check on the downlink reset (run r44). The base of run r45 (run r41's layout from the tree stage, its ECO stage again at commit `4fe24c9`) meets setup at +0.261 ns and hold at +0.051 ns and passes every sign-off check but electrical: SIGNOFF OPEN, 27 passed, with 68 slew pins at ss. The reduced outline of run r44 (run r41's reduced outline, its ECO stage again at commit `35dfa21`) meets setup at +0.133 ns and hold at +0.041 ns and is open on electrical (115 slew pins at ss, one capacitance pin) and antenna (7 nets). Neither outline is signed off. Two flow changes were tried after run r41 and taken back: estimates on capacitances fit to sign-off's extraction (run r42) and a twin for a clock buffer whose load centre lies on a macro (run r43). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
@@ -42,7 +42,7 @@ RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed 
 
 Open, with figures, causes and the attempts made in `signoff/pending`:
 
-- Slew at ss (r45 base 68 pins, r44 reduced 115 and one capacitance pin): register-tree nets that cross macros (`clknet_6_14__leaf_core_clk_regs`, 2.5 mm, whose buffer cannot stand at the centre of its loads on bank 0), SRAM write data driven by the pair arbiters' multiplexers far from their banks, antenna diodes, and in the reduced outline port 5's head-buffer gate. Tried this round and taken back: estimates on capacitances fit to sign-off's extraction (r42: the estimate read 10 to 35% too little capacitance on the missed nets; with the fit the base's slew pins went from 68 to 111 and the reduced outline fell to -2.63 ns at global route) and a twin for a clock buffer whose load centre lies on a macro (r43: 39 slew pins, but its ECO round did not close). A step sizing drivers for slew in the route stage stopped the setup repair after it (EST-0104) and was not run.
+- Slew at ss (r45 base 68 pins, r44 reduced 115 and one capacitance pin): register-tree nets that cross macros (`clknet_6_14__leaf_core_clk_regs`, 2.5 mm, whose buffer cannot stand at the centre of its loads on bank 0), SRAM write data driven by the pair arbiters' multiplexers far from their banks, antenna diodes, and in the reduced outline port 5's head-buffer gate. Tried after run r41 and taken back: estimates on capacitances fit to sign-off's extraction (r42: the estimate read 10 to 35% too little capacitance on the missed nets; with the fit the base's slew pins went from 68 to 111 and the reduced outline fell to -2.63 ns at global route) and a twin for a clock buffer whose load centre lies on a macro (r43: 39 slew pins, but its ECO round did not close). A step sizing drivers for slew in the route stage stopped the setup repair after it (EST-0104) and was not run.
 - Antennas: none in the base; 7 nets in the reduced outline (r41, r44).
 - The own clock-tree check: skew 1.110 and 0.409 ns in the base (r45), 1.000 and 0.394 ns in the reduced outline (r44), against 0.5 and 0.2 ns; clock-pin slew at ss 1.018 ns on 28 pins and 1.027 ns on 32 pins. r42 gave 0.815 and 0.288 ns in the base.
 - Region densities and utilization: the west strip built at 72.5% (base) and 72.8% (reduced) and the hub at 70.3% and 71.1%, against 70%; utilization 42.1% (target 40%) and 49.4% (target 47%).
