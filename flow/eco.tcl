@@ -111,6 +111,12 @@ proc rehang_stray_registers {limit_um} {
 }
 set rewired [rehang_stray_registers 300]
 
+# Drivers of slew misses on the extracted wires go up in drive strength
+# ahead of the timing repair (flow/slew_sizing.tcl). The target leaves 10%
+# of the 0.75 ns limit for the new routes of the resized cells' nets.
+source $root/flow/slew_sizing.tcl
+slew_sizing::run 0.75 0.68 3 $::env(ECO_OUT).slew.rpt
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 source $root/flow/removal.tcl
@@ -142,33 +148,45 @@ foreach entry $status {
 }
 check_placement
 
-# A free site beside a cell in its row, left first; "" when both are taken
-proc free_side {inst} {
+# The nearest free place for a cell in its own row, as an offset in x of
+# whole sites up to max_sites each way (left first at equal distance); ""
+# when none. Run r43's round found both sites beside
+# g_port[1].u_ingress/occupancy[8] taken and stopped there.
+proc free_side {inst max_sites} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
     set site [[[$inst getMaster] getSite] getWidth]
     set core [$block getCoreArea]
-    foreach dx [list [expr {-$site}] $site] {
-        set x0 [expr {[$box xMin] + $dx}]
-        set x1 [expr {[$box xMax] + $dx}]
-        if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
-        set free 1
-        foreach other [$block getInsts] {
-            if {$other eq $inst} continue
-            set obox [$other getBBox]
-            if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
-            if {[$obox xMax] <= $x0 || [$obox xMin] >= $x1} continue
-            set free 0
-            break
-        }
-        if {$free} {
-            return $dx
+    set taken {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+        lappend taken [list [$obox xMin] [$obox xMax]]
+    }
+    for {set step 1} {$step <= $max_sites} {incr step} {
+        foreach dx [list [expr {-$step * $site}] [expr {$step * $site}]] {
+            set x0 [expr {[$box xMin] + $dx}]
+            set x1 [expr {[$box xMax] + $dx}]
+            if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                return $dx
+            }
         }
     }
     return ""
 }
 
-# Cells whose pins had no access point in an earlier round move one site
+# Cells whose pins had no access point in an earlier round move to the
+# nearest free place in their row, which changes their offset to the track
+# grid
 if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
     set list [open $::env(ECO_SHIFT)]
     set names [split [string trim [read $list]] \n]
@@ -178,9 +196,9 @@ if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
         if {$inst eq "NULL"} {
             error "ECO: no cell $name to move for an access point"
         }
-        set dx [free_side $inst]
+        set dx [free_side $inst 40]
         if {$dx eq ""} {
-            error "ECO: no free site beside $name for its pin without an access point"
+            error "ECO: no free place within 40 sites of $name for its pin without an access point"
         }
         lassign [$inst getLocation] x y
         set kept [$inst getPlacementStatus]
@@ -265,7 +283,36 @@ close $report
 if {$violations} {
     error "ECO detailed route ended with $violations violations; see $::env(ECO_OUT).drc.rpt"
 }
-check_antennas
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set antenna_nets [check_antennas]
+filler_placement $fillers
 global_connect
 write_db $::env(ECO_OUT)
+
+# Antenna nets left by the route stage's rounds, or made by the round's new
+# routes, get one more repair and a route of the nets it changed. The
+# reduced outline of runs r41 and r44 kept 7 antenna nets after its one
+# round after detailed routing (a second round of the whole router held
+# one violation for over 1.5 hours in run r26). The database written above
+# stands when this route does not close.
+if {$antenna_nets > 0} {
+    remove_fillers
+    repair_antennas -ratio_margin 30
+    set ::eco_route_iterations 10
+    if {[catch {route_changed_nets $::env(ECO_OUT).antenna_drc.rpt} message]} {
+        file delete -force $::env(ECO_SHIFT).new
+        utl::warn FLW 982 "ECO: the route after the antenna repair failed ($message); the round's database before it stands"
+    } else {
+        set report [open $::env(ECO_OUT).antenna_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $report]]
+        close $report
+        if {$violations} {
+            utl::warn FLW 983 "ECO: the route after the antenna repair ended with $violations violations; the round's database before it stands"
+        } else {
+            utl::info FLW 984 "ECO: antenna nets [check_antennas] after the repair, $antenna_nets before"
+            filler_placement $fillers
+            global_connect
+            write_db $::env(ECO_OUT)
+        }
+    }
+}

@@ -84,9 +84,12 @@ pins:
 # loaded as in the flow, then a route of the changed nets only. The
 # extraction runs in a session of its own (flow/extract.tcl). The finishing
 # steps take the round's database only when its route closed and its
-# extracted timing is no worse than the router's: worst setup and hold
-# within 10 ps and total setup slack no lower. 5_5_eco.choice says which
-# database was taken and why (run r21's round ended with 609 shorts).
+# extracted figures are no worse than the router's: fewer or as many slew
+# pins, total setup slack no lower, and worst setup and hold slack each
+# within 10 ps of the router's or met with room (setup 50 ps, hold 20 ps),
+# since the round's driver sizing for slew may spend setup slack that is
+# not needed. 5_5_eco.choice says which database was taken and why (run
+# r21's round ended with 609 shorts).
 # A round is stopped after ECO_LIMIT seconds and counts as not closed: the
 # base's round took 8 minutes in run r30, and the reduced outline's round in
 # run r30 was still routing its second attempt after 42 minutes.
@@ -103,7 +106,7 @@ SUMMARY = $(OPENROAD) flow/timing_summary.tcl 2>&1 | sed -n 's/^summary //p'
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/slew_sizing.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
 	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
 	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.choice
@@ -124,11 +127,11 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow
 	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco $(SUMMARY)); \
 	  after=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_5_eco.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_5_eco $(SUMMARY)); \
 	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
-	  if echo "$$before $$after" | awk '{ exit !($$4 >= $$1 - 0.01 && $$6 >= $$3 - 0.01 && $$5 >= $$2) }'; then \
+	  if echo "$$before $$after" | awk '{ exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }'; then \
 	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	    echo "took the ECO round's database: setup WNS, TNS, hold WNS $$before before, $$after after"; \
+	    echo "took the ECO round's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after"; \
 	  else \
-	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS $$after against $$before"; \
+	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS, slew pins $$after against $$before"; \
 	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	else \
 	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line of $$(basename $$log): $$(tail -n 1 $$log))" \
