@@ -68,8 +68,15 @@ proc slew_sizing::driver {pin} {
     if {$slash < 0} {
         return ""
     }
-    # The database escapes the brackets of hierarchical names
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    # The database escapes the brackets of hierarchical names, and in the
+    # reduced outline, read from the frozen netlist, the hierarchy's
+    # slashes too
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set brackets [string map {[ \\[ ] \\]} $name]
+    foreach candidate [list $brackets [string map {/ \\/} $brackets] $name] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} break
+    }
     if {$inst eq "NULL"} {
         error "slew sizing: no instance for pin $pin"
     }
