@@ -283,36 +283,14 @@ close $report
 if {$violations} {
     error "ECO detailed route ended with $violations violations; see $::env(ECO_OUT).drc.rpt"
 }
-set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set antenna_nets [check_antennas]
-filler_placement $fillers
+check_antennas
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 write_db $::env(ECO_OUT)
 
-# Antenna nets left by the route stage's rounds, or made by the round's new
-# routes, get one more repair and a route of the nets it changed. The
-# reduced outline of runs r41 and r44 kept 7 antenna nets after its one
-# round after detailed routing (a second round of the whole router held
-# one violation for over 1.5 hours in run r26). The database written above
-# stands when this route does not close.
-if {$antenna_nets > 0} {
-    remove_fillers
-    repair_antennas -ratio_margin 30
-    set ::eco_route_iterations 10
-    if {[catch {route_changed_nets $::env(ECO_OUT).antenna_drc.rpt} message]} {
-        file delete -force $::env(ECO_SHIFT).new
-        utl::warn FLW 982 "ECO: the route after the antenna repair failed ($message); the round's database before it stands"
-    } else {
-        set report [open $::env(ECO_OUT).antenna_drc.rpt]
-        set violations [regexp -all -line {^violation type} [read $report]]
-        close $report
-        if {$violations} {
-            utl::warn FLW 983 "ECO: the route after the antenna repair ended with $violations violations; the round's database before it stands"
-        } else {
-            utl::info FLW 984 "ECO: antenna nets [check_antennas] after the repair, $antenna_nets before"
-            filler_placement $fillers
-            global_connect
-            write_db $::env(ECO_OUT)
-        }
-    }
-}
+# No antenna repair here: in this session repair_antennas is the route
+# stage's wrapper (flow/global_route.tcl), which repairs slew and timing
+# again on global-route parasitics, and the repair itself judged the
+# global routes (95 violations and 89 diodes on run r41's base, where the
+# extracted layout had 2 antenna nets); run r46's first round stopped
+# there with RSZ-0074.
