@@ -283,14 +283,49 @@ close $report
 if {$violations} {
     error "ECO detailed route ended with $violations violations; see $::env(ECO_OUT).drc.rpt"
 }
-check_antennas
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set antenna_nets [check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
+filler_placement $fillers
 global_connect
 write_db $::env(ECO_OUT)
 
-# No antenna repair here: in this session repair_antennas is the route
-# stage's wrapper (flow/global_route.tcl), which repairs slew and timing
-# again on global-route parasitics, and the repair itself judged the
-# global routes (95 violations and 89 diodes on run r41's base, where the
-# extracted layout had 2 antenna nets); run r46's first round stopped
-# there with RSZ-0074.
+# Antenna nets after the round's route get a diode at each violating pin
+# and a route of those nets only (flow/eco_antenna.tcl); the database
+# written above stands when that route does not close
+if {$antenna_nets > 0} {
+    source $root/flow/eco_antenna.tcl
+    set failed [catch {
+        remove_fillers
+        global_route -start_incremental
+        set nets [eco_antenna::place_diodes [eco_antenna::violations $::env(ECO_OUT).antenna.rpt]]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental -congestion_report_file $::env(ECO_OUT).antenna_congestion.rpt
+        set ::eco_route_iterations 10
+        route_changed_nets $::env(ECO_OUT).antenna_drc.rpt
+        set report [open $::env(ECO_OUT).antenna_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $report]]
+        close $report
+        if {$violations} {
+            error "the route of the diodes' nets ended with $violations violations"
+        }
+        set left [check_antennas]
+        utl::info FLW 984 "ECO: [llength $nets] nets with antenna diodes, antenna nets $antenna_nets before and $left after"
+        filler_placement $fillers
+        global_connect
+        write_db $::env(ECO_OUT)
+    } message]
+    if {$failed} {
+        if {[info exists ::env(ECO_SHIFT)]} {
+            file delete -force $::env(ECO_SHIFT).new
+        }
+        utl::warn FLW 982 "ECO: antenna diodes not kept ($message); the round's database before them stands"
+    }
+}
+
+# Not repair_antennas: in this session it is the route stage's wrapper
+# (flow/global_route.tcl), which repairs slew and timing again on
+# global-route parasitics, and it judged the global routes (95 violations
+# and 89 diodes on run r41's base, where the extracted layout had 2
+# antenna nets); run r46's first base round stopped there with RSZ-0074.

@@ -1,0 +1,149 @@
+# Antenna diodes for the nets that the ECO round's route leaves over an
+# antenna ratio, sourced by flow/eco.tcl once the round's database is
+# written
+#
+# The round routes again the nets of every resized or moved cell, and those
+# routes can break an antenna ratio that the route stage had met: r41's
+# base kept 2 antenna nets after its round with the slew sizing (run r46),
+# where sign-off had found none before. In the round's session
+# repair_antennas is the route stage's wrapper (flow/global_route.tcl),
+# which also repairs slew and timing on global-route parasitics, and it
+# judged the global routes (95 violations where the extracted layout had
+# 2). So each violating gate pin named by check_antennas gets one
+# sky130_fd_sc_hd__diode_2 at the nearest free place to the pin, within
+# four rows and 80 sites, and only those nets are routed again.
+
+namespace eval eco_antenna {}
+
+# Violating pins of a check_antennas report as {net pin} pairs, pin in the
+# database's escaped form
+proc eco_antenna::violations {file} {
+    set report [open $file]
+    set pairs {}
+    set net ""
+    set pin ""
+    foreach line [split [read $report] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *(VIOLATED)* $line]} {
+            if {$net eq "" || $pin eq ""} {
+                close $report
+                error "antenna report: a violation outside a net and pin: $line"
+            }
+            lappend pairs [list $net $pin]
+        }
+    }
+    close $report
+    return [lsort -unique $pairs]
+}
+
+# The nearest free place for a cell of a master to a point, in rows of
+# the master's site: {x y orient}, or "" within rows_each_way rows of the
+# point and max_sites sites each way
+proc eco_antenna::free_place {x y master rows_each_way max_sites} {
+    set block [ord::get_db_block]
+    set width [$master getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        if {[[$row getSite] getName] ne [[$master getSite] getName]} continue
+        set rbox [$row getBBox]
+        set height [[$row getSite] getHeight]
+        set ry [$rbox yMin]
+        if {abs($ry - $y) > ($rows_each_way + 1) * $height} continue
+        if {$x < [$rbox xMin] - $max_sites * [[$row getSite] getWidth]
+            || $x > [$rbox xMax] + $max_sites * [[$row getSite] getWidth]} continue
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox yMax] <= $ry || [$obox yMin] >= $ry + $height} continue
+            lappend taken [list [$obox xMin] [$obox xMax]]
+        }
+        # The macros' halos are hard placement blockages across the rows
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
+            set obox [$blockage getBBox]
+            if {[$obox yMax] <= $ry || [$obox yMin] >= $ry + $height} continue
+            lappend taken [list [$obox xMin] [$obox xMax]]
+        }
+        set origin [$rbox xMin]
+        set start [expr {$origin + (($x - $origin) / $site) * $site}]
+        for {set step 0} {$step <= $max_sites} {incr step} {
+            set found ""
+            foreach dx [lsort -unique -integer [list [expr {-$step * $site}] [expr {$step * $site}]]] {
+                set x0 [expr {$start + $dx}]
+                set x1 [expr {$x0 + $width}]
+                if {$x0 < [$rbox xMin] || $x1 > [$rbox xMax]} continue
+                set free 1
+                foreach span $taken {
+                    if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set found $x0
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set cost [expr {abs($found - $x) + abs($ry - $y)}]
+                if {$best eq "" || $cost < [lindex $best 3]} {
+                    set best [list $found $ry [$row getOrient] $cost]
+                }
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [lrange $best 0 2]
+}
+
+# Places the diodes and returns the nets that got one
+proc eco_antenna::place_diodes {pairs} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    if {$master eq "NULL"} {
+        error "antenna diodes: no sky130_fd_sc_hd__diode_2"
+    }
+    set nets [dict create]
+    set index 0
+    foreach pair $pairs {
+        lassign $pair net_name pin
+        set net [$block findNet $net_name]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "antenna diodes: no net $net_name or no cell for $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "antenna diodes: no pin $pin"
+        }
+        # The pin's own place, which for a macro lies on its edge
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set place [free_place $px $py $master 4 80]
+        if {$place eq ""} {
+            utl::warn FLW 985 "antenna diodes: no free place near $pin"
+            continue
+        }
+        lassign $place x y orient
+        while {[$block findInst ANTENNA_ECO_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master ANTENNA_ECO_$index]
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        dict set nets $net_name $net
+        utl::info FLW 986 [format "antenna diode ANTENNA_ECO_%d on %s beside %s (%.2f um away)" $index $net_name $pin \
+            [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]]
+    }
+    return [dict values $nets]
+}
