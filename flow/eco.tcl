@@ -290,9 +290,13 @@ global_connect
 write_db $::env(ECO_OUT)
 
 # Antenna nets after the round's route get a diode at each violating pin
-# and a route of those nets only (flow/eco_antenna.tcl); the database
-# written above stands when that route does not close
-if {$antenna_nets > 0} {
+# and a route of those nets only (flow/eco_antenna.tcl), at most three
+# passes, since one diode did not mend every net (run r46's base: 2 nets
+# before, 1 after one pass). Each pass that closes writes the database;
+# the last one written stands when a later route does not close.
+set pass 0
+while {$antenna_nets > 0 && $pass < 3} {
+    incr pass
     source $root/flow/eco_antenna.tcl
     set failed [catch {
         remove_fillers
@@ -310,8 +314,9 @@ if {$antenna_nets > 0} {
         if {$violations} {
             error "the route of the diodes' nets ended with $violations violations"
         }
-        set left [check_antennas]
-        utl::info FLW 984 "ECO: [llength $nets] nets with antenna diodes, antenna nets $antenna_nets before and $left after"
+        set left [check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
+        utl::info FLW 984 "ECO: antenna pass $pass, [llength $nets] nets with diodes, antenna nets $antenna_nets before and $left after"
+        set antenna_nets $left
         filler_placement $fillers
         global_connect
         write_db $::env(ECO_OUT)
@@ -320,7 +325,8 @@ if {$antenna_nets > 0} {
         if {[info exists ::env(ECO_SHIFT)]} {
             file delete -force $::env(ECO_SHIFT).new
         }
-        utl::warn FLW 982 "ECO: antenna diodes not kept ($message); the round's database before them stands"
+        utl::warn FLW 982 "ECO: antenna pass $pass not kept ($message); the database written before it stands"
+        break
     }
 }
 
