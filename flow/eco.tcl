@@ -287,7 +287,16 @@ set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fi
 set antenna_nets [check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
 filler_placement $fillers
 global_connect
-write_db $::env(ECO_OUT)
+
+# Each database goes in under its final name at once, and the first one
+# marks the round as closed (flow.mk): a time limit that stops the antenna
+# passes below leaves the last database written
+proc write_round {} {
+    write_db $::env(ECO_OUT).part
+    file rename -force $::env(ECO_OUT).part $::env(ECO_OUT)
+    close [open $::env(ECO_OUT).closed w]
+}
+write_round
 
 # Antenna nets after the round's route get a diode at each violating pin
 # and a route of those nets only (flow/eco_antenna.tcl), at most three
@@ -319,7 +328,7 @@ while {$antenna_nets > 0 && $pass < 3} {
         set antenna_nets $left
         filler_placement $fillers
         global_connect
-        write_db $::env(ECO_OUT)
+        write_round
     } message]
     if {$failed} {
         if {[info exists ::env(ECO_SHIFT)]} {

@@ -92,8 +92,12 @@ pins:
 # r21's round ended with 609 shorts).
 # A round is stopped after ECO_LIMIT seconds and counts as not closed: the
 # base's round took 8 minutes in run r30, and the reduced outline's round in
-# run r30 was still routing its second attempt after 42 minutes.
-ECO_LIMIT = 2700
+# run r30 was still routing its second attempt after 42 minutes. A round
+# that wrote its database (5_5_eco.odb.closed) before the limit stopped its
+# antenna passes counts as closed with that database: run r46's reduced
+# round was stopped at 45 minutes in its diodes' route, after its main
+# route had closed.
+ECO_LIMIT = 3600
 # Cells whose pins had no access point in a round's detailed route; the
 # round runs again in a new session with them moved (flow/eco.tcl), at
 # most three rounds in all
@@ -109,7 +113,7 @@ eco: route
 $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
 	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco \
 	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
-	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.choice
+	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.odb.closed $(FLOW_RESULTS)/5_5_eco.choice
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(ECO_SHIFT) $(ECO_SHIFT).new $(ECO_LOGS)/5_5_eco-*.log
 	closed=0; log=$(ECO_LOGS)/5_5_eco.log; \
@@ -121,6 +125,9 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/slew_sizing.tcl 
 	  cat $(ECO_SHIFT).new >> $(ECO_SHIFT); rm $(ECO_SHIFT).new; \
 	  log=$(ECO_LOGS)/5_5_eco-$$((round + 1)).log; \
 	done; \
+	note=""; \
+	[ $$closed = 0 ] && [ -f $(FLOW_RESULTS)/5_5_eco.odb.closed ] && { closed=1; \
+	  note=" (the round was stopped after it had written this database)"; }; \
 	if [ $$closed = 1 ]; then \
 	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco \
 	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
@@ -129,9 +136,9 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/slew_sizing.tcl 
 	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
 	  if echo "$$before $$after" | awk '{ exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }'; then \
 	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	    echo "took the ECO round's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after"; \
+	    echo "took the ECO round's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after$$note"; \
 	  else \
-	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS, slew pins $$after against $$before"; \
+	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS, slew pins $$after against $$before$$note"; \
 	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
 	else \
 	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line of $$(basename $$log): $$(tail -n 1 $$log))" \
