@@ -311,6 +311,7 @@ while {$antenna_nets > 0 && $pass < 3} {
         remove_fillers
         global_route -start_incremental
         set nets [eco_antenna::place_diodes [eco_antenna::violations $::env(ECO_OUT).antenna.rpt]]
+        eco_antenna::legalize
         foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }

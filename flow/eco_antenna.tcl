@@ -147,3 +147,25 @@ proc eco_antenna::place_diodes {pairs} {
     }
     return [dict values $nets]
 }
+
+# The detailed placer keeps its own picture of the rows from its last run
+# in the session, so the diodes are legalized with every other cell locked
+# before fill goes in: without this, the fill of run r46's base went over
+# its first diode (sign-off's placement check failed on 3 overlaps)
+proc eco_antenna::legalize {} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[string match ANTENNA_ECO_* [$inst getName]]} continue
+        lappend kept [list $inst [$inst getPlacementStatus]]
+        if {[$inst getPlacementStatus] ne "NONE"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach entry $kept {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement
+}
