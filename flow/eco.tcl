@@ -35,7 +35,7 @@ remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
 }
 
 # Only moves whose nets keep their extracted wires: sizing and pin swaps
@@ -185,8 +185,8 @@ proc free_side {inst max_sites} {
 }
 
 # Cells whose pins had no access point in an earlier round move to the
-# nearest free place in their row, which changes their offset to the track
-# grid
+# nearest free place in their row, or are mirrored in place, which changes
+# their offset to the track grid
 if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
     set list [open $::env(ECO_SHIFT)]
     set names [split [string trim [read $list]] \n]
@@ -197,14 +197,22 @@ if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
             error "ECO: no cell $name to move for an access point"
         }
         set dx [free_side $inst 40]
-        if {$dx eq ""} {
-            error "ECO: no free place within 40 sites of $name for its pin without an access point"
-        }
         lassign [$inst getLocation] x y
         set kept [$inst getPlacementStatus]
-        $inst setLocation [expr {$x + $dx}] $y
+        if {$dx ne ""} {
+            $inst setLocation [expr {$x + $dx}] $y
+            utl::info FLW 963 "ECO: $name moved [format %.2f [ord::dbu_to_microns $dx]] um for an access point"
+        } else {
+            # No room in its row (run r47's base: none within 40 sites of
+            # g_port[1].u_ingress/occupancy[8], a register 19 sites wide, in
+            # the west strip): the cell is mirrored in place, which also
+            # moves its pins against the track grid
+            set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setOrient $flipped
+            $inst setLocation $x $y
+            utl::info FLW 963 "ECO: $name mirrored in place ($flipped) for an access point"
+        }
         $inst setPlacementStatus $kept
-        utl::info FLW 963 "ECO: $name moved [format %.2f [ord::dbu_to_microns $dx]] um for an access point"
     }
     check_placement
 }
@@ -213,7 +221,7 @@ if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
