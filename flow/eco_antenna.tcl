@@ -9,33 +9,64 @@
 # repair_antennas is the route stage's wrapper (flow/global_route.tcl),
 # which also repairs slew and timing on global-route parasitics, and it
 # judged the global routes (95 violations where the extracted layout had
-# 2). So each violating gate pin named by check_antennas gets one
-# sky130_fd_sc_hd__diode_2 at the nearest free place to the pin, within
-# four rows and 80 sites, and only those nets are routed again.
+# 2). So each violating gate pin named by check_antennas gets
+# sky130_fd_sc_hd__diode_2 cells, as many as its ratio asks for and at
+# most 8 a pass, at the nearest free places to the pin, within four rows
+# and 80 sites, and only those nets are routed again.
 
 namespace eval eco_antenna {}
 
-# Violating pins of a check_antennas report as {net pin} pairs, pin in the
-# database's escaped form
+# Violating pins of a check_antennas report as {net pin diodes} lists, pin
+# in the database's escaped form, diodes the number that its worst ratio
+# asks for (diode_count)
 proc eco_antenna::violations {file} {
     set report [open $file]
-    set pairs {}
+    set found [dict create]
     set net ""
     set pin ""
+    set ratio ""
     foreach line [split [read $report] \n] {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             set pin ""
+            set ratio ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            set ratio ""
+        } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
         } elseif {[string match *(VIOLATED)* $line]} {
-            if {$net eq "" || $pin eq ""} {
+            if {$net eq "" || $pin eq "" || $ratio eq ""
+                || ![regexp {Required ratio:\s+([0-9.]+)} $line -> required]} {
                 close $report
-                error "antenna report: a violation outside a net and pin: $line"
+                error "antenna report: a violation that names no net, pin or ratios: $line"
             }
-            lappend pairs [list $net $pin]
+            set key [list $net $pin]
+            set count [diode_count $ratio $required]
+            if {![dict exists $found $key] || [dict get $found $key] < $count} {
+                dict set found $key $count
+            }
         }
     }
     close $report
-    return [lsort -unique $pairs]
+    set result {}
+    dict for {key excess} $found {
+        lappend result [list {*}$key $excess]
+    }
+    return $result
+}
+
+# Diodes for a ratio over its required ratio. With diffusion of d um2 on a
+# net, the kit's side-area ratio that a metal layer may reach is 400 up to
+# 0.0125 um2, then rises to 2,609 at 0.0225 and by 400 for each um2 beyond;
+# a diode_2 has 0.4347 um2. The diffusion already there follows from the
+# required ratio, and one diode more than the rest ask for is added. Run
+# r46's base kept g_bank[5].u_bank_ram/net10249 at a met3 ratio of 5084.86
+# against 2947.76 after two single diodes (this gives 14). The new route of
+# a net also changes its ratio: on r44's reduced layout one diode a net,
+# routed again, closed all 7 nets, bank 5's addr1[0] among them (8024.13
+# against 4869.08, for which this gives 20).
+proc eco_antenna::diode_count {ratio required} {
+    set have [expr {$required > 400 ? ($required - 2609.0) / 400.0 + 0.0225 : 0.0}]
+    set need [expr {$ratio > 2609 ? ($ratio - 2609.0) / 400.0 + 0.0225 : 0.0225}]
+    return [expr {max(1, 1 + int(ceil(($need - $have) / 0.4347)))}]
 }
 
 # The nearest free place for a cell of a master to a point, in rows of
@@ -112,7 +143,7 @@ proc eco_antenna::place_diodes {pairs} {
     set nets [dict create]
     set index 0
     foreach pair $pairs {
-        lassign $pair net_name pin
+        lassign $pair net_name pin wanted
         set net [$block findNet $net_name]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -127,23 +158,26 @@ proc eco_antenna::place_diodes {pairs} {
         set box [$iterm getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
-        set place [free_place $px $py $master 4 80]
-        if {$place eq ""} {
-            utl::warn FLW 985 "antenna diodes: no free place near $pin"
-            continue
+        set count [expr {min($wanted, 8)}]
+        for {set n 0} {$n < $count} {incr n} {
+            set place [free_place $px $py $master 4 80]
+            if {$place eq ""} {
+                utl::warn FLW 985 "antenna diodes: no free place near $pin"
+                break
+            }
+            lassign $place x y orient
+            while {[$block findInst ANTENNA_ECO_$index] ne "NULL"} {
+                incr index
+            }
+            set diode [odb::dbInst_create $block $master ANTENNA_ECO_$index]
+            $diode setOrient $orient
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            dict set nets $net_name $net
+            utl::info FLW 986 [format "antenna diode ANTENNA_ECO_%d (%d of %d) on %s beside %s (%.2f um away)" \
+                $index [expr {$n + 1}] $count $net_name $pin [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]]
         }
-        lassign $place x y orient
-        while {[$block findInst ANTENNA_ECO_$index] ne "NULL"} {
-            incr index
-        }
-        set diode [odb::dbInst_create $block $master ANTENNA_ECO_$index]
-        $diode setOrient $orient
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        dict set nets $net_name $net
-        utl::info FLW 986 [format "antenna diode ANTENNA_ECO_%d on %s beside %s (%.2f um away)" $index $net_name $pin \
-            [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]]
     }
     return [dict values $nets]
 }
