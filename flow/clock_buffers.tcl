@@ -96,32 +96,6 @@ proc clock_net_loads {net level} {
     return [list $buffer $loads $dummies]
 }
 
-# Whether a point lies outside the core or on a macro, where no buffer can
-# stand
-proc blocked_point {x y core macros} {
-    if {!($x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax])} {
-        return 1
-    }
-    foreach macro $macros {
-        if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The centre of a list of loads {iterm x y}
-proc load_centre {loads} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-        lassign $load sink x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]]
-}
-
 proc macro_boxes {} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -146,13 +120,27 @@ proc centre_clock_buffers {limit_um level} {
         lassign $found buffer load_list dummies
         set loads [llength $load_list]
         if {$loads < 2} continue
-        lassign [load_centre $load_list] x y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $load_list {
+            lassign $load sink x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {int($sum_x / $loads)}]
+        set y [expr {int($sum_y / $loads)}]
         set box [$buffer getBBox]
         set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {abs($buffer_x - $x) + abs($buffer_y - $y) <= $limit} continue
         # The centre must lie in the core and off the macros
-        if {[blocked_point $x $y $core $macros]} {
+        set free [expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}]
+        foreach macro $macros {
+            if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+                set free 0
+            }
+        }
+        if {!$free} {
             utl::info FLW 951 "[$buffer getName] stays: the centre of its $loads loads lies on a macro or outside the core"
             continue
         }
@@ -176,21 +164,10 @@ proc centre_clock_buffers {limit_um level} {
 # where the builder put it and one of the groups ends a long leaf wire: port
 # 10's head-buffer gates gave 402 ps of clock slew at tt on 76 pins (run
 # r35), and level-1 buffers of the reduced outline 265 ps (run r33).
-#
-# A buffer whose loads' centre lies on a macro cannot be centred at all, so
-# its loads are split at their widest empty band from blocked_gap_um up,
-# whether a macro fills that band or not: in run r41's base the level-6
-# buffer clkbuf_6_14__f_core_clk_regs stood in the channel north of bank 0
-# with 11 leaf buffers there and 4 loads in the channel between banks 0
-# and 2, 150 um south of them and 200 um east. The centre of all 15 lay on
-# bank 0, the net ran 2,538 um, and its leaf buffers read 1.02 ns of slew at
-# ss, the latest registers of the tree (4.893 ns against a mean of 4.03).
 # Returns the number of buffers added.
-proc split_clock_buffers {gap_um blocked_gap_um level} {
+proc split_clock_buffers {gap_um level} {
     set block [ord::get_db_block]
     set gap [ord::microns_to_dbu $gap_um]
-    set blocked_gap [ord::microns_to_dbu $blocked_gap_um]
-    set core [$block getCoreArea]
     set macros [macro_boxes]
     set added 0
     foreach net [$block getNets] {
@@ -214,7 +191,7 @@ proc split_clock_buffers {gap_um blocked_gap_um level} {
                 }
             }
         }
-        if {$best < min($gap, $blocked_gap)} continue
+        if {$best < $gap} continue
         lassign $cut axis low high index sorted
         set spanned 0
         foreach macro $macros {
@@ -224,8 +201,7 @@ proc split_clock_buffers {gap_um blocked_gap_um level} {
                 set spanned [expr {$spanned || ([$macro yMin] >= $low && [$macro yMax] <= $high)}]
             }
         }
-        set blocked [blocked_point {*}[load_centre $loads] $core $macros]
-        if {!($spanned && $best >= $gap) && !($blocked && $best >= $blocked_gap)} continue
+        if {!$spanned} continue
 
         # The twin takes the group farther from the buffer
         set near [lrange $sorted 0 [expr {$index - 1}]]
@@ -235,9 +211,6 @@ proc split_clock_buffers {gap_um blocked_gap_um level} {
         if {abs($driver_position - $high) < abs($driver_position - $low)} {
             lassign [list $far $near] near far
         }
-        # Split for a blocked centre only where both groups can be centred
-        if {!($spanned && $best >= $gap) && ([blocked_point {*}[load_centre $near] $core $macros]
-                                             || [blocked_point {*}[load_centre $far] $core $macros])} continue
         set input ""
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -277,16 +250,15 @@ proc split_clock_buffers {gap_um blocked_gap_um level} {
         $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
         $twin setPlacementStatus PLACED
         incr added
-        set reason [expr {$spanned && $best >= $gap ? "across a macro" : "of a buffer whose load centre lies on a macro"}]
-        utl::info FLW 954 "[$buffer getName]: [llength $far] of [llength $loads] loads $reason go to a twin buffer"
+        utl::info FLW 954 "[$buffer getName]: [llength $far] of [llength $loads] loads across a macro go to a twin buffer"
     }
     return $added
 }
 
 set total 0
 foreach level {0 1} {
-    set added [split_clock_buffers 200 100 $level]
-    utl::info FLW 955 "level $level: $added clock buffers split"
+    set added [split_clock_buffers 200 $level]
+    utl::info FLW 955 "level $level: $added clock buffers split across a macro"
     incr total [centre_clock_buffers 40 $level]
 }
 utl::info FLW 953 "$total clock buffers moved to the centre of their loads"

@@ -16,14 +16,8 @@ proc ::reroute_changed {name} {
     estimate_parasitics -global_routing
 }
 
-# The slew target is 30% under the limit (0.525 ns): on run r39's routed
-# base the global-route estimate read 10 to 35% less capacitance than
-# sign-off's extraction on the nets behind the slew misses, with the same
-# resistance, so a repeater spaced for 0.6 ns (a 20% margin, runs r38 to
-# r45) read up to 0.85 ns once extracted (buf_16 repeaters 1.0 to 1.3 mm
-# apart in run r45, which no drive strength mends in the ECO round)
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 reroute_changed repair_design
 
 # Global-route parasitics read setup 0.6 ns better than sign-off's
