@@ -26,12 +26,12 @@ both outlines are built from its netlist (Fieldfare-HPF Specification,
 sections Merge link and RTL freeze).
 
 The hand-off views listed in the Fieldfare-HPF Hand-off Manifest are those
-of run r45 for the base and run r44 for the reduced outline (both run r41's
-layouts with the ECO stage run again), built from that netlist. Neither
-outline is signed off: both meet setup and hold and sign-off's clocks
-check; the base is open on slew, the reduced outline on slew, one
-capacitance pin and 7 antenna nets (the records of runs r41, r44 and
-r45). Every layout figure in these notes
+of run r46 for both outlines (run r41's layouts with the ECO stage run
+again, with its slew sizing and antenna diodes), built from that netlist.
+Neither outline is signed off: both meet setup and hold, sign-off's clocks
+check and its antenna check; both are open on slew at ss (41 pins in the
+base, 62 in the reduced outline, which also has 22 at tt and 3 at ff;
+the record of run r46). Every layout figure in these notes
 (cell counts, clock arrivals and skews, port register spreads, chain
 lengths, slacks, IR drop, SPEF totals and view ranges) is still that of run
 r33, the layout of release 1.0 without the merge links, and has not been
