@@ -636,6 +636,56 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,880 (signoff, with diodes)
      - 517,295 (signoff)
+   * - r46
+     - base
+     - r41's base, ECO stage again with slew sizing and antenna diodes
+     - +0.260
+     - 0
+     - +0.042
+     - 243 (allowed, r41's route)
+     - 0
+     - 41,890 (signoff, with diodes)
+     - 517,530 (signoff)
+   * - r46
+     - reduced
+     - r41's reduced outline, ECO stage again with slew sizing and antenna diodes
+     - +0.114
+     - 0
+     - +0.043
+     - 392 (allowed, r41's route)
+     - 0
+     - 41,787 (signoff, with diodes)
+     - 520,767 (signoff)
+   * - r47
+     - base
+     - twin for a buffer whose load centre lies on a macro, from the tree stage to sign-off (ECO round not taken)
+     - +0.181
+     - 0
+     - +0.010
+     - 258 (allowed)
+     - 0
+     - 42,353 (signoff, with diodes)
+     - 522,405 (signoff)
+   * - r47
+     - reduced
+     - the same (ECO round not taken)
+     - -0.328
+     - -0.596
+     - -0.023
+     - 372 (allowed)
+     - 0
+     - 41,479 (signoff, with diodes)
+     - 518,696 (signoff)
+   * - r48
+     - base
+     - route stage's slew margin 30% on r47's tree, from global route to sign-off
+     - -0.048
+     - -0.048
+     - +0.046
+     - 258 (allowed)
+     - 0
+     - 42,471 (signoff, with diodes)
+     - 526,077 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -652,4 +702,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r30-make-signoff.rst``, ``r31-place-density.rst``, ``r32-clock-trunk.rst``, ``r33-make-signoff.rst``, ``r34-merge-link-trial.rst``,
 ``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
 ``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``, ``r42-fitted-capacitance.rst``,
-``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45).
+``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45),
+``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``.
