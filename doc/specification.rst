@@ -919,7 +919,11 @@ from them, which left a bound on every ``dl_clk`` path and a waiver of all
 its hold checks (run r17).
 
 The ECO stage (``make eco``, ``flow/eco.tcl``) extracts the routed block in
-a session of its own (``flow/extract.tcl``), repairs setup by sizing and
+a session of its own (``flow/extract.tcl``), sizes the drivers of slew
+misses up one drive strength a pass on the extracted wires, to 0.68 ns at
+most three passes, leaving clock nets and drivers at their largest size
+(``flow/slew_sizing.tcl``; on run r41's base 68 pins over 0.75 ns became
+41 at sign-off, run r46), then repairs setup by sizing and
 pin swaps only, hold by delay cells, and removal on the reset pins by delay
 cells (``flow/removal.tcl``), with both corners loaded as in the flow. It
 legalizes only the new and resized cells and routes again only the nets on
@@ -931,8 +935,10 @@ driving 0.59 pF with 10.77 ns of slew, and setup at ss fell from +0.215
 to -8.526 ns. Where the detailed route stops on
 pins without an access point (DRT-1231), the round lists the cells of
 those pins and stops, and make runs it again in a new session. There each
-listed cell moves one site to a free side after legalization, which
-changes its offset to the track grid, and its nets are routed again. At
+listed cell moves to the nearest free place within 40 sites in its row
+after legalization, or is mirrored in place where there is none (run
+r47), which changes its offset to the track grid, and its nets are routed
+again. At
 most three rounds are run. The router's pin access step counts such pins
 from the first global route on (two in the reduced outline of run r30,
 none of the round's changes within 6 um of the cell that stopped it), so
@@ -942,10 +948,22 @@ attempt's 60 violations and had 6,446 at 30% of its first iteration. On
 run r30's reduced database the third round closed with both cells moved,
 taking setup from -0.060 to -0.036 ns and hold from +0.005 to +0.050 ns
 (run r32). Each detailed route of a round is bounded at 20 iterations,
-and make stops a round after 2,700 s. A round that still ends with
-violations writes no database (run r21). The finishing steps take the round's
-database only when its extracted timing is no worse than the router's:
-worst setup and hold within 10 ps and total setup slack no lower. The
+and make stops a round after 3,600 s. A round that still ends with
+violations writes no database (run r21). Antenna nets that the round's
+route leaves get ``diode_2`` cells beside each violating pin, as many as
+its ratio asks for by the kit's diffusion rule and at most eight a pass,
+legalized with every other cell locked, and only their nets are routed
+again, at most three passes (``flow/eco_antenna.tcl``; the route stage's
+``repair_antennas`` wrapper is not used there, since it also repairs slew
+and timing on global-route parasitics). Each pass that closes writes the
+database, and a round stopped by the time limit after it wrote its
+database counts as closed. On run r41's reduced layout one pass took the
+round's 5 antenna nets to 0, and sign-off found none, against 7 in run
+r44 (run r46). The finishing steps take
+the round's database only when its extracted figures are no worse than
+the router's: as many slew pins or fewer, total setup slack no lower, and
+worst setup and hold each within 10 ps of the router's or met with room
+(50 and 20 ps). The
 file ``5_5_eco.choice`` says which database was taken, with both sets of
 figures. Its first form (run r14) routed the whole
 block again and made timing worse, because its repairs were sized on wires
