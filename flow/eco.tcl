@@ -152,6 +152,7 @@ check_placement
 # whole sites up to max_sites each way (left first at equal distance); ""
 # when none. Run r43's round found both sites beside
 # g_port[1].u_ingress/occupancy[8] taken and stopped there.
+source $root/flow/free_sites.tcl
 proc free_side {inst max_sites} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
@@ -164,24 +165,8 @@ proc free_side {inst max_sites} {
         if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
         lappend taken [list [$obox xMin] [$obox xMax]]
     }
-    for {set step 1} {$step <= $max_sites} {incr step} {
-        foreach dx [list [expr {-$step * $site}] [expr {$step * $site}]] {
-            set x0 [expr {[$box xMin] + $dx}]
-            set x1 [expr {[$box xMax] + $dx}]
-            if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
-            set free 1
-            foreach span $taken {
-                if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
-                return $dx
-            }
-        }
-    }
-    return ""
+    return [free_sites::nearest $taken [$box xMin] [expr {[$box xMax] - [$box xMin]}] \
+        [$core xMin] [$core xMax] $site 1 $max_sites]
 }
 
 # Cells whose pins had no access point in an earlier round move to the
@@ -283,11 +268,17 @@ proc route_changed_nets {drc_file} {
 }
 route_changed_nets $::env(ECO_OUT).drc.rpt
 
+# The number of violations in a router's report
+proc route_violations {drc_file} {
+    set report [open $drc_file]
+    set count [regexp -all -line {^violation type} [read $report]]
+    close $report
+    return $count
+}
+
 # The round stands only if the router closed: a database with violations
 # is not written (run r21's round ended at 609 shorts after the retry)
-set report [open $::env(ECO_OUT).drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
+set violations [route_violations $::env(ECO_OUT).drc.rpt]
 if {$violations} {
     error "ECO detailed route ended with $violations violations; see $::env(ECO_OUT).drc.rpt"
 }
@@ -326,9 +317,7 @@ while {$antenna_nets > 0 && $pass < 3} {
         global_route -end_incremental -congestion_report_file $::env(ECO_OUT).antenna_congestion.rpt
         set ::eco_route_iterations 10
         route_changed_nets $::env(ECO_OUT).antenna_drc.rpt
-        set report [open $::env(ECO_OUT).antenna_drc.rpt]
-        set violations [regexp -all -line {^violation type} [read $report]]
-        close $report
+        set violations [route_violations $::env(ECO_OUT).antenna_drc.rpt]
         if {$violations} {
             error "the route of the diodes' nets ended with $violations violations"
         }

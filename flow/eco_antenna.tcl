@@ -14,6 +14,7 @@
 # most 8 a pass, at the nearest free places to the pin, within four rows
 # and 80 sites, and only those nets are routed again.
 
+source [file join [file dirname [info script]] free_sites.tcl]
 namespace eval eco_antenna {}
 
 # Violating pins of a check_antennas report as {net pin diodes} lists, pin
@@ -100,30 +101,11 @@ proc eco_antenna::free_place {x y master rows_each_way max_sites} {
         }
         set origin [$rbox xMin]
         set start [expr {$origin + (($x - $origin) / $site) * $site}]
-        for {set step 0} {$step <= $max_sites} {incr step} {
-            set found ""
-            foreach dx [lsort -unique -integer [list [expr {-$step * $site}] [expr {$step * $site}]]] {
-                set x0 [expr {$start + $dx}]
-                set x1 [expr {$x0 + $width}]
-                if {$x0 < [$rbox xMin] || $x1 > [$rbox xMax]} continue
-                set free 1
-                foreach span $taken {
-                    if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    set found $x0
-                    break
-                }
-            }
-            if {$found ne ""} {
-                set cost [expr {abs($found - $x) + abs($ry - $y)}]
-                if {$best eq "" || $cost < [lindex $best 3]} {
-                    set best [list $found $ry [$row getOrient] $cost]
-                }
-                break
+        set dx [free_sites::nearest $taken $start $width [$rbox xMin] [$rbox xMax] $site 0 $max_sites]
+        if {$dx ne ""} {
+            set cost [expr {abs($start + $dx - $x) + abs($ry - $y)}]
+            if {$best eq "" || $cost < [lindex $best 3]} {
+                set best [list [expr {$start + $dx}] $ry [$row getOrient] $cost]
             }
         }
     }
