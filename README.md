@@ -6,7 +6,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
 
-The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO round hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), and the ECO round sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46). Run r46 ran the ECO stage again on run r41's layouts of both outlines. Its base meets setup at +0.260 ns and hold at +0.042 ns and passes every sign-off check but electrical: SIGNOFF OPEN, 27 passed, with 41 slew pins at ss and none at tt or ff (r45: 68, 3, 0). Its reduced outline meets setup at +0.114 ns and hold at +0.043 ns, has no antenna net and no capacitance pin left (r44: 7 and 1), and is open on electrical only: SIGNOFF OPEN, 28 passed, with 62 slew pins at ss, 22 at tt and 3 at ff. Neither outline is signed off. Two flow changes were tried from the tree stage and taken back: a twin for a clock buffer whose load centre lies on a macro (run r47: the nets above the split buffers got longer, and the port registers' skew failed sign-off's clocks check) and the route stage's slew target at 30% under the limit (run r48, on r47's tree: 17 slew pins, but setup at -0.048 ns). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO round hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), and the ECO round sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46). Run r46 ran the ECO stage again on run r41's layouts of both outlines. Its base meets setup at +0.260 ns and hold at +0.042 ns and passes every sign-off check but electrical: SIGNOFF OPEN, 27 passed, with 41 slew pins at ss and none at tt or ff (r45: 68, 3, 0). Its reduced outline meets setup at +0.114 ns and hold at +0.043 ns, has no antenna net and no capacitance pin left (r44: 7 and 1), and is open on electrical only: SIGNOFF OPEN, 28 passed, with 62 slew pins at ss, 22 at tt and 3 at ff. Neither outline is signed off. Two flow changes were tried and taken back: a twin for a clock buffer whose load centre lies on a macro (run r47: the nets above the split buffers got longer, and the port registers' skew failed sign-off's clocks check) and the route stage's slew target at 30% under the limit (run r48, on r47's tree: 17 slew pins, but setup at -0.048 ns). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
