@@ -1,7 +1,9 @@
-# ECO round on the routed database: setup, hold and removal repair on
-# extracted parasitics, then a route of the changed nets only; every other
-# wire stays as routed
-#   ECO_IN=... ECO_SPEF=PREFIX ECO_OUT=... openroad -exit flow/eco.tcl
+# ECO round on the routed database, on extracted parasitics: repeaters and
+# clock twins (ECO_MODE=repeaters), or driver sizing for slew and setup,
+# hold and removal repair (ECO_MODE=timing, the default); then a route of
+# the changed nets only, every other wire staying as routed
+#   ECO_MODE=... ECO_IN=... ECO_SPEF=PREFIX ECO_OUT=... openroad -exit flow/eco.tcl
+# (flow/eco_round.sh runs a round in up to three sessions)
 #
 # The first ECO stage (run r14) repaired on the routed wires and then routed
 # the whole block again, so that its repairs were sized for wires that the
@@ -38,10 +40,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
 }
 
-# Only moves whose nets keep their extracted wires: sizing and pin swaps
-# for setup, delay cells beside the load pins for hold and removal. Wire
-# repeaters sized on a net whose new pieces have no parasitics yet gave a
-# clkbuf_1 driving 1 pF and 21 ns of slew (run r19e).
+# The timing round makes only moves whose nets keep their extracted wires:
+# sizing and pin swaps for setup, delay cells beside the load pins for hold
+# and removal. Wire repeaters sized on a net whose new pieces have no
+# parasitics yet gave a clkbuf_1 driving 1 pF and 21 ns of slew (run
+# r19e); the repeaters round therefore places fixed buf_16 repeaters and
+# twins by geometry, and nothing is timed on its new nets until they are
+# routed and extracted.
 global_route -start_incremental
 
 # A register alone on a leaf net of the register tree, far from its buffer,
@@ -109,18 +114,31 @@ proc rehang_stray_registers {limit_um} {
     }
     return $rewired
 }
-set rewired [rehang_stray_registers 300]
+# The stage's first round (ECO_MODE=repeaters) inserts repeaters and clock
+# twins where the sizing cannot mend a slew miss (flow/repeaters.tcl); its
+# nets are routed and extracted before the second round, which sizes and
+# repairs timing on that extraction. The twins' target leaves the input
+# net's route to the twin 0.2 ns of the limit.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "timing"}]
+if {$mode eq "repeaters"} {
+    source $root/flow/repeaters.tcl
+    set rewired [repeaters::run 0.75 0.68 0.55 $::env(ECO_OUT).slew.rpt]
+} elseif {$mode eq "timing"} {
+    set rewired [rehang_stray_registers 300]
 
-# Drivers of slew misses on the extracted wires go up in drive strength
-# ahead of the timing repair (flow/slew_sizing.tcl). The target leaves 10%
-# of the 0.75 ns limit for the new routes of the resized cells' nets.
-source $root/flow/slew_sizing.tcl
-slew_sizing::run 0.75 0.68 3 $::env(ECO_OUT).slew.rpt
+    # Drivers of slew misses on the extracted wires go up in drive strength
+    # ahead of the timing repair (flow/slew_sizing.tcl). The target leaves
+    # 10% of the 0.75 ns limit for the new routes of the resized cells' nets.
+    source $root/flow/slew_sizing.tcl
+    slew_sizing::run 0.75 0.68 3 $::env(ECO_OUT).slew.rpt
 
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-source $root/flow/removal.tcl
-repair_removal 0.15 0 4 1
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap" -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    source $root/flow/removal.tcl
+    repair_removal 0.15 0 4 1
+} else {
+    error "ECO_MODE is repeaters or timing, not $mode"
+}
 
 # New and resized cells are legalized; every other cell stays put and
 # keeps its placement status (the macros are FIRM)

@@ -79,70 +79,66 @@ pins:
 	  cmp -s $$built flow/pins/fieldfare_hpf_$$variant.pins || cp $$built flow/pins/; \
 	done
 
-# ECO stage on the routed database: one round of setup (sizing only), hold
-# and removal repair on the extraction of the routed database, both corners
-# loaded as in the flow, then a route of the changed nets only. The
-# extraction runs in a session of its own (flow/extract.tcl). The finishing
-# steps take the round's database only when its route closed and its
-# extracted figures are no worse than the router's: fewer or as many slew
-# pins, total setup slack no lower, and worst setup and hold slack each
-# within 10 ps of the router's or met with room (setup 50 ps, hold 20 ps),
-# since the round's driver sizing for slew may spend setup slack that is
-# not needed. 5_5_eco.choice says which database was taken and why (run
-# r21's round ended with 609 shorts).
-# A round is stopped after ECO_LIMIT seconds and counts as not closed: the
-# base's round took 8 minutes in run r30, and the reduced outline's round in
-# run r30 was still routing its second attempt after 42 minutes. A round
-# that wrote its database (5_5_eco.odb.closed) before the limit stopped its
-# antenna passes counts as closed with that database: run r46's reduced
-# round was stopped at 45 minutes in its diodes' route, after its main
-# route had closed.
+# ECO stage on the routed database, in two rounds (flow/eco.tcl, each run
+# by flow/eco_round.sh). The first inserts repeaters and clock twins where
+# a slew miss on the extraction of the routed database has a driver at its
+# largest drive strength or on a clock net (flow/repeaters.tcl), and routes
+# their nets; the second, on the extraction of the first's database (or
+# the router's, when the first did not close), sizes drivers for slew and
+# repairs setup (sizing only), hold and removal, both corners loaded as in
+# the flow, then routes the changed nets only. Each extraction runs in a
+# session of its own (flow/extract.tcl). The finishing steps take the
+# second round's database only when its route closed and its extracted
+# figures are no worse than the router's: fewer or as many slew pins,
+# total setup slack no lower, and worst setup and hold slack each within
+# 10 ps of the router's or met with room (setup 50 ps, hold 20 ps), since
+# the round's driver sizing for slew may spend setup slack that is not
+# needed. 5_5_eco.choice says which database was taken and why (run r21's
+# round ended with 609 shorts).
+# A session is stopped after ECO_LIMIT seconds: the base's round took 8
+# minutes in run r30, and the reduced outline's round in run r30 was still
+# routing its second attempt after 42 minutes. A round that wrote its
+# database before the limit stopped its antenna passes counts as closed
+# with that database: run r46's reduced round was stopped at 45 minutes in
+# its diodes' route, after its main route had closed. A session that stops
+# on pins without an access point is followed by another with their cells
+# moved, at most three sessions a round.
 ECO_LIMIT = 3600
-# Cells whose pins had no access point in a round's detailed route; the
-# round runs again in a new session with them moved (flow/eco.tcl), at
-# most three rounds in all
-ECO_SHIFT = $(FLOW_RESULTS)/5_5_eco.shift
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 SUMMARY = $(OPENROAD) flow/timing_summary.tcl 2>&1 | sed -n 's/^summary //p'
+EXTRACT = $(OPENROAD) flow/extract.tcl
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
-	EXTRACT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_4_eco \
-	  $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_4_extract.log 2>&1
-	rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.odb.closed $(FLOW_RESULTS)/5_5_eco.choice
-	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
-	rm -f $(ECO_SHIFT) $(ECO_SHIFT).new $(ECO_LOGS)/5_5_eco-*.log
-	closed=0; log=$(ECO_LOGS)/5_5_eco.log; \
-	for round in 1 2 3; do \
-	  ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco \
-	    ECO_OUT=$(FLOW_RESULTS)/5_5_eco.odb ECO_SHIFT=$(ECO_SHIFT) \
-	    timeout $(ECO_LIMIT) $(OPENROAD) flow/eco.tcl > $$log 2>&1 && { closed=1; break; }; \
-	  [ -s $(ECO_SHIFT).new ] || break; \
-	  cat $(ECO_SHIFT).new >> $(ECO_SHIFT); rm $(ECO_SHIFT).new; \
-	  log=$(ECO_LOGS)/5_5_eco-$$((round + 1)).log; \
-	done; \
-	note=""; \
-	[ $$closed = 0 ] && [ -f $(FLOW_RESULTS)/5_5_eco.odb.closed ] && { closed=1; \
-	  note=" (the round was stopped after it had written this database)"; }; \
-	if [ $$closed = 1 ]; then \
-	  EXTRACT_IN=$(FLOW_RESULTS)/5_5_eco.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_5_eco \
-	    $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
-	  before=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_4_eco $(SUMMARY)); \
-	  after=$$(SUMMARY_ODB=$(FLOW_RESULTS)/5_5_eco.odb SUMMARY_SPEF=$(FLOW_RESULTS)/5_5_eco $(SUMMARY)); \
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
+	r=$(FLOW_RESULTS); \
+	EXTRACT_IN=$$r/5_3_fillcell.odb EXTRACT_SPEF=$$r/5_4_eco $(EXTRACT) > $(ECO_LOGS)/5_4_extract.log 2>&1 || exit 1; \
+	rm -f $$r/5_5_eco.choice $$r/5_4_repeat_*.spef; \
+	cp $$r/5_3_fillcell.odb $$r/5_route.odb; \
+	if flow/eco_round.sh repeaters $$r/5_3_fillcell.odb $$r/5_4_eco $$r/5_4_repeat.odb \
+	    $(ECO_LOGS)/5_4_repeat.log $(ECO_LIMIT) $(OPENROAD) > $$r/5_4_repeat.result; then \
+	  EXTRACT_IN=$$r/5_4_repeat.odb EXTRACT_SPEF=$$r/5_4_repeat $(EXTRACT) > $(ECO_LOGS)/5_4_repeat_extract.log 2>&1 || exit 1; \
+	  in=$$r/5_4_repeat.odb; spef=$$r/5_4_repeat; \
+	else \
+	  in=$$r/5_3_fillcell.odb; spef=$$r/5_4_eco; \
+	fi; \
+	first="repeaters round $$(cat $$r/5_4_repeat.result)"; \
+	if second=$$(flow/eco_round.sh timing $$in $$spef $$r/5_5_eco.odb $(ECO_LOGS)/5_5_eco.log $(ECO_LIMIT) $(OPENROAD)); then \
+	  EXTRACT_IN=$$r/5_5_eco.odb EXTRACT_SPEF=$$r/5_5_eco $(EXTRACT) > $(ECO_LOGS)/5_5_extract.log 2>&1 || exit 1; \
+	  before=$$(SUMMARY_ODB=$$r/5_3_fillcell.odb SUMMARY_SPEF=$$r/5_4_eco $(SUMMARY)); \
+	  after=$$(SUMMARY_ODB=$$r/5_5_eco.odb SUMMARY_SPEF=$$r/5_5_eco $(SUMMARY)); \
 	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
 	  if echo "$$before $$after" | awk '{ exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }'; then \
-	    cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	    echo "took the ECO round's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after$$note"; \
+	    cp $$r/5_5_eco.odb $$r/5_route.odb; \
+	    echo "took the ECO stage's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after ($$first; timing round $$second)"; \
 	  else \
-	    echo "kept the router's database: the ECO round gave setup WNS, TNS, hold WNS, slew pins $$after against $$before$$note"; \
-	  fi | tee $(FLOW_RESULTS)/5_5_eco.choice; \
+	    echo "kept the router's database: the ECO stage gave setup WNS, TNS, hold WNS, slew pins $$after against $$before ($$first; timing round $$second)"; \
+	  fi | tee $$r/5_5_eco.choice; \
 	else \
-	  echo "kept the router's database: the ECO round did not close (stopped after $(ECO_LIMIT) s at the latest; last line of $$(basename $$log): $$(tail -n 1 $$log))" \
-	    | tee $(FLOW_RESULTS)/5_5_eco.choice; \
+	  echo "kept the router's database: the ECO stage's timing round $$second ($$first)" | tee $$r/5_5_eco.choice; \
 	fi
 	touch $@
 

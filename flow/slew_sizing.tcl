@@ -43,26 +43,31 @@ proc slew_sizing::larger {master} {
 }
 
 # Pins over a slew target at any loaded corner, from sta's own report
-proc slew_sizing::violators {target} {
-    variable limit
-    variable report_file
-    set file $report_file
+# (written to file), each with its worst slew in ns; limit is the SDC's,
+# which is set again after the report
+proc slew_sizing::slews {target limit file} {
     set_max_transition $target [current_design]
     report_check_types -max_slew -violators > $file
     set_max_transition $limit [current_design]
     set report [open $file]
-    set pins {}
+    set found [dict create]
     foreach line [split [read $report] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+            if {![dict exists $found $pin] || [dict get $found $pin] < $slew} {
+                dict set found $pin $slew
+            }
         }
     }
     close $report
-    return [lsort -unique $pins]
+    return $found
 }
 
-# The driving instance of a pin's net, "" for a port or a macro
-proc slew_sizing::driver {pin} {
+proc slew_sizing::violators {target limit file} {
+    return [lsort [dict keys [slews $target $limit $file]]]
+}
+
+# The database's pin for a name in sta's report
+proc slew_sizing::iterm {pin} {
     set block [ord::get_db_block]
     set slash [string last / $pin]
     if {$slash < 0} {
@@ -81,7 +86,19 @@ proc slew_sizing::driver {pin} {
         error "slew sizing: no instance for pin $pin"
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL"} {
+        error "slew sizing: no pin $pin"
+    }
+    return $iterm
+}
+
+# The driving instance of a pin's net, "" for a port or a macro
+proc slew_sizing::driver {pin} {
+    set iterm [iterm $pin]
+    if {$iterm eq ""} {
+        return ""
+    }
+    if {[$iterm getNet] eq "NULL"} {
         error "slew sizing: no net on pin $pin"
     }
     set net [$iterm getNet]
@@ -96,11 +113,9 @@ proc slew_sizing::driver {pin} {
 # report of each pass to report; returns the number of cells sized. limit
 # is the SDC's, which is set again after each report.
 proc slew_sizing::run {sdc_limit target passes report} {
-    variable limit $sdc_limit
-    variable report_file $report
     set sized [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        set pins [violators $target]
+        set pins [violators $target $sdc_limit $report]
         set drivers [dict create]
         set clock 0
         set macro 0
@@ -139,7 +154,7 @@ proc slew_sizing::run {sdc_limit target passes report} {
             $pass [llength $pins] $target $count $clock $macro $largest]
         if {$count == 0} break
     }
-    set left [llength [violators $limit]]
-    utl::info FLW 981 "slew sizing: [dict size $sized] cells sized, $left pins left over the [format %.2f $limit] ns limit on the extracted wires"
+    set left [llength [violators $sdc_limit $sdc_limit $report]]
+    utl::info FLW 981 "slew sizing: [dict size $sized] cells sized, $left pins left over the [format %.2f $sdc_limit] ns limit on the extracted wires"
     return [dict size $sized]
 }

@@ -1,0 +1,325 @@
+# Repeaters and clock twins for the slew misses that driver sizing cannot
+# mend, sourced by the ECO stage's first round (flow/eco.tcl with
+# ECO_MODE=repeaters)
+#
+# After run r46's ECO round (driver sizing to 0.68 ns on extracted wires,
+# flow/slew_sizing.tcl) the base kept 41 pins over the 0.75 ns limit at ss
+# and the reduced outline 62: wires of 1.0 to 1.3 mm behind repeaters
+# already at buf_16 (the route stage's repeaters, sized on global-route
+# parasitics that read 10 to 35% below the extraction), multiplexers at
+# mux2_8 into SRAM write data, and clock nets, which the sizing leaves
+# alone (clknet_6_14__leaf_core_clk_regs: a clkbuf_16 driving 16 leaf
+# buffers over 2.5 mm of route at 1.018 ns; the macro tree's
+# clknet_1_1_0_core_clk at 0.785 ns).
+#
+# Here, on the extraction of the routed database:
+# - a data net whose driver is at its largest drive strength gets a buf_16
+#   halfway between the driver and the centre of its pins over the target,
+#   and those pins move behind it;
+# - a clock net gets a twin of its buffer, driven from the buffer's own
+#   input net, beside the far half of its loads (the pins over the target,
+#   or the half farther from the buffer when most of them are over), so
+#   that the tree keeps its depth. A twin goes in only where the input net
+#   has room: its worst slew on the extraction at most twin_room.
+# The nets touched are routed again by the round, extracted, and the next
+# round (sizing, setup and hold repair) times them on their extraction.
+# Nets into macros' outputs and clock gates are left and counted.
+
+source [file join [file dirname [info script]] slew_sizing.tcl]
+source [file join [file dirname [info script]] eco_antenna.tcl]
+
+namespace eval repeaters {
+    variable buffer sky130_fd_sc_hd__buf_16
+    variable index 0
+}
+
+# A new instance and net name that the block does not have yet
+proc repeaters::fresh {prefix} {
+    variable index
+    set block [ord::get_db_block]
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    set name ${prefix}_$index
+    incr index
+    return $name
+}
+
+proc repeaters::centre {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $iterms]
+    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc repeaters::location {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Boxes of the macros (with a margin in um) and of the hard placement
+# blockages, read once
+proc repeaters::obstacles {margin_um} {
+    variable obstacles
+    if {[info exists obstacles]} {
+        return $obstacles
+    }
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu $margin_um]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $obstacles
+}
+
+proc repeaters::blocked {x y} {
+    foreach box [obstacles 5] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A legal free place for master as near halfway from (x0, y0) to (x1, y1)
+# as the macros allow. A wire between them that takes no detour has the
+# same length through any point of their bounding box; the points of that
+# box on a 10 um grid are tried in order of the difference between their
+# distances to both ends, plus any detour, and the first that lies clear of
+# macros and has a free stretch of row nearby is taken; "" when none
+proc repeaters::halfway {x0 y0 x1 y1 master} {
+    set step [ord::microns_to_dbu 10]
+    set margin [ord::microns_to_dbu 100]
+    set total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set candidates {}
+    for {set x [expr {min($x0, $x1) - $margin}]} {$x <= max($x0, $x1) + $margin} {incr x $step} {
+        for {set y [expr {min($y0, $y1) - $margin}]} {$y <= max($y0, $y1) + $margin} {incr y $step} {
+            set a [expr {abs($x - $x0) + abs($y - $y0)}]
+            set b [expr {abs($x - $x1) + abs($y - $y1)}]
+            lappend candidates [list [expr {abs($a - $b) + ($a + $b - $total)}] $x $y]
+        }
+    }
+    set tried 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost x y
+        if {[blocked $x $y]} continue
+        set place [eco_antenna::free_place $x $y $master 2 50]
+        if {$place ne ""} {
+            return $place
+        }
+        if {[incr tried] >= 40} break
+    }
+    return ""
+}
+
+# The far half of a net's loads from its driver: split across the longer
+# side of their spread at the median, and the side whose centre lies
+# farther from the driver
+proc repeaters::far_half {driver loads} {
+    lassign [location $driver] dx dy
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [location $iterm] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low {}
+    set high {}
+    foreach entry [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $entry 1] }
+    foreach entry [lrange $keyed $half end] { lappend high [lindex $entry 1] }
+    set best ""
+    foreach side [list $low $high] {
+        lassign [centre $side] cx cy
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$best eq "" || $distance > [lindex $best 0]} {
+            set best [list $distance $side]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# Moves the pins in loads from their net to a new net driven by the output
+# of inst; returns the new net
+proc repeaters::hang {inst loads clock} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block [$inst getName]_net]
+    if {$clock} {
+        $net setSigType CLOCK
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    return $net
+}
+
+proc repeaters::place {inst place} {
+    lassign $place x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Inserts repeaters and twins for the pins over target on the extracted
+# wires; limit is the SDC's. Returns the nets whose pins changed, and
+# writes sta's report of the pins to report.
+proc repeaters::run {limit target twin_room report} {
+    variable buffer
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set found [slew_sizing::slews $target $limit $report]
+    set pins [dict keys $found]
+    set by_net [dict create]
+    set worst [dict create]
+    set left_macro 0
+    foreach pin $pins {
+        set iterm [slew_sizing::iterm $pin]
+        if {$iterm eq "" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]
+            || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+            incr left_macro
+            continue
+        }
+        set name [[$iterm getNet] getName]
+        dict lappend by_net $name $iterm
+        set slew [dict get $found $pin]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    # Nets with a pin over the twins' room: a twin's input net must not be
+    # one of them
+    set crowded [dict create]
+    foreach pin [dict keys [slew_sizing::slews $twin_room $limit $report.room]] {
+        set iterm [slew_sizing::iterm $pin]
+        if {$iterm ne "" && [$iterm getNet] ne "NULL"} {
+            dict set crowded [[$iterm getNet] getName] 1
+        }
+    }
+    set touched {}
+    set repeated 0
+    set twinned 0
+    set left_gate 0
+    set left_room 0
+    set left_sized 0
+    set left_place 0
+    dict for {name over} $by_net {
+        set net [$block findNet $name]
+        set output [$net getFirstOutput]
+        set driver [$output getInst]
+        set master [$driver getMaster]
+        if {[$master getType] ne "CORE"} {
+            incr left_macro
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            # A twin of a clock buffer or inverter only
+            set input [$driver findITerm A]
+            if {![regexp {__clk(buf|inv)_|__(buf|inv)_} [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+                incr left_gate
+                continue
+            }
+            if {[dict exists $crowded [[$input getNet] getName]]} {
+                incr left_room
+                utl::info FLW 991 [format "ECO: no twin for %s: its input net %s has a pin over %.2f ns" \
+                    [$driver getName] [[$input getNet] getName] $twin_room]
+                continue
+            }
+            set moved [expr {2 * [llength $over] > [llength $loads] ? [far_half $output $loads] : $over}]
+            if {[llength $moved] == [llength $loads]} {
+                set moved [far_half $output $loads]
+            }
+            # Beside the moved load nearest their centre, which stands on
+            # a row
+            lassign [centre $moved] cx cy
+            set nearest ""
+            foreach iterm $moved {
+                lassign [location $iterm] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $x $y]
+                }
+            }
+            set place [eco_antenna::free_place [lindex $nearest 1] [lindex $nearest 2] $master 4 200]
+            if {$place eq ""} {
+                incr left_place
+                continue
+            }
+            set twin [odb::dbInst_create $block $master [fresh eco_twin]]
+            place $twin $place
+            [$twin findITerm A] connect [$input getNet]
+            set new [hang $twin $moved 1]
+            lappend touched $net $new [$input getNet]
+            incr twinned
+            utl::info FLW 992 [format "ECO: twin %s of %s on %s drives %d of its %d loads (worst %.3f ns) from %.0f um away" \
+                [$twin getName] [$driver getName] $name [llength $moved] [llength $loads] [dict get $worst $name] \
+                [ord::dbu_to_microns [expr {abs([lindex $place 0] - [lindex [$driver getLocation] 0]) + abs([lindex $place 1] - [lindex [$driver getLocation] 1])}]]]
+            continue
+        }
+        if {[slew_sizing::larger $master] ne ""} {
+            # The sizing after this round takes it
+            incr left_sized
+            continue
+        }
+        set repeater_master [$db findMaster $buffer]
+        lassign [location $output] dx dy
+        lassign [centre $over] cx cy
+        set place [halfway $dx $dy $cx $cy $repeater_master]
+        if {$place eq ""} {
+            incr left_place
+            continue
+        }
+        set repeater [odb::dbInst_create $block $repeater_master [fresh eco_repeater]]
+        place $repeater $place
+        [$repeater findITerm A] connect $net
+        set new [hang $repeater $over 0]
+        lappend touched $net $new
+        incr repeated
+        utl::info FLW 993 [format "ECO: repeater %s on %s (%s, %d loads) takes %d pins (worst %.3f ns), %.0f um from the driver and %.0f um from their centre" \
+            [$repeater getName] $name [$master getName] [llength $loads] [llength $over] [dict get $worst $name] \
+            [ord::dbu_to_microns [expr {abs([lindex $place 0] - $dx) + abs([lindex $place 1] - $dy)}]] \
+            [ord::dbu_to_microns [expr {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy)}]]]
+    }
+    utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro"
+    return [lsort -unique $touched]
+}
