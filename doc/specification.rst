@@ -918,8 +918,31 @@ read register are set again: the timer had dropped the replaced flops' pins
 from them, which left a bound on every ``dl_clk`` path and a waiver of all
 its hold checks (run r17).
 
-The ECO stage (``make eco``, ``flow/eco.tcl``) extracts the routed block in
-a session of its own (``flow/extract.tcl``), sizes the drivers of slew
+The ECO stage (``make eco``, ``flow/eco.tcl``) runs two rounds, each on
+the extraction of the database before it, made in a session of its own
+(``flow/extract.tcl``). The first, the repeaters round
+(``flow/repeaters.tcl``), takes the slew misses over 0.68 ns that driver
+sizing cannot mend: a data net whose driver is at its largest drive
+strength gets a ``buf_16`` halfway between the driver and the centre of
+its pins over 0.68 ns (the point of their bounding box nearest an equal
+split that lies clear of the macros and has a free stretch of row), and
+those pins move behind it; a clock net whose driver is a buffer or an
+inverter gets a twin of it, driven from the driver's own input net, beside
+the far half of its loads (the pins over 0.68 ns, or the half of the loads
+farther from the driver across their longer spread), so that the tree
+keeps its depth; a twin goes in only where no pin of that input net reads
+over 0.55 ns. On run r46's base 41 pins stayed over the limit after the
+timing round, 16 of them on ``clknet_6_14__leaf_core_clk_regs``, whose
+``clkbuf_16`` drives 15 leaf buffers over 2.5 mm of route (1.018 ns), and
+13 on wires of 1.0 to 1.3 mm behind ``buf_16`` repeaters that the route
+stage spaced on global-route parasitics. Its nets are routed like the
+timing round's, and its database is extracted before the second round.
+Nothing is timed on its new nets before they are routed: the repeaters
+and twins are fixed sizes placed by geometry. A 30% slew margin in the
+route stage instead spaced every repeater closer and cost the base 1.1 ns
+of setup at global route (runs r48 and r49).
+
+The second, the timing round, sizes the drivers of slew
 misses up one drive strength a pass on the extracted wires, to 0.68 ns at
 most three passes, leaving clock nets and drivers at their largest size
 (``flow/slew_sizing.tcl``; on run r41's base 68 pins over 0.75 ns became
@@ -934,12 +957,13 @@ in the round did the same on run r38's routed base: a ``clkbuf_1``
 driving 0.59 pF with 10.77 ns of slew, and setup at ss fell from +0.215
 to -8.526 ns. Where the detailed route stops on
 pins without an access point (DRT-1231), the round lists the cells of
-those pins and stops, and make runs it again in a new session. There each
+those pins and stops, and ``flow/eco_round.sh`` runs it again in a new
+session. There each
 listed cell moves to the nearest free place within 40 sites in its row
 after legalization, or is mirrored in place where there is none (run
 r47), which changes its offset to the track grid, and its nets are routed
 again. At
-most three rounds are run. The router's pin access step counts such pins
+most three sessions are run a round. The router's pin access step counts such pins
 from the first global route on (two in the reduced outline of run r30,
 none of the round's changes within 6 um of the cell that stopped it), so
 the likely cause is the cell's place on the grid. A second route in the
@@ -948,8 +972,9 @@ attempt's 60 violations and had 6,446 at 30% of its first iteration. On
 run r30's reduced database the third round closed with both cells moved,
 taking setup from -0.060 to -0.036 ns and hold from +0.005 to +0.050 ns
 (run r32). Each detailed route of a round is bounded at 20 iterations,
-and make stops a round after 3,600 s. A round that still ends with
-violations writes no database (run r21). Antenna nets that the round's
+and a session is stopped after 3,600 s. A round that still ends with
+violations writes no database (run r21); when the repeaters round does
+not close, the timing round starts from the router's database. Antenna nets that the round's
 route leaves get ``diode_2`` cells beside each violating pin, as many as
 its ratio asks for by the kit's diffusion rule and at most eight a pass,
 legalized with every other cell locked, and only their nets are routed
@@ -960,7 +985,7 @@ database, and a round stopped by the time limit after it wrote its
 database counts as closed. On run r41's reduced layout one pass took the
 round's 5 antenna nets to 0, and sign-off found none, against 7 in run
 r44 (run r46). The finishing steps take
-the round's database only when its extracted figures are no worse than
+the timing round's database only when its extracted figures are no worse than
 the router's: as many slew pins or fewer, total setup slack no lower, and
 worst setup and hold each within 10 ps of the router's or met with room
 (50 and 20 ps). The

@@ -117,12 +117,17 @@ proc rehang_stray_registers {limit_um} {
 # The stage's first round (ECO_MODE=repeaters) inserts repeaters and clock
 # twins where the sizing cannot mend a slew miss (flow/repeaters.tcl); its
 # nets are routed and extracted before the second round, which sizes and
-# repairs timing on that extraction. The twins' target leaves the input
-# net's route to the twin 0.2 ns of the limit.
+# repairs timing on that extraction. Its target is 0.65 ns, under the
+# sizing's 0.68: run r50's first base round left buf_16 repeaters that
+# read under 0.68 ns there at 0.733 ns after the timing round. A twin's
+# input net must read no pin over 0.55 ns before it, and the twin must
+# stand within 1,000 um of a pin of that net (r50's first base round: the
+# macro tree's twin 901 um from clknet_0_core_clk's pins took its 11 slew
+# pins to none, and the input net stayed under the limit).
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "timing"}]
 if {$mode eq "repeaters"} {
     source $root/flow/repeaters.tcl
-    set rewired [repeaters::run 0.75 0.68 0.55 $::env(ECO_OUT).slew.rpt]
+    set rewired [repeaters::run 0.75 0.65 0.55 1000 $::env(ECO_OUT).slew.rpt]
 } elseif {$mode eq "timing"} {
     set rewired [rehang_stray_registers 300]
 

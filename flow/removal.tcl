@@ -64,7 +64,16 @@ proc delay_whole_net {pins round} {
     $driver disconnect
     $driver connect $early
     [$cell findITerm A] connect $early
-    [$cell findITerm X] connect $net
+    # The delay cell drives only a buf_8, which drives the net: in run
+    # r50's base round a delay cell alone drove 18 reset pins at 1.618 ns
+    # of slew, and the delay cell has no larger size for the slew sizing
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "removal_delay_buffer_$index"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "removal_delay_buffered_$index"]
+    [$cell findITerm X] connect $delayed
+    [$buffer findITerm A] connect $delayed
+    [$buffer findITerm X] connect $net
 }
 
 proc repair_removal {margin_ns {estimate 1} {rounds 4} {whole_net 0}} {

@@ -20,7 +20,10 @@
 #   input net, beside the far half of its loads (the pins over the target,
 #   or the half farther from the buffer when most of them are over), so
 #   that the tree keeps its depth. A twin goes in only where the input net
-#   has room: its worst slew on the extraction at most twin_room.
+#   has room (no pin over twin_room on the extraction, a driver that is a
+#   clock buffer of drive 8 or 16, and a pin within twin_reach um of the
+#   twin); only nets over the limit get one, and only leaf nets of the
+#   register tree and nets of the macro tree.
 # The nets touched are routed again by the round, extracted, and the next
 # round (sizing, setup and hold repair) times them on their extraction.
 # Nets into macros' outputs and clock gates are left and counted.
@@ -168,6 +171,23 @@ proc repeaters::far_half {driver loads} {
     return [lindex $best 1]
 }
 
+# Half the perimeter of the box round some pins and an optional point
+proc repeaters::spread {iterms point} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $point]} {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Moves the pins in loads from their net to a new net driven by the output
 # of inst; returns the new net
 proc repeaters::hang {inst loads clock} {
@@ -198,7 +218,7 @@ proc repeaters::place {inst place} {
 # Inserts repeaters and twins for the pins over target on the extracted
 # wires; limit is the SDC's. Returns the nets whose pins changed, and
 # writes sta's report of the pins to report.
-proc repeaters::run {limit target twin_room report} {
+proc repeaters::run {limit target twin_room twin_reach report} {
     variable buffer
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -234,6 +254,8 @@ proc repeaters::run {limit target twin_room report} {
     set repeated 0
     set twinned 0
     set left_gate 0
+    set left_clock 0
+    set left_upper 0
     set left_room 0
     set left_sized 0
     set left_place 0
@@ -253,16 +275,41 @@ proc repeaters::run {limit target twin_room report} {
             }
         }
         if {[$net getSigType] eq "CLOCK"} {
+            # A twin moves the clock's arrival at many registers, so only
+            # a net over the limit gets one
+            if {[dict get $worst $name] <= $limit} {
+                incr left_clock
+                continue
+            }
+            # Not on the register tree's upper levels, whose buffers each
+            # feed a whole subtree: r50's first reduced round split
+            # clknet_3_5_0_core_clk_regs and left its buffer driving
+            # 0.70 pF; its leaf nets and the macro tree's nets take twins
+            if {[string match *_core_clk_regs $name] && ![string match *__leaf_* $name]} {
+                incr left_upper
+                continue
+            }
             # A twin of a clock buffer or inverter only
             set input [$driver findITerm A]
             if {![regexp {__clk(buf|inv)_|__(buf|inv)_} [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
                 incr left_gate
                 continue
             }
-            if {[dict exists $crowded [[$input getNet] getName]]} {
+            set parent [$input getNet]
+            set source [$parent getFirstOutput]
+            if {[dict exists $crowded [$parent getName]]} {
                 incr left_room
                 utl::info FLW 991 [format "ECO: no twin for %s: its input net %s has a pin over %.2f ns" \
-                    [$driver getName] [[$input getNet] getName] $twin_room]
+                    [$driver getName] [$parent getName] $twin_room]
+                continue
+            }
+            # Run r50's first reduced round hung a twin 1,149 um away on a
+            # net driven by a clkbuf_2 balance cell (2.46 ns of slew and
+            # -1.97 ns of hold after it): the input net's driver must be a
+            # clock buffer of drive 8 or 16
+            if {$source eq "NULL" || ![regexp {__clk(buf|inv)_(8|16)$} [[[$source getInst] getMaster] getName]]} {
+                incr left_room
+                utl::info FLW 991 "ECO: no twin for [$driver getName]: its input net [$parent getName] has no clock buffer of drive 8 or 16 as driver"
                 continue
             }
             set moved [expr {2 * [llength $over] > [llength $loads] ? [far_half $output $loads] : $over}]
@@ -270,7 +317,10 @@ proc repeaters::run {limit target twin_room report} {
                 set moved [far_half $output $loads]
             }
             # Beside the moved load nearest their centre, which stands on
-            # a row
+            # a row. (Beside the moved load nearest a pin of the input net
+            # other than the buffer's own, the twin of clkbuf_6_14 on run
+            # r41's base stood 20 um from the buffer, where it would have
+            # driven the same wire round bank 0.)
             lassign [centre $moved] cx cy
             set nearest ""
             foreach iterm $moved {
@@ -283,6 +333,31 @@ proc repeaters::run {limit target twin_room report} {
             set place [eco_antenna::free_place [lindex $nearest 1] [lindex $nearest 2] $master 4 200]
             if {$place eq ""} {
                 incr left_place
+                continue
+            }
+            # The input net grows by at most twin_reach um of wire
+            set reach ""
+            foreach iterm [$parent getITerms] {
+                lassign [location $iterm] x y
+                set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+                if {$reach eq "" || $distance < $reach} {
+                    set reach $distance
+                }
+            }
+            set kept {}
+            foreach iterm $loads {
+                if {$iterm ni $moved} {
+                    lappend kept $iterm
+                }
+            }
+            set whole [spread [list $output {*}$loads] {}]
+            set near [spread [list $output {*}$kept] {}]
+            set far [spread $moved [lrange $place 0 1]]
+            if {$reach > [ord::microns_to_dbu $twin_reach]} {
+                incr left_room
+                utl::info FLW 991 [format "ECO: no twin for %s: %.0f um from its input net %s (at most %.0f), spread %.0f and %.0f um against %.0f" \
+                    [$driver getName] [ord::dbu_to_microns $reach] [$parent getName] $twin_reach \
+                    [ord::dbu_to_microns $near] [ord::dbu_to_microns $far] [ord::dbu_to_microns $whole]]
                 continue
             }
             set twin [odb::dbInst_create $block $master [fresh eco_twin]]
@@ -320,6 +395,6 @@ proc repeaters::run {limit target twin_room report} {
             [ord::dbu_to_microns [expr {abs([lindex $place 0] - $dx) + abs([lindex $place 1] - $dy)}]] \
             [ord::dbu_to_microns [expr {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy)}]]]
     }
-    utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro"
+    utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_clock clock nets under the limit, $left_upper upper nets of the register tree, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro"
     return [lsort -unique $touched]
 }
