@@ -921,17 +921,25 @@ its hold checks (run r17).
 The ECO stage (``make eco``, ``flow/eco.tcl``) runs two rounds, each on
 the extraction of the database before it, made in a session of its own
 (``flow/extract.tcl``). The first, the repeaters round
-(``flow/repeaters.tcl``), takes the slew misses over 0.68 ns that driver
+(``flow/repeaters.tcl``), takes the slew misses over 0.65 ns that driver
 sizing cannot mend: a data net whose driver is at its largest drive
 strength gets a ``buf_16`` halfway between the driver and the centre of
-its pins over 0.68 ns (the point of their bounding box nearest an equal
+its pins over 0.65 ns (the point of their bounding box nearest an equal
 split that lies clear of the macros and has a free stretch of row), and
-those pins move behind it; a clock net whose driver is a buffer or an
+those pins move behind it; a clock net over the 0.75 ns limit whose driver is a buffer or an
 inverter gets a twin of it, driven from the driver's own input net, beside
-the far half of its loads (the pins over 0.68 ns, or the half of the loads
-farther from the driver across their longer spread), so that the tree
-keeps its depth; a twin goes in only where no pin of that input net reads
-over 0.55 ns. On run r46's base 41 pins stayed over the limit after the
+the far half of its loads (the pins over the target, or the half of the
+loads farther from the driver across their longer spread), so that the
+tree keeps its depth. A twin goes in only on a leaf net of the register
+tree or a net of the macro tree, where no pin of the input net reads over
+0.55 ns, the input net's driver is a clock buffer of drive 8 or 16, and
+the twin stands within 1,000 um of a pin of that net: run r50's first
+reduced round, without these rules, hung a twin 1,149 um from a net driven
+by a ``clkbuf_2`` balance cell (2.46 ns of slew on it) and split the
+register tree's ``clknet_3_5_0``, whose buffer then still drove 0.70 pF,
+and setup fell to -5.306 ns and hold to -5.893 ns. The round's target is
+0.65 ns, under the sizing's 0.68 ns, since repeaters left between the two
+read 0.733 ns after the timing round (run r50's base). On run r46's base 41 pins stayed over the limit after the
 timing round, 16 of them on ``clknet_6_14__leaf_core_clk_regs``, whose
 ``clkbuf_16`` drives 15 leaf buffers over 2.5 mm of route (1.018 ns), and
 13 on wires of 1.0 to 1.3 mm behind ``buf_16`` repeaters that the route
@@ -947,8 +955,11 @@ misses up one drive strength a pass on the extracted wires, to 0.68 ns at
 most three passes, leaving clock nets and drivers at their largest size
 (``flow/slew_sizing.tcl``; on run r41's base 68 pins over 0.75 ns became
 41 at sign-off, run r46), then repairs setup by sizing and
-pin swaps only, hold by delay cells, and removal on the reset pins by delay
-cells (``flow/removal.tcl``), with both corners loaded as in the flow. It
+pin swaps only, hold by delay cells, and removal on the reset pins by a delay
+cell between a reset net and its driver, followed by a ``buf_8`` that
+drives the net (``flow/removal.tcl``; run r50's base round had the delay
+cell alone drive 18 reset pins at 1.618 ns), with both corners loaded as
+in the flow. It
 legalizes only the new and resized cells and routes again only the nets on
 cells that changed or moved; every other wire stays. Wire repeaters are
 left out: sized on nets whose new pieces had no parasitics yet, they gave

@@ -686,6 +686,46 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 42,471 (signoff, with diodes)
      - 526,077 (signoff)
+   * - r49
+     - base
+     - route stage's slew margin 30% on r41's tree, from global route (stopped in detailed routing)
+     - -0.74 (global route)
+     - not reached
+     - +0.05
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r49
+     - reduced
+     - the same (stopped in detailed routing)
+     - +0.29 (global route)
+     - not reached
+     - +0.05
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r50
+     - base
+     - ECO stage with its first repeaters round on r41's layout, to sign-off
+     - +0.409
+     - 0
+     - +0.052
+     - 243 (allowed, r41's route)
+     - 0
+     - 41,969 (signoff, with diodes)
+     - 518,397 (signoff)
+   * - r50
+     - reduced
+     - the same (stopped in the timing round: -5.306 ns after the repeaters round)
+     - not reached
+     - not reached
+     - not reached
+     - 392 (allowed, r41's route)
+     - not reached
+     - not reached
+     - not reached
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -703,4 +743,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r35-merge-link.rst``, ``r36-clock-twins-wire-length.rst``, ``r37-final-flow.rst``, ``r38-layer-resistance.rst``,
 ``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``, ``r42-fitted-capacitance.rst``,
 ``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45),
-``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``.
+``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``,
+``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``.
