@@ -86,10 +86,14 @@ pins:
 # their nets; the second, on the extraction of the first's database (or
 # the router's, when the first did not close), sizes drivers for slew and
 # repairs setup (sizing only), hold and removal, both corners loaded as in
-# the flow, then routes the changed nets only. Each extraction runs in a
+# the flow, then routes the changed nets only; a last repeaters round then
+# takes what the timing round left (run r51's base: g_bank[6]'s net14746,
+# whose new route after the first round ran 2,920 um with 1,481 um on met1
+# and met2 for 519 um between its pins, at 1.61 ns). Each extraction runs in a
 # session of its own (flow/extract.tcl). The finishing steps take the
-# second round's database only when its route closed and its extracted
-# figures are no worse than the router's: fewer or as many slew pins,
+# timing round's database only when its route closed and its extracted
+# figures are no worse than the router's, and the last round's database
+# only when it is no worse than the timing round's: fewer or as many slew pins,
 # total setup slack no lower, and worst setup and hold slack each within
 # 10 ps of the router's or met with room (setup 50 ps, hold 20 ps), since
 # the round's driver sizing for slew may spend setup slack that is not
@@ -109,6 +113,9 @@ ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 SUMMARY = $(OPENROAD) flow/timing_summary.tcl 2>&1 | sed -n 's/^summary //p'
 EXTRACT = $(OPENROAD) flow/extract.tcl
+# Whether the second of two summaries (setup WNS, TNS, hold WNS, slew
+# pins; fields 5 to 8) is no worse than the first (fields 1 to 4), for awk
+NO_WORSE = { exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
@@ -116,7 +123,7 @@ eco: route
 $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
 	r=$(FLOW_RESULTS); \
 	EXTRACT_IN=$$r/5_3_fillcell.odb EXTRACT_SPEF=$$r/5_4_eco $(EXTRACT) > $(ECO_LOGS)/5_4_extract.log 2>&1 || exit 1; \
-	rm -f $$r/5_5_eco.choice $$r/5_4_repeat_*.spef; \
+	rm -f $$r/5_5_eco.choice $$r/5_4_repeat_*.spef $$r/5_6_repeat_*.spef $$r/5_6_repeat.odb; \
 	cp $$r/5_3_fillcell.odb $$r/5_route.odb; \
 	if flow/eco_round.sh repeaters $$r/5_3_fillcell.odb $$r/5_4_eco $$r/5_4_repeat.odb \
 	    $(ECO_LOGS)/5_4_repeat.log $(ECO_LIMIT) $(OPENROAD) > $$r/5_4_repeat.result; then \
@@ -131,12 +138,28 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flo
 	  before=$$(SUMMARY_ODB=$$r/5_3_fillcell.odb SUMMARY_SPEF=$$r/5_4_eco $(SUMMARY)); \
 	  after=$$(SUMMARY_ODB=$$r/5_5_eco.odb SUMMARY_SPEF=$$r/5_5_eco $(SUMMARY)); \
 	  [ -n "$$before" ] && [ -n "$$after" ] || { echo "eco: no timing summary"; exit 1; }; \
-	  if echo "$$before $$after" | awk '{ exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }'; then \
+	  if echo "$$before $$after" | awk '$(NO_WORSE)'; then \
 	    cp $$r/5_5_eco.odb $$r/5_route.odb; \
-	    echo "took the ECO stage's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after ($$first; timing round $$second)"; \
+	    echo "took the timing round's database: setup WNS, TNS, hold WNS, slew pins $$before before, $$after after ($$first; timing round $$second)" \
+	      | tee $$r/5_5_eco.choice; \
+	    if third=$$(flow/eco_round.sh repeaters $$r/5_5_eco.odb $$r/5_5_eco $$r/5_6_repeat.odb \
+	        $(ECO_LOGS)/5_6_repeat.log $(ECO_LIMIT) $(OPENROAD)); then \
+	      EXTRACT_IN=$$r/5_6_repeat.odb EXTRACT_SPEF=$$r/5_6_repeat $(EXTRACT) > $(ECO_LOGS)/5_6_extract.log 2>&1 || exit 1; \
+	      last=$$(SUMMARY_ODB=$$r/5_6_repeat.odb SUMMARY_SPEF=$$r/5_6_repeat $(SUMMARY)); \
+	      [ -n "$$last" ] || { echo "eco: no timing summary"; exit 1; }; \
+	      if echo "$$after $$last" | awk '$(NO_WORSE)'; then \
+	        cp $$r/5_6_repeat.odb $$r/5_route.odb; \
+	        echo "took the last repeaters round's database after it: $$last (closed $$third)" | tee -a $$r/5_5_eco.choice; \
+	      else \
+	        echo "kept the timing round's database: the last repeaters round gave $$last (closed $$third)" | tee -a $$r/5_5_eco.choice; \
+	      fi; \
+	    else \
+	      echo "kept the timing round's database: the last repeaters round $$third" | tee -a $$r/5_5_eco.choice; \
+	    fi; \
 	  else \
-	    echo "kept the router's database: the ECO stage gave setup WNS, TNS, hold WNS, slew pins $$after against $$before ($$first; timing round $$second)"; \
-	  fi | tee $$r/5_5_eco.choice; \
+	    echo "kept the router's database: the ECO stage gave setup WNS, TNS, hold WNS, slew pins $$after against $$before ($$first; timing round $$second)" \
+	      | tee $$r/5_5_eco.choice; \
+	  fi; \
 	else \
 	  echo "kept the router's database: the ECO stage's timing round $$second ($$first)" | tee $$r/5_5_eco.choice; \
 	fi

@@ -14,8 +14,9 @@
 #
 # Here, on the extraction of the routed database:
 # - a data net whose driver is at its largest drive strength gets a buf_16
-#   halfway between the driver and the centre of its pins over the target,
-#   and those pins move behind it;
+#   halfway between the driver and the centre of its pins over the target
+#   (a buf_4 beside the driver when they lie within 100 um of it), and
+#   those pins move behind it;
 # - a clock net gets a twin of its buffer, driven from the buffer's own
 #   input net, beside the far half of its loads (the pins over the target,
 #   or the half farther from the buffer when most of them are over), so
@@ -23,7 +24,9 @@
 #   has room (no pin over twin_room on the extraction, a driver that is a
 #   clock buffer of drive 8 or 16, and a pin within twin_reach um of the
 #   twin); only nets over the limit get one, and only leaf nets of the
-#   register tree and nets of the macro tree.
+#   register tree and nets of the macro tree. Clock nets over the limit
+#   without a twin, and the twins' input nets, are routed again at twice
+#   the spacing.
 # The nets touched are routed again by the round, extracted, and the next
 # round (sizing, setup and hold repair) times them on their extraction.
 # Nets into macros' outputs and clock gates are left and counted.
@@ -229,13 +232,22 @@ proc repeaters::run {limit target twin_room twin_reach report} {
     set left_macro 0
     foreach pin $pins {
         set iterm [slew_sizing::iterm $pin]
-        if {$iterm eq "" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]
-            || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+        if {$iterm eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
             incr left_macro
             continue
         }
         set name [[$iterm getNet] getName]
-        dict lappend by_net $name $iterm
+        if {[$iterm isOutputSignal]} {
+            # A driver's own pin over the target stands for all its loads
+            # (run r50's base: clkbuf_5_7_0's output alone at 0.753 ns)
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    dict lappend by_net $name $load
+                }
+            }
+        } else {
+            dict lappend by_net $name $iterm
+        }
         set slew [dict get $found $pin]
         if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
             dict set worst $name $slew
@@ -259,7 +271,9 @@ proc repeaters::run {limit target twin_room twin_reach report} {
     set left_room 0
     set left_sized 0
     set left_place 0
+    set spaced {}
     dict for {name over} $by_net {
+        set over [lsort -unique $over]
         set net [$block findNet $name]
         set output [$net getFirstOutput]
         set driver [$output getInst]
@@ -276,8 +290,9 @@ proc repeaters::run {limit target twin_room twin_reach report} {
         }
         if {[$net getSigType] eq "CLOCK"} {
             # A twin moves the clock's arrival at many registers, so only
-            # a net over the limit gets one
-            if {[dict get $worst $name] <= $limit} {
+            # a net over the limit gets one (sta's report gives slews to
+            # 10 ps: clkbuf_5_7_0's 0.753 ns in run r50 reads 0.75)
+            if {[dict get $worst $name] < $limit} {
                 incr left_clock
                 continue
             }
@@ -287,6 +302,7 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             # 0.70 pF; its leaf nets and the macro tree's nets take twins
             if {[string match *_core_clk_regs $name] && ![string match *__leaf_* $name]} {
                 incr left_upper
+                lappend spaced $net
                 continue
             }
             # A twin of a clock buffer or inverter only
@@ -301,6 +317,7 @@ proc repeaters::run {limit target twin_room twin_reach report} {
                 incr left_room
                 utl::info FLW 991 [format "ECO: no twin for %s: its input net %s has a pin over %.2f ns" \
                     [$driver getName] [$parent getName] $twin_room]
+                lappend spaced $net
                 continue
             }
             # Run r50's first reduced round hung a twin 1,149 um away on a
@@ -310,6 +327,7 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             if {$source eq "NULL" || ![regexp {__clk(buf|inv)_(8|16)$} [[[$source getInst] getMaster] getName]]} {
                 incr left_room
                 utl::info FLW 991 "ECO: no twin for [$driver getName]: its input net [$parent getName] has no clock buffer of drive 8 or 16 as driver"
+                lappend spaced $net
                 continue
             }
             set moved [expr {2 * [llength $over] > [llength $loads] ? [far_half $output $loads] : $over}]
@@ -358,6 +376,7 @@ proc repeaters::run {limit target twin_room twin_reach report} {
                 utl::info FLW 991 [format "ECO: no twin for %s: %.0f um from its input net %s (at most %.0f), spread %.0f and %.0f um against %.0f" \
                     [$driver getName] [ord::dbu_to_microns $reach] [$parent getName] $twin_reach \
                     [ord::dbu_to_microns $near] [ord::dbu_to_microns $far] [ord::dbu_to_microns $whole]]
+                lappend spaced $net
                 continue
             }
             set twin [odb::dbInst_create $block $master [fresh eco_twin]]
@@ -365,6 +384,7 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             [$twin findITerm A] connect [$input getNet]
             set new [hang $twin $moved 1]
             lappend touched $net $new [$input getNet]
+            lappend spaced [$input getNet]
             incr twinned
             utl::info FLW 992 [format "ECO: twin %s of %s on %s drives %d of its %d loads (worst %.3f ns) from %.0f um away" \
                 [$twin getName] [$driver getName] $name [llength $moved] [llength $loads] [dict get $worst $name] \
@@ -376,10 +396,21 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             incr left_sized
             continue
         }
-        set repeater_master [$db findMaster $buffer]
         lassign [location $output] dx dy
         lassign [centre $over] cx cy
-        set place [halfway $dx $dy $cx $cy $repeater_master]
+        if {abs($cx - $dx) + abs($cy - $dy) > [ord::microns_to_dbu 100]} {
+            set repeater_master [$db findMaster $buffer]
+            set place [halfway $dx $dy $cx $cy $repeater_master]
+        } else {
+            # Pins within 100 um of their driver, which is then a weak
+            # cell at its only size (a222oi_1 in the merge nodes), go
+            # behind a buf_4 beside it: a buf_16 halfway along 30 to 60 um
+            # took three such nets from 0.65 to 1.2 and 1.35 ns, in a
+            # repeaters round on run r50's base (its input alone
+            # outweighs the wire)
+            set repeater_master [$db findMaster sky130_fd_sc_hd__buf_4]
+            set place [eco_antenna::free_place $dx $dy $repeater_master 2 50]
+        }
         if {$place eq ""} {
             incr left_place
             continue
@@ -394,6 +425,25 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             [$repeater getName] $name [$master getName] [llength $loads] [llength $over] [dict get $worst $name] \
             [ord::dbu_to_microns [expr {abs([lindex $place 0] - $dx) + abs([lindex $place 1] - $dy)}]] \
             [ord::dbu_to_microns [expr {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy)}]]]
+    }
+    # Clock nets over the limit that take no twin, and the twins' input
+    # nets, which grow, are routed again at twice the spacing on met2 to
+    # met4: their slew is that of a clkbuf_16 driving the wire's
+    # capacitance (clknet_5_30_0_core_clk_regs in run r50's base: 2,125 um,
+    # all but 12 um on met3 and met4, 0.756 ns), much of which is coupling
+    # to the neighbouring wires
+    set spaced [lsort -unique $spaced]
+    if {[llength $spaced]} {
+        set rule [$block findNonDefaultRule clock_spacing]
+        if {$rule eq "NULL"} {
+            create_ndr -name clock_spacing -spacing {met2 *2 met3 *2 met4 *2}
+            set rule [$block findNonDefaultRule clock_spacing]
+        }
+        foreach net $spaced {
+            $net setNonDefaultRule $rule
+            lappend touched $net
+            utl::info FLW 995 "ECO: [$net getName] routed again at twice the spacing"
+        }
     }
     utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_clock clock nets under the limit, $left_upper upper nets of the register tree, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro"
     return [lsort -unique $touched]
