@@ -943,8 +943,23 @@ read 0.733 ns after the timing round (run r50's base). On run r46's base 41 pins
 timing round, 16 of them on ``clknet_6_14__leaf_core_clk_regs``, whose
 ``clkbuf_16`` drives 15 leaf buffers over 2.5 mm of route (1.018 ns), and
 13 on wires of 1.0 to 1.3 mm behind ``buf_16`` repeaters that the route
-stage spaced on global-route parasitics. Its nets are routed like the
+stage spaced on global-route parasitics. Pins within 100 um of a driver at its only size (the ``a222oi_1`` cells
+of the merge nodes) go behind a ``buf_4`` beside it instead: a ``buf_16``
+halfway along 30 to 60 um took three such nets from 0.65 to 1.2 and
+1.35 ns, its input alone outweighing the wire. A clock net over the limit
+that takes no twin, and the input net of each twin, which grows, are
+routed again with a non-default rule of twice the spacing on met2 to met4
+(``clock_spacing``): their slew is that of a ``clkbuf_16`` driving the
+wire's capacitance, much of it coupling to the neighbouring wires
+(``clknet_5_30_0_core_clk_regs``: 2,125 um of route, all but 12 um on
+met3 and met4, 0.756 ns, under the limit once spaced, in a repeaters round
+on run r50's base). Its nets are routed like the
 timing round's, and its database is extracted before the second round.
+After the timing round a last repeaters round takes what that round left,
+such as a new route that detoured (run r51's base: a net with 519 um
+between its pins routed over 2,920 um, 1,481 um of them on met1 and met2,
+at 1.61 ns), and its database is taken only when it is no worse than the
+timing round's by the rule below.
 Nothing is timed on its new nets before they are routed: the repeaters
 and twins are fixed sizes placed by geometry. A 30% slew margin in the
 route stage instead spaced every repeater closer and cost the base 1.1 ns

@@ -726,6 +726,16 @@ the global router's total; DRC counts the detailed router's violations.
      - not reached
      - not reached
      - not reached
+   * - r51
+     - base
+     - ECO stage with rules for twins, buffered removal delay cells, to sign-off
+     - +0.330
+     - 0
+     - +0.048
+     - 243 (allowed, r41's route)
+     - 0
+     - 41,973 (signoff, with diodes)
+     - 518,631 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -744,4 +754,5 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r39-port-buffers.rst``, ``r40-tree-single-register.rst``, ``r41-stray-register.rst``, ``r42-fitted-capacitance.rst``,
 ``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45),
 ``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``,
-``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``.
+``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``,
+``r51-eco-repeaters-rules.rst``.
