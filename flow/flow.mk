@@ -149,9 +149,9 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flo
 	      [ -n "$$last" ] || { echo "eco: no timing summary"; exit 1; }; \
 	      if echo "$$after $$last" | awk '$(NO_WORSE)'; then \
 	        cp $$r/5_6_repeat.odb $$r/5_route.odb; \
-	        echo "took the last repeaters round's database after it: $$last (closed $$third)" | tee -a $$r/5_5_eco.choice; \
+	        echo "took the last repeaters round's database after it: $$last (last repeaters round $$third)" | tee -a $$r/5_5_eco.choice; \
 	      else \
-	        echo "kept the timing round's database: the last repeaters round gave $$last (closed $$third)" | tee -a $$r/5_5_eco.choice; \
+	        echo "kept the timing round's database: the last repeaters round gave $$last (last repeaters round $$third)" | tee -a $$r/5_5_eco.choice; \
 	      fi; \
 	    else \
 	      echo "kept the timing round's database: the last repeaters round $$third" | tee -a $$r/5_5_eco.choice; \
