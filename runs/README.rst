@@ -736,6 +736,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,973 (signoff, with diodes)
      - 518,631 (signoff)
+   * - r52
+     - base
+     - ECO stage with a last repeaters round, clock spacing and buffers beside weak drivers, to sign-off (SIGNOFF PASS)
+     - +0.417
+     - 0
+     - +0.045
+     - 243 (allowed, r41's route)
+     - 0
+     - 42,027 (signoff, with diodes)
+     - 519,097 (signoff)
+   * - r52
+     - reduced
+     - the same (last repeaters round not taken), to sign-off (SIGNOFF OPEN on electrical)
+     - +0.099
+     - 0
+     - +0.050
+     - 392 (allowed, r41's route)
+     - 0
+     - 41,876 (signoff, with diodes)
+     - 521,680 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -755,4 +775,4 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45),
 ``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``,
 ``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``,
-``r51-eco-repeaters-rules.rst``.
+``r51-eco-repeaters-rules.rst``, ``r52-eco-last-repeaters-round.rst``.
