@@ -26,39 +26,26 @@ both outlines are built from its netlist (Fieldfare-HPF Specification,
 sections Merge link and RTL freeze).
 
 The hand-off views listed in the Fieldfare-HPF Hand-off Manifest are those
-of run r46 for both outlines (run r41's layouts with the ECO stage run
-again, with its slew sizing and antenna diodes), built from that netlist.
-Neither outline is signed off: both meet setup and hold, sign-off's clocks
-check and its antenna check; both are open on slew at ss (41 pins in the
-base, 62 in the reduced outline, which also has 22 at tt and 3 at ff;
-the record of run r46). Every layout figure in these notes
-(cell counts, clock arrivals and skews, port register spreads, chain
-lengths, slacks, IR drop, SPEF totals and view ranges) is still that of run
-r33, the layout of release 1.0 without the merge links, and has not been
-measured again on the current views.
+of run r52 for both outlines (run r41's layouts with the ECO stage of
+commit ``37700d6``: a repeaters round, the timing round and a last
+repeaters round on extracted parasitics), built from that netlist.
 
-The block is not signed off. Run r33 was a ``make signoff`` of commit
-``562e157`` in a clean checkout that built both outlines without
-intervention. The base of run r33 is the same as that of runs r30 and r26
-cell for cell, and its views differ from r30's only in the dates in the
-SPEF headers and GDS records. Each outline's hand-off views were written
-from the database of its ECO round. In run r30 the reduced outline's round
-did not finish and its views came from the router's database. In run r33
-the round closed, so the reduced views now carry its sizing and hold
-buffers.
+The base outline is signed off: ``signoff run`` gives SIGNOFF PASS, 28
+checks passed, on run r52's base database (at commit ``214fac6``, whose
+flow differs from ``37700d6`` only in a message). It meets setup at
++0.417 ns at ss and hold at +0.045 ns at ff, with no pin over the slew,
+capacitance or fanout limits at any corner and no antenna net. The
+reduced outline of run r52 is not signed off: SIGNOFF OPEN, 28 passed,
+open on electrical, with 43 pins over the 0.75 ns slew limit at ss, 10 at
+tt and 2 at ff; it meets setup at +0.099 ns and hold at +0.050 ns and
+passes the clocks, antenna, frozen and equivalence checks. The project's
+own checks miss the register tree's skew target and the region density
+and utilization targets in both outlines (sections Clocks and Outlines).
 
-Sign-off gives SIGNOFF OPEN for both outlines of run r33. The base is open
-on three checks (antenna, slack and electrical). Setup at ss misses by
-1.00 ns on 49 endpoints, on the pop loop of level-1 node 5 that the merge
-links were added to cut. 175 pins are over the slew limit and 5 over the
-capacitance limit at ss, and 5 nets break an antenna rule. The reduced
-outline meets setup and hold, with a setup slack of +0.007 ns at ss and
-a hold slack of +0.017 ns at ff in shift, and is open on the clocks,
-electrical and antenna checks. Two of its register clock pins are over the
-150 ps slew limit at tt, the worst at 265 ps, and in shift mode its port
-registers sit up to 1.23 ns from the mean ``core_clk`` arrival at ss,
-against 1.2 ns. At ss, 284 pins are over the slew limit and 1 over the
-capacitance limit, and 16 nets break an antenna rule.
+The figures below marked r52 were measured on run r52's databases and
+views. Those still marked r33 (the ranges, totals and read-backs of
+section Hand-off views) are those of run r33, the layout of release 1.0
+without the merge links, and have not been measured again.
 
 Outlines
 ========
@@ -91,27 +78,27 @@ own timing views.
      - 55 on each of the west and east edges
      - 52 on each edge
    * - placed cells
-     - 40,222 (r33)
-     - 40,270 (r33)
+     - 42,027 (r52)
+     - 41,876 (r52)
    * - ``core_clk`` mean arrival at ss, tt, ff
-     - 3.81, 2.16, 1.43 ns (r33)
-     - 4.14, 2.35, 1.54 ns (r33)
+     - 3.88, 2.20, 1.45 ns (r52)
+     - 3.86, 2.19, 1.45 ns (r52)
    * - ``dl_clk`` mean arrival at ss, tt, ff
-     - 1.54, 0.87, 0.59 ns (r33)
-     - 1.58, 0.90, 0.60 ns (r33)
+     - 1.47, 0.83, 0.57 ns (r52)
+     - 1.50, 0.85, 0.58 ns (r52)
    * - worst setup slack at ss, worst hold slack
-     - -1.00 ns, +0.053 ns at ff (r33)
-     - +0.007 ns, +0.017 ns at ff in shift (r33)
+     - +0.417 ns, +0.045 ns at ff (r52)
+     - +0.099 ns, +0.050 ns at ff (r52)
 
 Each logic region is budgeted at 65% of its rows when placed and at 70%
 once built, with the clock tree and the repair and hold buffers. The
 project's floorplan check (``scripts/checks/floorplan.tcl``) holds the
 final database to that budget and to the planned macros, pins, layers and
-scan chains. In run r33 it passes on the base, whose fullest region (the
-west strip) is built at 69.9%, and misses one item on the reduced outline.
-Its west region was placed at 63.1% and is built at 70.3% of its rows. In
-run r30, whose reduced outline had none of the ECO round's buffers, the
-same region was built at 69.8%.
+scan chains. In run r52 it misses three items in each outline: the west
+strip is built at 72.7% (base) and 72.8% (reduced) of its rows and the
+hub at 70.4% and 71.2%, against 70%, and the utilization is 42.3% against
+40% and 49.5% against 47%, each within 2 points. Every other item passes,
+the macros, pins, layers and scan chains included.
 
 The abstract obstructs every layer from the wells to met5 over the whole
 die, so no top-level wire may cross the block. The top routes around it
@@ -157,7 +144,7 @@ the neighbours can be placed before a hand-off.
 West and east pins stay below 1,012.93 um, 70% of the reduced die height,
 so they hold in both outlines. ``scripts/checks/pins_match.tcl BASE.odb
 REDUCED.odb`` compares the two databases and fails on any difference. On
-the routed databases of run r33 it found all 544 west and 34 east pins at
+the routed databases of run r52 it found all 544 west and 34 east pins at
 the base's coordinates and layer, and the 54 north pins in the same order
 with the same x and layer, 78.88 um lower. Each database also matched its
 own pin file.
@@ -219,16 +206,16 @@ with the loads below.
      - held high
 
 Because the budgets count from the mean register, the top must see the
-block's insertion delay. At ss in the base of run r33 an input on
-``cl_data`` may arrive as late as 3.81 + 4.4 = 8.21 ns after the edge at
-the ``core_clk`` pin, and ``ser_data`` is valid by 3.81 + 12.475 - 5.0 =
-11.29 ns. In that base the registers on port paths sit within 0.39 ns of
-the mean at ss in functional mode (limit 0.5 ns) and within 0.93 ns in
-shift (limit 1.2 ns). In the reduced outline of run r33 the mean at ss is
-4.14 ns. The port registers sit within 0.27 ns of it in functional mode,
-but within 1.23 ns in shift, which misses the limit on 7 of the 2,787
-registers on port paths in that mode. The latest is the ``odd_last``
-register of bank 6's pair arbiter, at 5.37 ns.
+block's insertion delay. At ss in the base of run r52 an input on
+``cl_data`` may arrive as late as 3.88 + 4.4 = 8.28 ns after the edge at
+the ``core_clk`` pin, and ``ser_data`` is valid by 3.88 + 12.475 - 5.0 =
+11.36 ns. In that base the registers on port paths sit within 0.39 ns of
+the mean at ss in functional mode (limit 0.5 ns; the latest bank 7's
+``odd_pointer[0]``) and within 0.42 ns in shift (limit 1.2 ns). In the
+reduced outline of run r52 the mean at ss is 3.86 ns, and the port
+registers sit within 0.19 ns of it in functional mode and within 0.56 ns
+in shift (the latest bank 5's ``read_strobe[0]``, at 4.42 ns). Sign-off's
+clocks check passes on both (run r52).
 
 Clocks
 ======
@@ -264,12 +251,12 @@ registers:
    * - Outline
      - ``core_clk`` at ss, tt, ff
      - ``dl_clk`` at ss, tt, ff
-   * - base (r33)
-     - 3.12 to 4.87, 1.76 to 2.78, 1.18 to 1.81 ns
-     - 1.40 to 1.48, 0.80 to 0.84, 0.54 to 0.57 ns
-   * - reduced (r33)
-     - 3.41 to 5.29, 1.94 to 3.00, 1.29 to 1.94 ns
-     - 1.42 to 1.57, 0.80 to 0.89, 0.55 to 0.60 ns
+   * - base (r52)
+     - 3.28 to 4.23, 1.88 to 2.42, 1.26 to 1.58 ns
+     - 1.01 to 1.44, 0.58 to 0.82, 0.39 to 0.56 ns
+   * - reduced (r52)
+     - 3.35 to 4.49, 1.93 to 2.57, 1.30 to 1.68 ns
+     - 1.35 to 1.53, 0.77 to 0.88, 0.52 to 0.59 ns
 
 ``scripts/checks/clock_tree.tcl DATABASE.odb CORNER [SDC] [SPEF]``
 reports the insertion delay, skew and worst clock-pin slew of both trees
@@ -280,44 +267,29 @@ pin of either tree is over the SDC's ``set_max_transition``, or over
 150 ps at the typical corner. Without a SPEF it estimates wires from the
 placement.
 
-On the routed base of runs r30 and r33, with sign-off's SPEFs, the check
-fails at both corners on the ``core_clk`` skew, which is 1.44 ns at slow
-and 0.55 ns at fast, between a gated head buffer entry of port 13 and
-level-1 merge node 5. At slow 10 pins of the ``core_clk`` tree are also
-over 0.75 ns, the worst being 0.96 ns at the input of bank 3's SRAM clock
-buffer. The ``dl_clk`` tree passes at both corners.
+On the routed base of run r52, with sign-off's SPEFs, the check fails at
+both corners on the ``core_clk`` skew, which is 0.732 ns at slow and
+0.275 ns at fast, between the ingress and head buffers of ports 11 and 12
+(earliest) and bank 4's read control (latest). The mean insertion delay
+(4.074 ns at slow, 1.522 ns at fast) and the clock-pin slew (0.718 ns at
+slow) are met, and the ``dl_clk`` tree passes (skew 0.428 and 0.161 ns).
+In run r46 the same tree had 1.110 ns of skew at slow and 28 clock pins
+over 0.75 ns: the ECO stage's twin of ``clkbuf_6_14__f_core_clk_regs``
+now drives the far half of that buffer's leaf buffers round bank 0, which
+had hung on 2.5 mm of wire (runs r50 to r52).
+
+On the reduced outline of run r52 the check fails at slow on the skew
+(0.939 ns) and on 32 clock pins over 0.75 ns, the worst 1.119 ns at the
+input of ``clkbuf_leaf_273_core_clk_regs`` on ``clknet_6_41``, a leaf net
+whose input net a ``clkbuf_2`` balance cell drives, so that the ECO stage
+gives it no twin; at fast it fails on the skew (0.337 ns). The ``dl_clk``
+tree passes.
 
 In run r30 the tree builder left the trunk of the reduced outline's
 ``core_clk`` tree in the south channel, far from the clock pin, and the
-skew at slow was 2.02 ns. The flow now places the trunk in the north
-channel (``flow/clock_roots.tcl``), as the base has it (Fieldfare-HPF
-Specification, section Clock trees). That took the skew at slow to
-1.68 ns in run r33, but the check still fails at both corners on every
-``core_clk`` limit, with 32 clock pins over 0.75 ns at slow and 3 at fast.
-The ``dl_clk`` tree passes, with a skew of 0.108 ns at slow and 0.039 ns
-at fast.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reduced outline, r33, ``core_clk``
-     - Slow
-     - Fast
-   * - skew
-     - 1.680 ns (limit 0.5 ns)
-     - 0.576 ns (limit 0.2 ns)
-   * - mean insertion delay
-     - 4.346 ns (limit 4.2 ns)
-     - 1.616 ns (limit 1.6 ns)
-   * - worst clock-pin slew
-     - 1.790 ns (limit 0.75 ns)
-     - 0.860 ns (limit 0.75 ns)
-
-The latest sinks at both corners are bank 6's write side, behind the leaf
-buffer ``clkbuf_leaf_446_core_clk_regs``, whose input has the worst slew of
-the tree. It is driven by the level-1 buffer
-``clkbuf_6_38__f_core_clk_regs`` at (850, 552) um across 1.2 mm of wire,
-with antenna diodes on that net.
+skew at slow was 2.02 ns. The flow places the trunk in the north channel
+(``flow/clock_roots.tcl``), as the base has it (Fieldfare-HPF
+Specification, section Clock trees).
 
 Resets
 ======
@@ -334,14 +306,12 @@ them like any other input and must hold both high while shifting.
 Scan chains
 ===========
 
-The flop counts and chain lengths below are those of run r33's frozen
-netlist, without the merge links. The links add registers, and the chain
-file handed off with run r45's base views holds 8,645 flops on 16 chains
-(11 of 547, 4 of 548 and one of 436).
+The chain lengths below are those of the chain file handed off with run
+r52's views of both outlines.
 
 Every register is a scan flip-flop except the two stages of each
 synchronizer and reset synchronizer, which stay plain so that no scan
-multiplexer sits in a crossing. There are 16 chains with 8,423 flops in
+multiplexer sits in a crossing. There are 16 chains with 8,645 flops in
 all. Chains 0 to 14 hold the ``core_clk`` flops, including those behind
 the head buffers' clock gates, and chain 15 holds the ``dl_clk`` flops, so
 no chain crosses clocks and no lockup latch is needed. No chain ends on a
@@ -354,14 +324,14 @@ synchronizer's first stage.
      - Clock
      - Input, output
      - Length (flops)
-   * - 0 and the odd chains 1 to 13
+   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
      - ``core_clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 532
-   * - even chains 2 to 14
+     - 547
+   * - 3, 7, 11 and 14
      - ``core_clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 533
+     - 548
    * - 15
      - ``dl_clk``
      - ``scan_in[15]``, ``scan_out[15]``
@@ -383,7 +353,7 @@ edge near the scan pins. The hand-off holds the order of every chain in
 ``scan_chains.txt``, one line per flop (chain, position, clock, instance).
 The reduced outline implements the frozen netlist and so keeps the base's
 chains. Its chain file is copied from the frozen netlist's rather than
-stitched afresh, and in run r33 it is identical to the base's. In that
+stitched afresh, and in run r52 it is identical to the base's. In that
 run sign-off's frozen check of the reduced outline found no change of
 logic against the frozen netlist.
 
@@ -397,7 +367,7 @@ pattern 0011, then 0101, through every chain and fails unless each
    R=build/flow-base/results/sky130hd/fieldfare_hpf/base
    scripts/checks/scan_shift $R/6_final.odb $R/scan_chains.txt
 
-On the routed databases of both outlines of run r33 all 16 chains passed
+On the routed databases of both outlines of run r52 all 16 chains passed
 at the lengths above.
 
 Supplies and IR drop
@@ -423,38 +393,39 @@ top's grid up to the pins comes on top of it.
      - Drop on ``VDD``
      - Drop on ``VSS``
      - Worst place
-   * - base (r33)
-     - 108.7 mW
-     - 0.34% (5.37 mV)
-     - 0.33% (5.26 mV)
+   * - base (r52)
+     - 110.3 mW
+     - 0.34% (5.46 mV)
+     - 0.33% (5.34 mV)
      - bank 3's macro
-   * - reduced (r33)
-     - 108.9 mW
-     - 0.34% (5.48 mV)
-     - 0.34% (5.36 mV)
+   * - reduced (r52)
+     - 110.8 mW
+     - 0.34% (5.50 mV)
+     - 0.34% (5.38 mV)
      - bank 3's macro
 
 The power comes from the testbench's workload run, in which every port is
-backlogged and the serializer word leaves every cycle. That is about 68 mA
+backlogged and the serializer word leaves every cycle. That is about 69 mA
 at 1.60 V.
 
 Hand-off views
 ==============
 
-The views handed off now are those of runs r45 (base) and r44 (reduced
-outline), with the merge links. The
-ranges and totals quoted in this section were measured on run r33's views
-and have not been measured again.
+The views handed off now are those of run r52 for both outlines, with the
+merge links. The ranges and totals quoted in this section were measured
+on run r33's views and have not been measured again.
 
 ``make handoff VARIANT=base`` (or ``reduced``) writes the views of a routed
 outline into ``build/handoff-VARIANT``. It takes the flow's final database,
 GDS, pin file and scan chain file, and runs the flow first only when one of
 them is missing. The final database is the ECO round's when that round
 closes with timing no worse than the router's, and the router's otherwise
-(``5_5_eco.choice`` says which). In run r33 both outlines took the ECO
-round's database. The reduced outline's round took its worst setup slack
-from -0.593 to +0.007 ns and its worst hold slack from -0.045 to
-+0.047 ns, on the flow's extraction.
+(``5_5_eco.choice`` says which). In run r52 the base took the last
+repeaters round's database (setup +0.417 ns, hold +0.045 ns, no slew pin
+on the flow's extraction, against the router's +0.262 ns, +0.027 ns and 68
+pins) and the reduced outline the timing round's (+0.099 ns, +0.053 ns
+and 43 pins, against +0.139 ns, +0.031 ns and 116), its last repeaters
+round having given -2.890 ns of setup.
 
 .. list-table::
    :header-rows: 1

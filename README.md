@@ -2,51 +2,53 @@
 
 Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It takes zero-suppressed clusters from 16 digitizer groups, stores them in eight 512x32 SRAM banks, merges them in time order through a four-level tree and sends fixed 8 KB link pages to the serializer at one 32-bit word per 80.16 MHz cycle. It is one flat block, `fieldfare_hpf`, in sky130hd, implemented in a base outline and in a reduced outline from the same frozen netlist.
 
-![Base outline as routed, run r46 (run r41's layout after its ECO round): grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r46-base-routed.png)
+![Base outline as routed, run r52 (run r41's layout after its ECO stage), signed off: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r52-base-routed.png)
 
 Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
 
-The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO round hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), and the ECO round sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46). Run r46 ran the ECO stage again on run r41's layouts of both outlines. Its base meets setup at +0.260 ns and hold at +0.042 ns and passes every sign-off check but electrical: SIGNOFF OPEN, 27 passed, with 41 slew pins at ss and none at tt or ff (r45: 68, 3, 0). Its reduced outline meets setup at +0.114 ns and hold at +0.043 ns, has no antenna net and no capacitance pin left (r44: 7 and 1), and is open on electrical only: SIGNOFF OPEN, 28 passed, with 62 slew pins at ss, 22 at tt and 3 at ff. Neither outline is signed off. Two flow changes were tried and taken back: a twin for a clock buffer whose load centre lies on a macro (run r47: the nets above the split buffers got longer, and the port registers' skew failed sign-off's clocks check) and the route stage's slew target at 30% under the limit (run r48, on r47's tree: 17 slew pins, but setup at -0.048 ns). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO stage hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), the ECO stage sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46), and it now runs in three rounds on extracted parasitics: repeaters and clock twins where sizing cannot mend a slew miss, the timing round, and a last repeaters round that make takes only when it is no worse (runs r50 to r52).
+
+**The base outline is signed off: SIGNOFF PASS, 28 passed** (run r52: run r41's layout with the ECO stage of commit `37700d6`; `signoff run --record` at commit `214fac6`, after the open-items row for slew was narrowed to the reduced outline). It meets setup at +0.417 ns and hold at +0.045 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r52 is SIGNOFF OPEN, 28 passed, open on electrical only: 43 slew pins at ss, 10 at tt and 2 at ff (run r46: 62, 22, 3), the worst two behind repeaters whose new routes detoured on met1 and met2. Tried and taken back since run r46: a twin at the tree stage (run r47) and the route stage's slew target at 30% under the limit (runs r48 and r49). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
-The base column is run r46's (commit `60ea9c2`; its layout is run r41's from commit `1482be7`, with the ECO stage run again), the reduced column run r46's too (run r41's reduced layout, its ECO stage run again at commit `59c1c3e`, sign-off at `5fd6cbb`), unless a cell names another run. The ECO stage of `60ea9c2` and later differs from `59c1c3e` only in the number of antenna diodes a pin; the tree and route stages of `b19dad1` and later are those that built r41's layouts.
+The base column is run r52's (run r41's layout from commit `1482be7`, with the ECO stage of commit `37700d6`; sign-off by `signoff run --record` at commit `214fac6` on that database), the reduced column run r52's too (run r41's reduced layout with the same ECO stage; `make -k signoff-reduced --record` at `37700d6`), unless a cell names another run. Commits after `37700d6` change the flow only in the wording of make's ECO choice message; the tree and route stages are those that built r41's layouts.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
-| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup +0.260 ns at ss, met at every corner and mode | setup +0.114 ns at ss, met at every corner and mode |
-| Hold and removal | 50 ps uncertainty, at ss and ff | hold +0.042 ns, removal met, both modes | hold +0.043 ns, removal met, both modes |
+| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup +0.417 ns at ss, met at every corner and mode | setup +0.099 ns at ss, met at every corner and mode |
+| Hold and removal | 50 ps uncertainty, at ss and ff | hold +0.045 ns, removal met, both modes | hold +0.050 ns, removal met, both modes |
 | Downlink clock | 40.08 MHz, asynchronous | met | met |
 | Throughput | 1,000 clusters per 1,000 payload slots | 1,000 (testbench `test=workload`) | the same netlist |
 | Latency | at most 13 core cycles with no contention | 12 (11 on ports 0 to 9, 12 on ports 10 to 15); 14 with a busy pair partner (testbench `test=latency`) | the same netlist |
 | Outline | about 1.6:1; base die within 3,640,200 um2, reduced within 3,452,100 um2 | die 2,380.04 x 1,525.92 um, 3,631,751 um2, core aspect 1.569 | die 2,380.04 x 1,447.04 um, 3,444,013 um2 |
-| Global route | no overflow beyond the macro-edge residue | 243, on macro edges (r41) | 392, on macro edges (r41) |
+| Global route | no overflow beyond the macro-edge residue | 243, on macro edges (r41's route) | 392, on macro edges (r41's route) |
 | Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
-| Antennas | none | none | none (r44: 7 nets; the ECO round's diodes in r46) |
-| Slew and capacitance | 0.75 ns, Liberty limits, every corner | 41 slew pins at ss, none at tt or ff (worst the leaf buffers on `clknet_6_14__leaf_core_clk_regs`, 1.018 ns); capacitance met | 62 slew pins at ss, 22 at tt, 3 at ff (worst a select net of level-1 node 5's link, 1.725 ns); capacitance met |
-| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check passes; own check: skew 1.110 and 0.411 ns (missed), mean insertion 4.025 and 1.507 ns, clock-pin slew 1.018 ns on 28 pins at ss (missed) | sign-off's clocks check passes; own check: skew 1.001 and 0.395 ns (missed), mean insertion 4.023 and 1.502 ns, clock-pin slew 1.027 ns on 32 pins at ss (missed) |
-| Region density | 65% placed, 70% built | placed at 64.5, 61.9 and 64.1% (west, east, hub); west built at 72.6% and hub 70.4% (missed) | west built at 72.8% and hub 71.1% (missed) |
-| Utilization | base 40%, reduced 47%, each within 2 points | 42.2% (missed by 0.2 point) | 49.4% (missed) |
-| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes (r46's own checks, against the routed base) |
+| Antennas | none | none | none |
+| Slew and capacitance | 0.75 ns, Liberty limits, every corner | none over at ss, tt or ff | 43 slew pins at ss, 10 at tt, 2 at ff (worst `eco_repeater_24/A`, 3.82 ns, behind a 3.7 mm detour on met1 and met2); capacitance met |
+| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check passes; own check: skew 0.732 and 0.275 ns (missed), mean insertion 4.074 and 1.522 ns, clock-pin slew 0.718 ns at ss (met) | sign-off's clocks check passes; own check: skew 0.939 and 0.337 ns (missed), clock-pin slew 1.119 ns on 32 pins at ss (missed) |
+| Region density | 65% placed, 70% built | placed at 64.5, 61.9 and 64.1% (west, east, hub); west built at 72.7% and hub 70.4% (missed) | west built at 72.8% and hub 71.2% (missed) |
+| Utilization | base 40%, reduced 47%, each within 2 points | 42.3% (missed by 0.3 point) | 49.5% (missed) |
+| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes (r52's own checks, against r52's routed base) |
 | Frozen netlist | reduced outline equivalent to the base's netlist | | frozen check and equivalence pass (8,645 flops on 16 chains in the base's order) |
-| Cells | about 38,000 placed | 32,056 in synthesis; 41,890 on the final layout with antenna diodes, without taps and fill, 517,530 um2 | 41,787, 520,767 um2 |
-| Static IR drop and power | 3% per rail at ss | 0.34% (5.45 mV) at 110.1 mW | 0.34% (5.50 mV) at 110.8 mW |
+| Cells | about 38,000 placed | 32,056 in synthesis; 42,027 on the final layout with antenna diodes, without taps and fill, 519,097 um2 | 41,876, 521,680 um2 |
+| Static IR drop and power | 3% per rail at ss | 0.34% (5.46 mV) at 110.3 mW | 0.34% (5.50 mV) at 110.8 mW |
 | Scan and four-state checks | every chain shifts, no X after reset | 16 chains pass, four-state simulation passes | 16 chains pass, four-state simulation passes |
-| Sign-off | SIGNOFF PASS in both outlines | SIGNOFF OPEN, 27 passed; open: electrical (make's `signoff run --record` in run r46, at commit `60ea9c2`) | SIGNOFF OPEN, 28 passed; open: electrical (`signoff run --record` on r46's database at commit `5fd6cbb`; in r46's own make at `59c1c3e` the antenna check failed on the open-items row for the 7 antenna nets that the run had mended, which `5fd6cbb` removes) |
+| Sign-off | SIGNOFF PASS in both outlines | **SIGNOFF PASS, 28 passed** (`signoff run --record` at commit `214fac6` on r52's database; make's run at `37700d6` failed only on the open-items row that no longer had a miss under it) | SIGNOFF OPEN, 28 passed; open: electrical (make's `signoff run --record` in run r52, at `37700d6`) |
 
 ## Status
 
-Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41, r46), no antenna net and no capacitance pin in either outline (r46), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's and r45's base and r44's and r46's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
+Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41 to r52), no antenna net and no capacitance pin in either outline (r46, r52), no slew pin in the base at any corner and the base's SIGNOFF PASS (r52), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's, r45's and r52's base and r44's, r46's and r52's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
 
 RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed `rtl/` or `design.json`, and the base implements its synthesis (32,056 cells). The first freeze was commit `0f8fd38` (31,491 cells); the merge links were added after it, with the reason, the review and the new latency figure in the Fieldfare-HPF Specification, sections Latency, Merge link and RTL freeze, and the Design Review, rows R3-1 to R3-5. The testbench changed after `ac055d8` by checks only. The reduced outline implements the frozen netlist, the base's synthesis with the base's scan chains (section Frozen netlist).
 
 Open, with figures, causes and the attempts made in `signoff/pending`:
 
-- Slew at ss (r46: 41 pins in the base, 62 in the reduced outline, which also has 22 at tt and 3 at ff): in the base 16 pins on the register-tree net `clknet_6_14__leaf_core_clk_regs` (2.5 mm round bank 0, whose buffer cannot stand at the centre of its loads on the macro), 12 on other clock nets that the ECO round's sizing leaves alone, and 13 on data nets whose driver is already at its largest size (SRAM write data, `buf_16` repeaters 1.0 to 1.3 mm apart); in the reduced outline a select net of level-1 node 5's link and nets with many route-stage diodes. The route stage repairs on global-route parasitics whose capacitance reads 10 to 35% under sign-off's extraction (r39). Tried after run r41 and taken back: estimates on capacitances fit to that extraction (r42), a twin for a clock buffer whose load centre lies on a macro (r43, r47), and the route stage's slew target at 30% under the limit on r47's tree (r48: 17 slew pins, setup -0.048 ns). Not yet tried: that margin on r41's tree, and repeaters (not only sizes) in the ECO round for the nets whose driver is at its largest size.
-- The own clock-tree check: skew 1.110 and 0.411 ns in the base, 1.001 and 0.395 ns in the reduced outline (r46), against 0.5 and 0.2 ns; clock-pin slew at ss 1.018 ns on 28 pins and 1.027 ns on 32 pins. r42 gave 0.815 and 0.288 ns in the base, r47 1.269 and 0.450 ns.
-- Region densities and utilization: the west strip built at 72.6% (base) and 72.8% (reduced) and the hub at 70.4% and 71.1%, against 70%; utilization 42.2% (target 40%) and 49.4% (target 47%) (r46).
-- `make signoff` of one commit whole: run r38 ran the whole make at commit `96ee068` from a clean clone (the base to its ECO stage, the reduced outline in a second clone on the base's placement to sign-off); r39 restarted the base at the placement repair, r41 both outlines at the tree stage, r44, r45 and r46 each outline's ECO stage, and r47 (tree stage) and r48 (global route) ran flows since taken back.
-- The figures in the integration notes are still run r33's; the hand-off views they describe, run r46's, are listed in the Fieldfare-HPF Hand-off Manifest.
+- Slew in the reduced outline (r52: 43 pins at ss, 10 at tt, 2 at ff; r46: 62, 22, 3): the worst behind repeaters of the ECO stage whose new routes detoured on met1 and met2 (3.82 ns at `eco_repeater_24/A`, 3,720 um of route for 747 um between the pins), then clock nets that take no twin (`clknet_6_41` behind a balance cell, the upper net `clknet_3_5_0`, the macro tree's `clknet_1_0_0_core_clk`) and still miss at twice the spacing. Next: keep the ECO rounds' long nets off met1 and met2, a repeater's place along the net's route, twins of a balance cell and its buffer together.
+- The own clock-tree check: skew 0.732 and 0.275 ns in the base, 0.939 and 0.337 ns in the reduced outline (r52), against 0.5 and 0.2 ns; clock-pin slew met in the base (0.718 ns at ss), 1.119 ns on 32 pins in the reduced outline. r46 had 1.110 and 0.411 ns in the base.
+- Region densities and utilization: the west strip built at 72.7% (base) and 72.8% (reduced) and the hub at 70.4% and 71.2%, against 70%; utilization 42.3% (target 40%) and 49.5% (target 47%) (r52).
+- `make signoff` of one commit whole: run r38 ran the whole make at commit `96ee068` from a clean clone (the base to its ECO stage, the reduced outline in a second clone on the base's placement to sign-off); r39 restarted the base at the placement repair, r41 both outlines at the tree stage, r44 to r46 and r50 to r52 each outline's ECO stage on r41's routed databases, and r47 (tree stage), r48 and r49 (global route) ran flows since taken back. The base's SIGNOFF PASS therefore stands on r41's routed database with the current ECO stage, not on one clean run of the current commit.
+- Most figures in the integration notes are still run r33's (those of run r52 are marked); the hand-off views, run r52's, are listed in the Fieldfare-HPF Hand-off Manifest.
 - Sign-off's `rtl` check passes with one of its 26,508 compare points (`u_page_packer.ser_data[9]`) resting on 20,000 random cycles rather than a proof.
 
 The design is one flat level, so there is no hierarchy to time flat.
