@@ -756,6 +756,36 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,876 (signoff, with diodes)
      - 521,680 (signoff)
+   * - r54
+     - base
+     - make signoff of commit 3d5f78f from a clean clone, synthesis to own checks (SIGNOFF PASS)
+     - +0.422
+     - 0
+     - +0.046
+     - 243 (allowed)
+     - 0
+     - 42,027 (signoff, with diodes)
+     - 519,097 (signoff)
+   * - r54
+     - reduced
+     - the same make, from the base's placement to own checks (SIGNOFF OPEN on electrical; last repeaters round not taken)
+     - +0.105
+     - 0
+     - +0.055
+     - 392 (allowed)
+     - 0
+     - 41,863 (signoff, with diodes)
+     - 521,828 (signoff)
+   * - r55
+     - reduced
+     - trial: ECO stage on r54's routed database with repeaters along their route; make kept the router's database (setup +0.046 ns against a 50 ps room), 36 slew pins after the timing round against r54's 58
+     - +0.046 (flow's extraction)
+     - 0
+     - +0.029
+     - 392 (allowed)
+     - 0
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -775,4 +805,8 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r43-clock-twin-blocked-centre.rst``, ``r44-downlink-reset-hold.rst`` (r44 and r45),
 ``r46-eco-slew-sizing-diodes.rst``, ``r47-clock-twin-on-r45-flow.rst``, ``r48-route-slew-margin.rst``,
 ``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``,
-``r51-eco-repeaters-rules.rst``, ``r52-eco-last-repeaters-round.rst``.
+``r51-eco-repeaters-rules.rst``, ``r52-eco-last-repeaters-round.rst``,
+``r54-make-signoff.rst``, ``r55-repeaters-along-route.rst`` (with its change as
+``r55-repeaters-along-route.diff``). Run r53, a trial of the repeaters round on
+r41's reduced outline, was cut off with the machine that ran it and left no
+record beyond what r55's record says of it.
