@@ -26,26 +26,32 @@ both outlines are built from its netlist (Fieldfare-HPF Specification,
 sections Merge link and RTL freeze).
 
 The hand-off views listed in the Fieldfare-HPF Hand-off Manifest are those
-of run r52 for both outlines (run r41's layouts with the ECO stage of
-commit ``37700d6``: a repeaters round, the timing round and a last
-repeaters round on extracted parasitics), built from that netlist.
+of run r54 for both outlines: ``make signoff`` of commit ``3d5f78f`` from
+a clean clone, which built both outlines from the RTL (the reduced one
+from the base's frozen netlist), ran their ECO stages (a repeaters round,
+the timing round and a last repeaters round on extracted parasitics) and
+signed each off.
 
-The base outline is signed off: ``signoff run`` gives SIGNOFF PASS, 28
-checks passed, on run r52's base database (at commit ``214fac6``, whose
-flow differs from ``37700d6`` only in a message). It meets setup at
-+0.417 ns at ss and hold at +0.045 ns at ff, with no pin over the slew,
-capacitance or fanout limits at any corner and no antenna net. The
-reduced outline of run r52 is not signed off: SIGNOFF OPEN, 28 passed,
-open on electrical, with 43 pins over the 0.75 ns slew limit at ss, 10 at
-tt and 2 at ff; it meets setup at +0.099 ns and hold at +0.050 ns and
-passes the clocks, antenna, frozen and equivalence checks. The project's
-own checks miss the register tree's skew target and the region density
-and utilization targets in both outlines (sections Clocks and Outlines).
+The base outline is signed off: ``signoff run`` in run r54's make gives
+SIGNOFF PASS, 28 checks passed. It meets setup at +0.422 ns at ss and
+hold at +0.046 ns at ff, with no pin over the slew, capacitance or fanout
+limits at any corner and no antenna net. The reduced outline of run r54
+is not signed off: SIGNOFF OPEN, 28 passed, open on electrical, with 58
+pins over the 0.75 ns slew limit at ss, 16 at tt and 7 at ff; it meets
+setup at +0.105 ns and hold at +0.055 ns and passes the clocks, antenna,
+frozen and equivalence checks. The project's own checks miss the
+register tree's skew target and the region density and utilization
+targets in both outlines (sections Clocks and Outlines).
 
 The figures below marked r52 were measured on run r52's databases and
-views. Those still marked r33 (the ranges, totals and read-backs of
-section Hand-off views) are those of run r33, the layout of release 1.0
-without the merge links, and have not been measured again.
+views (run r41's layouts with the ECO stage of commit ``37700d6``), and
+have not been measured again on run r54's. As far as its figures show, run r54's base repeats r41's
+placement, tree and route and gives r52's cells and cell area, with setup
+5 ps better and hold the same to 0.1 ps; its reduced outline was routed
+differently, and its r54 figures are those of the paragraph above and of
+the Fieldfare-HPF Release 1.1 notes. Those marked r33 (the ranges, totals
+and read-backs of section Hand-off views) are those of run r33, the layout
+of release 1.0 without the merge links, and have not been measured again.
 
 Outlines
 ========
@@ -411,7 +417,7 @@ at 1.60 V.
 Hand-off views
 ==============
 
-The views handed off now are those of run r52 for both outlines, with the
+The views handed off now are those of run r54 for both outlines, with the
 merge links. The ranges and totals quoted in this section were measured
 on run r33's views and have not been measured again.
 

@@ -1,33 +1,60 @@
 ==========================
-Fieldfare-HPF Release 1.0
+Fieldfare-HPF Release 1.1
 ==========================
 
-Release 1.0 delivers ``fieldfare_hpf``, the heartbeat packet former, as
+Release 1.1 delivers ``fieldfare_hpf``, the heartbeat packet former, as
 RTL with its testbench and protocol models, and as two laid-out outlines
 of one sky130hd block with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 banks: the base outline and the reduced outline, which is built from the
-base's frozen netlist. Neither outline is signed off. The base ends
-SIGNOFF OPEN, and so does the reduced outline, and the items
-that keep them open are listed below with their figures and causes.
+base's frozen netlist. **The base outline is signed off** (SIGNOFF PASS,
+28 checks passed). **The reduced outline is not signed off**: it ends
+SIGNOFF OPEN on slew at the slow corner. Both outlines miss three of the
+specification's own targets that sign-off does not judge (the register
+tree's skew, two regions' built density and the utilization window).
+Each open item is listed below with its figure and cause.
 
 Release commit and run
 ======================
 
-Release 1.0 is the commit that adds these notes. Its flow, RTL,
-testbench and constraints are those of commit ``562e157``, and run r33 is
-``make signoff`` of that commit in a clean clone. It built both outlines
-from the RTL, signed each off with ``signoff run``, ran the project's own
-checks and wrote the hand-off views (``runs/r33-make-signoff.rst``). The
-commits after ``562e157`` up to the release change documents, run records
-and ``signoff/pending``, the list of open items. Sign-off reads that list
-for its verdict, so ``signoff run`` was run again on r33's databases with
-the release's list, and the verdicts below are from that run. ``signoff
-run --release``, which admits no open item, was not run.
+Release 1.1 is the commit that adds these notes. Its flow, RTL,
+testbench and constraints are those of commit ``3d5f78f``, and run r54 is
+``make signoff`` of that commit in a clean clone: it built both outlines
+from the RTL (the reduced outline from the base's frozen netlist), ran
+each outline's ECO stage, signed each off with ``signoff run --record``,
+ran the project's own checks and wrote the hand-off views (run record
+r54). The commits after ``3d5f78f`` up to the release change documents,
+run records and ``signoff/pending``, the list of open items. Sign-off
+reads that list for its verdict; the release's list differs from the
+one that run r54's sign-off read only in the wording of its rows and in
+the project's own rows, which sign-off does not judge, so ``signoff run``
+was not run again and the verdicts below are run r54's. ``signoff run
+--release``, which admits no open item, was not run, since the reduced
+outline has one.
 
-The RTL and testbench are frozen at commit ``0f8fd38`` (Fieldfare-HPF
-Specification, section RTL freeze), and the reduced outline implements the
-frozen netlist that the flow derives from the base's placed database
-(section Frozen netlist).
+The RTL is frozen at commit ``ac055d8`` (Fieldfare-HPF Specification,
+section RTL freeze), and the reduced outline implements the frozen netlist
+that the flow derives from the base's placed database (section Frozen
+netlist).
+
+Changes since release 1.0
+=========================
+
+Release 1.0 (commit ``3c3a3d9``, run r33) had neither outline signed off:
+the base missed setup by 1.00 ns on level-1 node 5's round trip through
+the hub. Since then:
+
+- two registered credit-based links in the merge tree (section Merge
+  link) cut the pop loops that crossed the die twice in a cycle, at one
+  core edge more on ports 10 to 15 (12 edges with no contention against
+  the bound of 13); the RTL freeze moved from ``0f8fd38`` to ``ac055d8``;
+- the flow's estimates before detailed routing take each corner's wire
+  and cut resistances from sign-off's extraction rules, and the port
+  buffers stand at their pins;
+- the ECO stage runs three rounds on extracted parasitics: repeaters and
+  clock twins where sizing cannot mend a slew miss, a timing round (driver
+  sizing for slew, setup by sizing, hold and removal cells, diodes for the
+  antenna nets that its route leaves), and a last repeaters round that
+  make takes only when it is no worse (section ECO stage).
 
 Delivered
 =========
@@ -41,14 +68,14 @@ Delivered
      - State in this release
    * - RTL, one module per file
      - ``rtl/``, ``design.json``
-     - frozen at ``0f8fd38``; lint, testbench and equivalence pass
+     - frozen at ``ac055d8``; lint, testbench and equivalence pass
    * - Reference model and testbench
      - ``tb/``
-     - 12 runs pass, 98.4% of lines and 98.0% of branches covered,
-       28 of 30 and 20 of 20 mutants caught
+     - 12 runs pass, 98.5% of lines and 98.1% of branches covered,
+       28 of 30 and 20 of 20 mutants caught (run r54's sign-off)
    * - Protocol models
      - ``model/murphi/``
-     - pass (``make model``)
+     - ``make model``; not run for this release
    * - Specification, interface, design review, verification plan
      - ``doc/``
      - current for this release
@@ -57,20 +84,20 @@ Delivered
      - used by the flow and sign-off
    * - Flow and its hooks
      - ``flow/``, ``Makefile``
-     - ``make signoff`` builds both outlines end to end (run r33)
+     - ``make signoff`` builds both outlines end to end (run r54)
    * - Base outline: GDS, abstract LEF, netlists, Liberty per corner and
        mode, SPEF per corner, SDC, pin file, scan chains
      - ``make handoff VARIANT=base``
-     - written by run r33; checksums in the Fieldfare-HPF Hand-off Manifest
+     - written by run r54; checksums in the Fieldfare-HPF Hand-off Manifest
    * - Reduced outline: the same views
      - ``make handoff VARIANT=reduced``
-     - written by run r33; checksums in the Fieldfare-HPF Hand-off Manifest
+     - written by run r54; checksums in the Fieldfare-HPF Hand-off Manifest
    * - Pin files of both outlines
      - ``flow/pins/``
      - committed with ``make pins``, which generates them
    * - Integration notes
      - Fieldfare-HPF Integration Notes
-     - figures of run r33
+     - figures of runs r54, r52 and r33, each marked
 
 Figures
 =======
@@ -80,82 +107,81 @@ Figures
    :widths: 25 37 38
 
    * - Target
-     - Base (run r33)
-     - Reduced (run r33)
+     - Base (run r54)
+     - Reduced (run r54)
    * - Sign-off
-     - SIGNOFF OPEN, 26 checks passed
-     - SIGNOFF OPEN, 27 checks passed
+     - **SIGNOFF PASS**, 28 checks passed
+     - SIGNOFF OPEN, 28 checks passed; open: electrical
    * - Setup at ss (12.475 ns)
-     - -1.00 ns on 49 endpoints
-     - +0.007 ns
+     - +0.422 ns
+     - +0.105 ns
    * - Hold at ff
-     - +0.053 ns
-     - +0.017 ns (shift), +0.047 ns (functional)
+     - +0.046 ns
+     - +0.055 ns
    * - Die
      - 2,380.04 x 1,525.92 um, 3,631,751 um2
      - 2,380.04 x 1,447.04 um, 3,444,013 um2
    * - Cells, cell area
-     - 40,222, 503,248 um2
-     - 40,270, 503,789 um2
-   * - DRC, LVS, routing
-     - clean, 0 router violations
-     - clean, 0 router violations
-   * - Slew and capacitance pins at ss
-     - 175 and 5
-     - 284 and 1
-   * - Antenna nets
-     - 5
-     - 16
+     - 42,027, 519,097 um2
+     - 41,863, 521,828 um2
+   * - DRC, LVS, routing, antennas
+     - clean, 0 router violations, no antenna net
+     - clean, 0 router violations, no antenna net
+   * - Slew and capacitance pins
+     - none at ss, tt or ff
+     - 58, 16 and 7 slew pins at ss, tt and ff (worst 2.187 ns); capacitance met
    * - Clocks (sign-off)
      - pass
-     - clock slew 265 ps at tt on 2 pins, shift port skew 1.231 ns
-       against 1.2 ns
-   * - Clock tree (own check, ss)
-     - skew 1.443 ns, insertion met, slew 0.962 ns on 10 pins
-     - skew 1.680 ns, insertion 4.346 ns, slew 1.790 ns on 32 pins
+     - pass
+   * - Clock tree (own check)
+     - skew 0.732 ns at ss and 0.275 ns at ff (missed); mean insertion
+       4.074 and 1.522 ns, clock-pin slew 0.718 ns at ss (met)
+     - skew 0.938 ns at ss and 0.335 ns at ff, clock-pin slew 1.072 ns on 32 pins at ss (missed); mean insertion 4.052 and 1.517 ns (met)
+   * - Region density and utilization (own check)
+     - west strip 72.7% and hub 70.4% built against 70%, utilization
+       42.3% against 40% +- 2 (missed)
+     - west strip 72.8% and hub 71.2% built against 70%, utilization 49.5% against 47% +- 2 (missed)
    * - Power, static IR drop
-     - 108.7 mW, 0.34% (5.37 mV)
-     - 108.9 mW, 0.34% (5.48 mV)
+     - 110.3 mW, 0.34% (5.46 mV)
+     - 110.8 mW, 0.34% (5.51 mV)
    * - Frozen netlist, equivalence, pins
      -
-     - pass, pass, west and east pins match the base
+     - pass, pass, west and east pins match r54's base
    * - Throughput, latency (testbench)
-     - 1,000 clusters per 1,000 slots, 13 cycles
+     - 1,000 clusters per 1,000 slots, 12 cycles with no contention
      - the same netlist
-
-The reduced outline's setup and hold come from its ECO round on the
-extracted layout. The base of run r33 is the same layout as those of
-runs r26 and r30.
 
 Open items
 ==========
 
 Each item has its row in ``signoff/pending`` with the attempts made on it.
 
-- Base setup at ss, -1.00 ns on level-1 node 5's round trip through the
-  hub. The router detours the link around a crowded hub, and settings,
-  placement and density have not cut it (runs r20 to r31). What is left
-  is a change of the floorplan's unit regions or of the RTL (a registered
-  link or another pairing of banks), which this release does not make.
-- Slew and capacitance in both outlines, on long nets that the route
-  stage's repair sized on global-route parasitics. Sizing in the ECO round
-  made the reroute worse (run r28).
-- Antennas, 5 nets in the base and 16 in the reduced outline, after jumpers
-  and diodes at global route and the repair rounds after detailed routing.
-- The clock trees. The base's routed skew is 1.443 ns at ss against 0.5
-  ns, and the reduced outline misses two items of sign-off's clocks check
-  as well as the own check's skew, insertion and slew. The trunk in the
-  north channel brought the reduced skew from 2.024 to 1.680 ns (runs r32
-  and r33). What remains are level-1 buffers whose loads lie on both
-  sides of a macro, left where the builder put them, with antenna diodes
-  on their nets.
-- The reduced outline's west region is built at 70.3% against 70%.
-- The ECO round's retry after a pin without an access point runs in the
-  same session, which does not close (run r32). No such pin stopped run
-  r33's rounds.
-- One of the 25,842 compare points of sign-off's ``rtl`` check
+- Slew in the reduced outline: 58 pins at ss, 16 at tt and 7 at ff. The
+  worst (2.187 ns) is on an SRAM read-data net that ran 575 um in the
+  router's database and 2,741 um after the ECO stage's first round,
+  whose incremental global route gave it new guides though the round did
+  not touch it; then clock nets that take no twin. Repeaters placed along
+  their net's route (trial r55) left 36 pins against 58 after the timing
+  round, but make's rule refused the result at setup +0.046 ns against
+  its 50 ps room; the change is kept beside its run record.
+- The register tree's skew, against the specification's 0.5 ns at ss and
+  0.2 ns at ff: 0.732 and 0.275 ns in the base, 0.938 and 0.335 ns in the
+  reduced outline; in the base from the ingress of ports 11 and 12
+  (earliest) to bank 4's read control (latest), in the reduced outline
+  from port 3's ingress to level-1 node 5's link. Tried: the builder's options, the balance of
+  branches by script, the trunk in the north channel, twin buffers across
+  a macro, a twin at the tree stage.
+- Region densities and utilization: the west strip and the hub are built
+  over the 70% budget and the utilization lies over its window in both
+  outlines, from the cells that the tree, the route stage and the ECO
+  stage add after placement. Not yet tried: room kept in the west strip
+  at placement for those cells.
+- One of the 26,508 compare points of sign-off's ``rtl`` check
   (``u_page_packer.ser_data[9]``) rests on 20,000 random cycles rather
   than a proof, in both outlines.
+- The ECO stage's congestion reports are written by the router under an
+  unreadable name in the working folder (run record r54); the flow does
+  not read them.
 
 Estimates
 =========
@@ -175,6 +201,9 @@ README lists:
 .. code-block:: sh
 
    make ci                                  # the test command
-   make signoff SIGNOFF_ARGS=--record       # both outlines, about four hours on 7 threads each
+   make signoff SIGNOFF_ARGS=--record       # both outlines, one after the other
+   # run r54 ran them side by side on 7 threads each, the reduced outline
+   # started once the base's placement existed: 4 h 37 min for the base,
+   # 5 h 29 min for the reduced outline
    make handoff VARIANT=base
    make handoff VARIANT=reduced

@@ -2,53 +2,53 @@
 
 Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It takes zero-suppressed clusters from 16 digitizer groups, stores them in eight 512x32 SRAM banks, merges them in time order through a four-level tree and sends fixed 8 KB link pages to the serializer at one 32-bit word per 80.16 MHz cycle. It is one flat block, `fieldfare_hpf`, in sky130hd, implemented in a base outline and in a reduced outline from the same frozen netlist.
 
-![Base outline as routed, run r52 (run r41's layout after its ECO stage), signed off: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r52-base-routed.png)
+![Base outline as routed, run r54 (make signoff of commit `3d5f78f`), signed off: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r54-base-routed.png)
 
-Release 1.0 is commit `3c3a3d9`, on run r33, with its notes in `doc/release.rst` (one sentence of them, on the cause of the reduced outline's late clock leaf, was corrected after the release). Since then the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
+**Release 1.1** is the commit that adds its notes in `doc/release.rst` (Fieldfare-HPF Release 1.1), on run r54, `make signoff` of commit `3d5f78f` from a clean clone: the base outline is signed off, the reduced outline is not. Release 1.0 was commit `3c3a3d9`, on run r33, with neither outline signed off. Since release 1.0 the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
 
 The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO stage hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), the ECO stage sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46), and it now runs in three rounds on extracted parasitics: repeaters and clock twins where sizing cannot mend a slew miss, the timing round, and a last repeaters round that make takes only when it is no worse (runs r50 to r52).
 
-**The base outline is signed off: SIGNOFF PASS, 28 passed** (run r52: run r41's layout with the ECO stage of commit `37700d6`; `signoff run --record` at commit `214fac6`, after the open-items row for slew was narrowed to the reduced outline). It meets setup at +0.417 ns and hold at +0.045 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r52 is SIGNOFF OPEN, 28 passed, open on electrical only: 43 slew pins at ss, 10 at tt and 2 at ff (run r46: 62, 22, 3), the worst two behind repeaters whose new routes detoured on met1 and met2. Tried and taken back since run r46: a twin at the tree stage (run r47) and the route stage's slew target at 30% under the limit (runs r48 and r49). Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+**The base outline is signed off: SIGNOFF PASS, 28 passed**, in run r54, one `make signoff` of commit `3d5f78f` from a clean clone (synthesis, both outlines, ECO stages, `signoff run --record`, own checks and hand-off views). It meets setup at +0.422 ns and hold at +0.046 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r54 is SIGNOFF OPEN, 28 passed, open on electrical only: 58 slew pins at ss, 16 at tt and 7 at ff (run r52, on r41's route: 43, 10, 2); the worst, 2.187 ns, is on an SRAM read-data net that the ECO stage's first round routed again at 2,741 um for 520 um between its pins though none of its cells changed. A trial that puts the repeaters along their net's route (run r55) left 36 pins after the timing round against 58, but make's rule refused it at setup +0.046 ns; it is kept beside its record, not merged. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
-The base column is run r52's (run r41's layout from commit `1482be7`, with the ECO stage of commit `37700d6`; sign-off by `signoff run --record` at commit `214fac6` on that database), the reduced column run r52's too (run r41's reduced layout with the same ECO stage; `make -k signoff-reduced --record` at `37700d6`), unless a cell names another run. Commits after `37700d6` change the flow only in the wording of make's ECO choice message; the tree and route stages are those that built r41's layouts.
+Both columns are run r54's, `make signoff` of commit `3d5f78f` from a clean clone with `SIGNOFF_ARGS=--record` (each outline's `signoff run` in the make), unless a cell names another run. The commits after `3d5f78f` change documents, run records and `signoff/pending` only; sign-off was not run again at them.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
-| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup +0.417 ns at ss, met at every corner and mode | setup +0.099 ns at ss, met at every corner and mode |
-| Hold and removal | 50 ps uncertainty, at ss and ff | hold +0.045 ns, removal met, both modes | hold +0.050 ns, removal met, both modes |
+| Core clock | 80.16 MHz (12.475 ns) at ss, 1.60 V, 100 C with OCV | setup +0.422 ns at ss, met at every corner and mode | setup +0.105 ns at ss, met at every corner and mode |
+| Hold and removal | 50 ps uncertainty, at ss and ff | hold +0.046 ns, removal met, both modes | hold +0.055 ns, removal met, both modes |
 | Downlink clock | 40.08 MHz, asynchronous | met | met |
 | Throughput | 1,000 clusters per 1,000 payload slots | 1,000 (testbench `test=workload`) | the same netlist |
 | Latency | at most 13 core cycles with no contention | 12 (11 on ports 0 to 9, 12 on ports 10 to 15); 14 with a busy pair partner (testbench `test=latency`) | the same netlist |
 | Outline | about 1.6:1; base die within 3,640,200 um2, reduced within 3,452,100 um2 | die 2,380.04 x 1,525.92 um, 3,631,751 um2, core aspect 1.569 | die 2,380.04 x 1,447.04 um, 3,444,013 um2 |
-| Global route | no overflow beyond the macro-edge residue | 243, on macro edges (r41's route) | 392, on macro edges (r41's route) |
+| Global route | no overflow beyond the macro-edge residue | 243, on macro edges | 392, on macro edges |
 | Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
 | Antennas | none | none | none |
-| Slew and capacitance | 0.75 ns, Liberty limits, every corner | none over at ss, tt or ff | 43 slew pins at ss, 10 at tt, 2 at ff (worst `eco_repeater_24/A`, 3.82 ns, behind a 3.7 mm detour on met1 and met2); capacitance met |
-| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check passes; own check: skew 0.732 and 0.275 ns (missed), mean insertion 4.074 and 1.522 ns, clock-pin slew 0.718 ns at ss (met) | sign-off's clocks check passes; own check: skew 0.939 and 0.337 ns (missed), clock-pin slew 1.119 ns on 32 pins at ss (missed) |
+| Slew and capacitance | 0.75 ns, Liberty limits, every corner | none over at ss, tt or ff | 58 slew pins at ss, 16 at tt, 7 at ff (worst `place14609/A`, 2.187 ns, on an SRAM read-data net that the ECO stage routed again at 2.7 mm for 520 um); capacitance met |
+| Clock tree | skew 0.5 ns at ss and 0.2 ns at ff, mean insertion 4.2 and 1.6 ns, clock slew 150 ps at tt | sign-off's clocks check passes; own check: skew 0.732 and 0.275 ns (missed), mean insertion 4.074 and 1.522 ns, clock-pin slew 0.718 ns at ss (met) | sign-off's clocks check passes; own check: skew 0.938 and 0.335 ns (missed), clock-pin slew 1.072 ns on 32 pins at ss (missed) |
 | Region density | 65% placed, 70% built | placed at 64.5, 61.9 and 64.1% (west, east, hub); west built at 72.7% and hub 70.4% (missed) | west built at 72.8% and hub 71.2% (missed) |
 | Utilization | base 40%, reduced 47%, each within 2 points | 42.3% (missed by 0.3 point) | 49.5% (missed) |
-| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes (r52's own checks, against r52's routed base) |
+| West and east pins | same in both outlines, southern 70% | 544 west and 34 east pins below 1,012.9 um | at the base's coordinates and layers: the pin comparison passes (r54's own checks, against r54's routed base) |
 | Frozen netlist | reduced outline equivalent to the base's netlist | | frozen check and equivalence pass (8,645 flops on 16 chains in the base's order) |
-| Cells | about 38,000 placed | 32,056 in synthesis; 42,027 on the final layout with antenna diodes, without taps and fill, 519,097 um2 | 41,876, 521,680 um2 |
-| Static IR drop and power | 3% per rail at ss | 0.34% (5.46 mV) at 110.3 mW | 0.34% (5.50 mV) at 110.8 mW |
+| Cells | about 38,000 placed | 32,056 in synthesis; 42,027 on the final layout with antenna diodes, without taps and fill, 519,097 um2 | 41,863, 521,828 um2 |
+| Static IR drop and power | 3% per rail at ss | 0.34% (5.46 mV) at 110.3 mW | 0.34% (5.51 mV) at 110.8 mW |
 | Scan and four-state checks | every chain shifts, no X after reset | 16 chains pass, four-state simulation passes | 16 chains pass, four-state simulation passes |
-| Sign-off | SIGNOFF PASS in both outlines | **SIGNOFF PASS, 28 passed** (`signoff run --record` at commit `214fac6` on r52's database; make's run at `37700d6` failed only on the open-items row that no longer had a miss under it) | SIGNOFF OPEN, 28 passed; open: electrical (make's `signoff run --record` in run r52, at `37700d6`) |
+| Sign-off | SIGNOFF PASS in both outlines | **SIGNOFF PASS, 28 passed** (run r54's `signoff run --record` in the make) | SIGNOFF OPEN, 28 passed; open: electrical (run r54's `signoff run --record` in the make) |
 
 ## Status
 
-Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41 to r52), no antenna net and no capacitance pin in either outline (r46, r52), no slew pin in the base at any corner and the base's SIGNOFF PASS (r52), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's, r45's and r52's base and r44's, r46's and r52's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, and release 1.0 with its notes.
+Closed: the specification and interface, the design review table with its third review of the merge links, the protocol models (with the link in the pipeline model), the reference model and testbench (12 runs, 98.5% of lines and 98.1% of branches covered, 28 of 30 and 20 of 20 mutants caught), the RTL at `HEAD_DEPTH` 4 with the merge links, constraints for both modes, a floorplan that routes, clock trees built and balanced in both outlines, setup and hold in both outlines, sign-off's clocks check in both outlines (r41 to r54), no antenna net and no capacitance pin in either outline (r46, r52, r54), no slew pin in the base at any corner and the base's SIGNOFF PASS (r52, and r54 in one `make signoff` of commit `3d5f78f` from a clean clone), detailed routing, DRC, LVS and GDS of both outlines, the frozen netlist with the base's scan chains and the reduced outline's equivalence to it, the pin match of the two outlines (on r41's, r45's, r52's and r54's base and r44's, r46's, r52's and r54's reduced outline), the hand-off views of both outlines, the committed pin files, the locked limits with the base die area goal, release 1.0, and release 1.1 with its notes.
 
 RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed `rtl/` or `design.json`, and the base implements its synthesis (32,056 cells). The first freeze was commit `0f8fd38` (31,491 cells); the merge links were added after it, with the reason, the review and the new latency figure in the Fieldfare-HPF Specification, sections Latency, Merge link and RTL freeze, and the Design Review, rows R3-1 to R3-5. The testbench changed after `ac055d8` by checks only. The reduced outline implements the frozen netlist, the base's synthesis with the base's scan chains (section Frozen netlist).
 
 Open, with figures, causes and the attempts made in `signoff/pending`:
 
-- Slew in the reduced outline (r52: 43 pins at ss, 10 at tt, 2 at ff; r46: 62, 22, 3): the worst behind repeaters of the ECO stage whose new routes detoured on met1 and met2 (3.82 ns at `eco_repeater_24/A`, 3,720 um of route for 747 um between the pins), then clock nets that take no twin (`clknet_6_41` behind a balance cell, the upper net `clknet_3_5_0`, the macro tree's `clknet_1_0_0_core_clk`) and still miss at twice the spacing. Next: keep the ECO rounds' long nets off met1 and met2, a repeater's place along the net's route, twins of a balance cell and its buffer together.
-- The own clock-tree check: skew 0.732 and 0.275 ns in the base, 0.939 and 0.337 ns in the reduced outline (r52), against 0.5 and 0.2 ns; clock-pin slew met in the base (0.718 ns at ss), 1.119 ns on 32 pins in the reduced outline. r46 had 1.110 and 0.411 ns in the base.
-- Region densities and utilization: the west strip built at 72.7% (base) and 72.8% (reduced) and the hub at 70.4% and 71.2%, against 70%; utilization 42.3% (target 40%) and 49.5% (target 47%) (r52).
-- `make signoff` of one commit whole: run r38 ran the whole make at commit `96ee068` from a clean clone (the base to its ECO stage, the reduced outline in a second clone on the base's placement to sign-off); r39 restarted the base at the placement repair, r41 both outlines at the tree stage, r44 to r46 and r50 to r52 each outline's ECO stage on r41's routed databases, and r47 (tree stage), r48 and r49 (global route) ran flows since taken back. The base's SIGNOFF PASS therefore stands on r41's routed database with the current ECO stage, not on one clean run of the current commit.
-- Most figures in the integration notes are still run r33's (those of run r52 are marked); the hand-off views, run r52's, are listed in the Fieldfare-HPF Hand-off Manifest.
+- Slew in the reduced outline (r54: 58 pins at ss, 16 at tt, 7 at ff; r52 on r41's route: 43, 10, 2): the worst on nets that an ECO round's incremental global route gave new, longer guides though the round did not touch them (`bank_read_data[136]`: 575 um routed, then 2,741 um, 2.187 ns), then clock nets that take no twin (`clknet_6_41` behind a balance cell, the macro tree's `clknet_1_0_0_core_clk`). Repeaters along their net's route (trial r55) left 36 pins against 58 and were refused by make's rule at setup +0.046 ns against its 50 ps room. Next: keep the rounds' incremental global route off nets they did not touch, and set the rule's setup room from the agreement of the flow's extraction with sign-off's.
+- The own clock-tree check: skew 0.732 and 0.275 ns in the base, 0.938 and 0.335 ns in the reduced outline (r54), against 0.5 and 0.2 ns; clock-pin slew met in the base (0.718 ns at ss), 1.072 ns on 32 pins in the reduced outline. r46 had 1.110 and 0.411 ns in the base.
+- Region densities and utilization: the west strip built at 72.7% (base) and 72.8% (reduced) and the hub at 70.4% and 71.2%, against 70%; utilization 42.3% (target 40%) and 49.5% (target 47%) (r54).
+- The integration notes carry figures of runs r52 and r33, each marked, and have not been measured again on run r54; the hand-off views, run r54's, are listed in the Fieldfare-HPF Hand-off Manifest.
+- The ECO rounds' incremental global routes write their congestion reports under an unreadable name in the working folder, not under the name given (run r54); the flow does not read them.
 - Sign-off's `rtl` check passes with one of its 26,508 compare points (`u_page_packer.ser_data[9]`) resting on 20,000 random cycles rather than a proof.
 
 The design is one flat level, so there is no hierarchy to time flat.
