@@ -4,7 +4,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 ![Base outline as routed, run r54 (make signoff of commit `3d5f78f`), signed off: grey macros, ingress blue, downlink purple, read control green, head buffers light green, merge tree orange, packer and timing unit red, clock and repair buffers brown](runs/r54-base-routed.png)
 
-**Release 1.1** is the commit that adds its notes in `doc/release.rst` (Fieldfare-HPF Release 1.1), on run r54, `make signoff` of commit `3d5f78f` from a clean clone: the base outline is signed off, the reduced outline is not. Release 1.0 was commit `3c3a3d9`, on run r33, with neither outline signed off. Since release 1.0 the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
+**Release 1.1** is commit `c90d87b`, which adds its notes in `doc/release.rst` (Fieldfare-HPF Release 1.1), on run r54, `make signoff` of commit `3d5f78f` from a clean clone: the base outline is signed off, the reduced outline is not. Release 1.0 was commit `3c3a3d9`, on run r33, with neither outline signed off. Since release 1.0 the RTL has changed once: two credit-based links in the merge tree (`hpf_merge_link`, Fieldfare-HPF Specification, section Merge link) cut the pop loop of level-1 node 5 that missed setup by 1.0 ns in every layout from r20 to r33, at the cost of one core edge on ports 10 to 15 (12 edges with no contention, against the bound of 13). The RTL freeze moved to commit `ac055d8`.
 
 The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO stage hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), the ECO stage sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46), and it now runs in three rounds on extracted parasitics: repeaters and clock twins where sizing cannot mend a slew miss, the timing round, and a last repeaters round that make takes only when it is no worse (runs r50 to r52).
 
