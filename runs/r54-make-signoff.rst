@@ -178,3 +178,11 @@ one net (``eco_repeater_16_net`` in the base's rounds,
 ``g_bank[4].u_pair_arbiter.grant[0]`` in the reduced outline's): the
 macro-edge residue that the main route also keeps. The files are not
 read by the flow.
+
+The ECO sessions print their own setup reading at their start, on the
+same database and extraction as make's summary, and the two differ in
+the reduced outline: the last repeaters round read -1.006 ns on the
+timing round's database, which make's summary read at +0.105 ns
+(sign-off: +0.105 ns). The sessions leave ``scan_en`` and ``test_mode``
+free, as the flow does, and the summary does not; whether that is the
+whole difference has not been read.
