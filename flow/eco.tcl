@@ -252,8 +252,8 @@ utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $tou
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
 # A pin may stand 8 gcells (55 um) off the kept guides: a repeater is
 # legalized within 50 um of its place on the route
-lassign [guides::restore [dict values $touched] 8] restored fallback
-utl::info FLW 959 "ECO: $restored nets routed again on their kept guides, $fallback on the incremental route's"
+lassign [guides::restore [dict values $touched] 8] restored fallback lower
+utl::info FLW 959 "ECO: $restored nets routed again on their kept guides, [expr {$fallback + $lower}] on the incremental route's ($lower of them for its lower wire RC)"
 
 # The detailed route of the changed nets can stop on pins of nets that it
 # did not touch, which have no access point (DRT-1231, seen on run r21's ECO
@@ -348,8 +348,8 @@ while {$antenna_nets > 0 && $pass < 3} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental -congestion_report_file $::env(ECO_OUT).antenna_congestion.rpt
-        lassign [guides::restore $nets 8] restored fallback
-        utl::info FLW 959 "ECO: antenna pass $pass, $restored nets routed again on their kept guides, $fallback on the incremental route's"
+        lassign [guides::restore $nets 8] restored fallback lower
+        utl::info FLW 959 "ECO: antenna pass $pass, $restored nets routed again on their kept guides, [expr {$fallback + $lower}] on the incremental route's ($lower of them for its lower wire RC)"
         set ::eco_route_iterations 10
         route_changed_nets $::env(ECO_OUT).antenna_drc.rpt
         set violations [route_violations $::env(ECO_OUT).antenna_drc.rpt]

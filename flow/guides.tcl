@@ -18,8 +18,9 @@
 # repeater or twin split off, of the guides of the net it came from) that
 # joins its present pins, as long as each pin lies within reach of them;
 # a pin off the old guides, such as a repeater legalized beside the route,
-# is joined by a short bridge on met1 and met2. A net for which that fails
-# keeps the guides of the incremental route.
+# is joined by a short bridge on met1 and met2. A net for which that fails,
+# or whose incremental route promises the lower wire RC, keeps the guides
+# of the incremental route.
 
 namespace eval guides {
     # net name -> list of {layer via_layer xMin yMin xMax yMax term}
@@ -64,8 +65,9 @@ proc guides::cell {lines value} {
 
 # Gives each net in nets the part of its kept guides that joins its pins.
 # reach: how many gcells a pin may stand off those guides. Returns
-# {restored fallback}: how many nets took kept guides, and how many kept
-# the incremental route's.
+# {restored fallback lower}: how many nets took kept guides, how many kept
+# the incremental route's for want of kept guides that reach their pins,
+# and how many kept the incremental route's for its lower wire RC.
 proc guides::restore {nets reach} {
     variable kept
     variable origin
@@ -84,8 +86,17 @@ proc guides::restore {nets reach} {
             dict set name_of [$layer getRoutingLevel] [$layer getName]
         }
     }
+    # Resistance per unit length of each layer's wire at its least width
+    set ohms [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            set width [$layer getWidth]
+            dict set ohms [$layer getRoutingLevel] [expr {$width > 0 ? [$layer getResistance] / double($width) : 0.0}]
+        }
+    }
     set restored 0
     set fallback 0
+    set lower 0
     foreach net $nets {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
@@ -307,6 +318,35 @@ proc guides::restore {nets reach} {
             incr fallback
             continue
         }
+        # The kept guides only where their wire's RC, as resistance times
+        # length above the pins' li1, is no higher than that of the
+        # incremental route's: run
+        # r56 kept a net's old detour (eco_repeater_5_net, 2,220 um routed
+        # for 293 um between its pins) and an SRAM write-data net's 958 um
+        # of met1 (0.89 ns at din0[11] of bank 6), where a new route
+        # would have been shorter or higher
+        set kept_r 0.0
+        set kept_l 0.0
+        foreach box $boxes {
+            lassign $box l v i0 j0 i1 j1 term
+            if {$l == 1} continue
+            set length [expr {([lindex $xs [expr {min($i1 + 1, $nx - 1)}]] - [lindex $xs $i0]) + ([lindex $ys [expr {min($j1 + 1, $ny - 1)}]] - [lindex $ys $j0])}]
+            set kept_r [expr {$kept_r + $length * [dict get $ohms $l]}]
+            set kept_l [expr {$kept_l + $length}]
+        }
+        set new_r 0.0
+        set new_l 0.0
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] == 1} continue
+            set box [$guide getBox]
+            set length [expr {[$box dx] + [$box dy]}]
+            set new_r [expr {$new_r + $length * [dict get $ohms [[$guide getLayer] getRoutingLevel]]}]
+            set new_l [expr {$new_l + $length}]
+        }
+        if {$new_l > 0 && $new_r * $new_l < $kept_r * $kept_l} {
+            incr lower
+            continue
+        }
         $net clearGuides
         foreach box $boxes {
             lassign $box l v i0 j0 i1 j1 term
@@ -321,5 +361,5 @@ proc guides::restore {nets reach} {
         }
         incr restored
     }
-    return [list $restored $fallback]
+    return [list $restored $fallback $lower]
 }
