@@ -786,6 +786,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      -
      -
+   * - r56
+     - base
+     - trial: ECO stage of commit 235d447 (kept guides, repeaters along the route, 20 ps room) on r54's routed database; last round taken with 1 slew pin (bank 6's din0[11], 0.89 ns, on 958 um of kept met1); not signed off
+     - +0.335 (flow's extraction)
+     - 0
+     - +0.044
+     - 243 (allowed)
+     - 0
+     -
+     -
+   * - r56
+     - reduced
+     - the same trial; timing round taken with 32 slew pins (r54: 58), last round refused at -0.175 ns (a repeater's net on an old detour kept); not signed off
+     - +0.030 (flow's extraction)
+     - 0
+     - +0.032
+     - 392 (allowed)
+     - 0
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -807,6 +827,7 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``,
 ``r51-eco-repeaters-rules.rst``, ``r52-eco-last-repeaters-round.rst``,
 ``r54-make-signoff.rst``, ``r55-repeaters-along-route.rst`` (with its change as
-``r55-repeaters-along-route.diff``). Run r53, a trial of the repeaters round on
+``r55-repeaters-along-route.diff``, merged in commit ``235d447``),
+``r56-eco-kept-guides.rst``. Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no
 record beyond what r55's record says of it.
