@@ -806,6 +806,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      -
      -
+   * - r57
+     - base
+     - trial: ECO stage of commit c8a4d53 (kept guides only where their RC is lower) on r54's routed database, to sign-off: SIGNOFF FAIL on electrical, 2 slew pins (bank 6's din0[11] 0.890 ns, eco_twin_4/A 0.7505 ns); change taken back in aa690ed
+     - +0.403
+     - 0
+     - +0.047
+     - 243 (allowed)
+     - 0
+     - 41,957 (signoff, with diodes)
+     - 518,467 (signoff)
+   * - r57
+     - reduced
+     - the same trial, to sign-off: SIGNOFF OPEN on electrical, 32, 12 and 0 slew pins at ss, tt and ff (r54: 58, 16, 7); last round refused at -0.909 ns
+     - +0.109 (flow's extraction)
+     - 0
+     - +0.036
+     - 392 (allowed)
+     - 0
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -827,7 +847,9 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r49-route-slew-margin-r41-tree.rst``, ``r50-eco-repeaters-round.rst``,
 ``r51-eco-repeaters-rules.rst``, ``r52-eco-last-repeaters-round.rst``,
 ``r54-make-signoff.rst``, ``r55-repeaters-along-route.rst`` (with its change as
-``r55-repeaters-along-route.diff``, merged in commit ``235d447``),
-``r56-eco-kept-guides.rst``. Run r53, a trial of the repeaters round on
+``r55-repeaters-along-route.diff``; merged in commit ``235d447`` and
+taken back with r57's change in ``aa690ed``), ``r56-eco-kept-guides.rst``,
+``r57-eco-kept-guides-rc.rst`` (with its change as ``r57-eco-kept-guides.diff``
+and the picture ``r57-reduced-routed.png``). Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no
 record beyond what r55's record says of it.
