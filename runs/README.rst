@@ -819,13 +819,13 @@ the global router's total; DRC counts the detailed router's violations.
    * - r57
      - reduced
      - the same trial, to sign-off: SIGNOFF OPEN on electrical, 32, 12 and 0 slew pins at ss, tt and ff (r54: 58, 16, 7); last round refused at -0.909 ns
-     - +0.109 (flow's extraction)
+     - +0.126
      - 0
      - +0.036
      - 392 (allowed)
      - 0
-     -
-     -
+     - 41,949 (signoff, with diodes)
+     - 522,666 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,

@@ -76,22 +76,33 @@ Sign-off (``signoff run --record`` in the clone, commit ``c8a4d53``):
               eco_twin_4/A 0.7505 ns (at most 0.75)
             setup +0.403 ns, hold +0.047 ns, 41,957 cells, 518,467 um2,
             110.2 mW, IR 0.34% (5.45 mV); DRC, LVS, antenna, clocks pass
-   reduced: OPEN  electrical 15 of 19 items passed
+   reduced: SIGNOFF OPEN fieldfare_hpf-reduced (not signed off): 28 passed;
+            open: electrical
+            OPEN  electrical 15 of 19 items passed
             fail slew/func/ss_100C_1v60: 32 pins over; worst place13795/A
               1.269 ns (at most 0.75)
             fail slew/func/tt_025C_1v80: 12 pins over; worst place13795/A
               0.8799 ns; no pin over at ff
+            setup +0.126 ns, hold +0.036 ns, 41,949 cells, 522,666 um2,
+            110.9 mW, IR 5.51 mV; frozen, equivalence, DRC, LVS, antenna,
+            clocks pass
 
    own checks, base: floorplan (west 72.7%, hub 70.4%, utilization 42.2%)
             and clock tree (skew 0.732 ns at ss, 0.271 ns at ff; clock-pin
             slew at eco_twin_4/A) miss; scan shift and four-state pass
+   own checks, reduced: floorplan (west 73.1%, hub 71.2%, utilization 49.6%)
+            and clock tree (skew 1.078 ns at ss, 0.409 ns at ff, against
+            r54's 0.938 and 0.335; clock-pin slew 1.076 ns on 19 pins)
+            miss; scan shift and four-state pass
 
 Reading
 =======
 
 The reduced outline's slew pins fell from r54's 58, 16 and 7 at ss, tt
-and ff to 32, 12 and 0, with setup at +0.109 ns on the flow's extraction
-(r54: +0.105 ns). Its worst pin is no longer a rerouted SRAM read-data
+and ff to 32, 12 and 0, with setup at +0.126 ns at sign-off (r54:
++0.105 ns), but its register tree's skew grew from 0.938 to 1.078 ns at
+ss on the own check (the first round's twin of the macro tree's
+clkbuf_1_0_0 stands 1,286 um from its buffer). Its worst pin is no longer a rerouted SRAM read-data
 net: ``place13795/A`` at 1.269 ns is on ``net15556`` in level-2 node 3's
 link, which ran 1,978 um for 549 um between its pins already in the
 router's database, and whose repeater in the last round took an
