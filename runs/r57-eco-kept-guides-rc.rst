@@ -93,7 +93,8 @@ Sign-off (``signoff run --record`` in the clone, commit ``c8a4d53``):
    own checks, reduced: floorplan (west 73.1%, hub 71.2%, utilization 49.6%)
             and clock tree (skew 1.078 ns at ss, 0.409 ns at ff, against
             r54's 0.938 and 0.335; clock-pin slew 1.076 ns on 19 pins)
-            miss; scan shift and four-state pass
+            miss; scan shift, four-state and the pin comparison with r57's
+            base pass
 
 Reading
 =======
@@ -101,8 +102,9 @@ Reading
 The reduced outline's slew pins fell from r54's 58, 16 and 7 at ss, tt
 and ff to 32, 12 and 0, with setup at +0.126 ns at sign-off (r54:
 +0.105 ns), but its register tree's skew grew from 0.938 to 1.078 ns at
-ss on the own check (the first round's twin of the macro tree's
-clkbuf_1_0_0 stands 1,286 um from its buffer). Its worst pin is no longer a rerouted SRAM read-data
+ss on the own check; its first round gave the macro tree's
+``clkbuf_1_0_0_core_clk`` a twin 1,286 um from the buffer, which r54's
+did not, and which part of the skew that twin makes has not been read. Its worst pin is no longer a rerouted SRAM read-data
 net: ``place13795/A`` at 1.269 ns is on ``net15556`` in level-2 node 3's
 link, which ran 1,978 um for 549 um between its pins already in the
 router's database, and whose repeater in the last round took an
