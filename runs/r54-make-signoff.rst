@@ -166,6 +166,12 @@ the round did not touch, and the detours come with those guides, not
 from the detailed router. Where that happens is not yet known; it is the
 next thing to read in the reduced outline's ECO stage.
 
+Correction (read in run r56): the round did touch that net. It had an
+antenna violation in the router's database, took the four diodes in the
+first round's antenna pass, and so lost its wire; the incremental global
+route of that pass gave it the new guides. Nets that a round does not
+touch keep their wires and guides (record ``r56-eco-kept-guides.rst``).
+
 
 Seen on the way
 ===============
