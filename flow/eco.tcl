@@ -35,11 +35,6 @@ puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [wors
 # Fill cells come back after the changes
 remove_fillers
 set block [ord::get_db_block]
-
-# Every net's route guides, for the nets that the round routes again
-# (flow/guides.tcl)
-source $root/flow/guides.tcl
-guides::keep [$block getNets]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
@@ -132,7 +127,7 @@ proc rehang_stray_registers {limit_um} {
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "timing"}]
 if {$mode eq "repeaters"} {
     source $root/flow/repeaters.tcl
-    set rewired [repeaters::run 0.75 0.65 0.55 1100 $::env(ECO_OUT).slew.rpt]
+    set rewired [repeaters::run 0.75 0.65 0.55 1000 $::env(ECO_OUT).slew.rpt]
 } elseif {$mode eq "timing"} {
     set rewired [rehang_stray_registers 300]
 
@@ -250,10 +245,6 @@ foreach net [dict values $touched] {
 utl::info FLW 961 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
-# A pin may stand 8 gcells (55 um) off the kept guides: a repeater is
-# legalized within 50 um of its place on the route
-lassign [guides::restore [dict values $touched] 8] restored fallback lower
-utl::info FLW 959 "ECO: $restored nets routed again on their kept guides, [expr {$fallback + $lower}] on the incremental route's ($lower of them for its lower wire RC)"
 
 # The detailed route of the changed nets can stop on pins of nets that it
 # did not touch, which have no access point (DRT-1231, seen on run r21's ECO
@@ -343,13 +334,10 @@ while {$antenna_nets > 0 && $pass < 3} {
         global_route -start_incremental
         set nets [eco_antenna::place_diodes [eco_antenna::violations $::env(ECO_OUT).antenna.rpt]]
         eco_antenna::legalize
-        guides::keep $nets
         foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental -congestion_report_file $::env(ECO_OUT).antenna_congestion.rpt
-        lassign [guides::restore $nets 8] restored fallback lower
-        utl::info FLW 959 "ECO: antenna pass $pass, $restored nets routed again on their kept guides, [expr {$fallback + $lower}] on the incremental route's ($lower of them for its lower wire RC)"
         set ::eco_route_iterations 10
         route_changed_nets $::env(ECO_OUT).antenna_drc.rpt
         set violations [route_violations $::env(ECO_OUT).antenna_drc.rpt]

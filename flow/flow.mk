@@ -95,13 +95,9 @@ pins:
 # figures are no worse than the router's, and the last round's database
 # only when it is no worse than the timing round's: fewer or as many slew pins,
 # total setup slack no lower, and worst setup and hold slack each within
-# 10 ps of the router's or met with room (setup 20 ps, hold 20 ps), since
+# 10 ps of the router's or met with room (setup 50 ps, hold 20 ps), since
 # the round's driver sizing for slew may spend setup slack that is not
-# needed. The setup room was 50 ps until run r55 (a trial on run r54's
-# reduced outline), whose timing round it refused at +0.046 ns with 22
-# fewer slew pins; the flow's extraction read setup and hold within 1 ps
-# of sign-off's on both outlines of run r54 (within 5 ps in run r52's
-# base), so 20 ps is four times the largest difference seen. 5_5_eco.choice says which database was taken and why (run r21's
+# needed. 5_5_eco.choice says which database was taken and why (run r21's
 # round ended with 609 shorts).
 # A session is stopped after ECO_LIMIT seconds: the base's round took 8
 # minutes in run r30, and the reduced outline's round in run r30 was still
@@ -119,12 +115,12 @@ SUMMARY = $(OPENROAD) flow/timing_summary.tcl 2>&1 | sed -n 's/^summary //p'
 EXTRACT = $(OPENROAD) flow/extract.tcl
 # Whether the second of two summaries (setup WNS, TNS, hold WNS, slew
 # pins; fields 5 to 8) is no worse than the first (fields 1 to 4), for awk
-NO_WORSE = { exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.02) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }
+NO_WORSE = { exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || $$7 >= 0.02) && $$6 >= $$2 && $$8 <= $$4) }
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/guides.tcl flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
 	r=$(FLOW_RESULTS); \
 	EXTRACT_IN=$$r/5_3_fillcell.odb EXTRACT_SPEF=$$r/5_4_eco $(EXTRACT) > $(ECO_LOGS)/5_4_extract.log 2>&1 || exit 1; \
 	rm -f $$r/5_5_eco.choice $$r/5_4_repeat_*.spef $$r/5_6_repeat_*.spef $$r/5_6_repeat.odb; \

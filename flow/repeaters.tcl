@@ -139,195 +139,6 @@ proc repeaters::halfway {x0 y0 x1 y1 master} {
     return ""
 }
 
-# A legal free place for master halfway along the net's own route from
-# (x0, y0) to (x1, y1), both given as the pins' places: the route's
-# centre lines as a graph on their end points, the shortest path between
-# the points nearest both ends, and points on it every 10 um, tried in
-# order of the difference between their route distances to both ends.
-# Run r52's reduced outline placed eco_repeater_24 in the pins' bounding
-# box 750 um from its driver and 32 um from its load, since the wire ran
-# round a macro and nothing halfway in the box lay clear of it; the
-# driver's new route then read 3.82 ns. Returns the place and the route
-# lengths on both sides, or "" for a net without a route or a place.
-proc repeaters::along_route {net x0 y0 x1 y1 master} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set segments {}
-    set points [dict create]
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    set path [odb::dbWirePath]
-    while {[$itr getNextPath $path]} {
-        set from [$path cget -point]
-        set px [$from getX]
-        set py [$from getY]
-        dict set points $px,$py 1
-        set shape [odb::dbWirePathShape]
-        while {[$itr getNextShape $shape]} {
-            set to [$shape cget -point]
-            set qx [$to getX]
-            set qy [$to getY]
-            dict set points $qx,$qy 1
-            if {$qx != $px || $qy != $py} {
-                lappend segments [list $px $py $qx $qy]
-            }
-            set px $qx
-            set py $qy
-        }
-    }
-    # A branch starts where it leaves a segment, which may be inside that
-    # segment and not at its end: each segment is cut at every end point
-    # that lies on it, or the graph falls apart at the branches (run r57's
-    # reduced last round found no path along net15556's route, whose
-    # branches to its six loads start on the trunk, and placed the repeater
-    # in the pins' box instead, in the hub, where its new route ran
-    # 3,107 um)
-    set edges [dict create]
-    foreach segment $segments {
-        lassign $segment px py qx qy
-        set cuts [list [list 0 $px $py] [list [expr {abs($qx - $px) + abs($qy - $py)}] $qx $qy]]
-        foreach key [dict keys $points] {
-            lassign [split $key ,] x y
-            if {$px == $qx && $x == $px && $y > min($py, $qy) && $y < max($py, $qy)
-                || $py == $qy && $y == $py && $x > min($px, $qx) && $x < max($px, $qx)} {
-                lappend cuts [list [expr {abs($x - $px) + abs($y - $py)}] $x $y]
-            }
-        }
-        set cuts [lsort -integer -index 0 $cuts]
-        foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
-            lassign $a - ax ay
-            lassign $b - bx by
-            if {$ax == $bx && $ay == $by} continue
-            dict lappend edges $ax,$ay [list $bx $by]
-            dict lappend edges $bx,$by [list $ax $ay]
-        }
-    }
-    if {[dict size $edges] == 0} {
-        return ""
-    }
-    # The wire's pieces as read may still fall apart where they meet on a
-    # pin or a patch (net15556 of run r57's reduced outline: its trunk and
-    # the jogs at its loads 10 to 20 um apart). The piece holding the
-    # first point takes the nearest point of any other piece by a straight
-    # link, until all are one.
-    set piece [dict create]
-    set count 0
-    foreach key [dict keys $edges] {
-        if {[dict exists $piece $key]} continue
-        incr count
-        dict set piece $key $count
-        set queue [list $key]
-        while {[llength $queue]} {
-            set here [lindex $queue end]
-            set queue [lrange $queue 0 end-1]
-            foreach next [dict get $edges $here] {
-                set nkey [join $next ,]
-                if {![dict exists $piece $nkey]} {
-                    dict set piece $nkey $count
-                    lappend queue $nkey
-                }
-            }
-        }
-    }
-    set joined [dict create [dict get $piece [lindex [dict keys $edges] 0]] 1]
-    while {[dict size $joined] < $count} {
-        set best ""
-        dict for {a pa} $piece {
-            if {![dict exists $joined $pa]} continue
-            lassign [split $a ,] ax ay
-            dict for {b pb} $piece {
-                if {[dict exists $joined $pb]} continue
-                lassign [split $b ,] bx by
-                set d [expr {abs($ax - $bx) + abs($ay - $by)}]
-                if {$best eq "" || $d < [lindex $best 0]} {
-                    set best [list $d $a $b $pb]
-                }
-            }
-        }
-        lassign $best d a b pb
-        dict lappend edges $a [split $b ,]
-        dict lappend edges $b [split $a ,]
-        dict set joined $pb 1
-    }
-    # The graph's points nearest both ends
-    foreach end {start goal} ex [list $x0 $x1] ey [list $y0 $y1] {
-        set best ""
-        foreach key [dict keys $edges] {
-            lassign [split $key ,] x y
-            set d [expr {abs($x - $ex) + abs($y - $ey)}]
-            if {$best eq "" || $d < [lindex $best 0]} {
-                set best [list $d $key]
-            }
-        }
-        set $end [lindex $best 1]
-    }
-    # Shortest path by distance along the wire (Dijkstra on a list)
-    set dist [dict create $start 0]
-    set prev [dict create]
-    set open [dict create $start 0]
-    set done [dict create]
-    while {[dict size $open]} {
-        set key ""
-        dict for {k d} $open {
-            if {$key eq "" || $d < $here} {
-                set key $k
-                set here $d
-            }
-        }
-        dict unset open $key
-        dict set done $key 1
-        if {$key eq $goal} break
-        lassign [split $key ,] x y
-        foreach next [dict get $edges $key] {
-            lassign $next nx ny
-            set nkey $nx,$ny
-            if {[dict exists $done $nkey]} continue
-            set d [expr {$here + abs($nx - $x) + abs($ny - $y)}]
-            if {![dict exists $dist $nkey] || $d < [dict get $dist $nkey]} {
-                dict set dist $nkey $d
-                dict set prev $nkey $key
-                dict set open $nkey $d
-            }
-        }
-    }
-    if {![dict exists $dist $goal]} {
-        return ""
-    }
-    set total [dict get $dist $goal]
-    set chain [list $goal]
-    while {[lindex $chain 0] ne $start} {
-        set chain [linsert $chain 0 [dict get $prev [lindex $chain 0]]]
-    }
-    set step [ord::microns_to_dbu 10]
-    set candidates {}
-    set walked 0
-    foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
-        lassign [split $a ,] ax ay
-        lassign [split $b ,] bx by
-        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
-        for {set t 0} {$t < $length} {incr t $step} {
-            set x [expr {$ax + ($bx - $ax) * $t / $length}]
-            set y [expr {$ay + ($by - $ay) * $t / $length}]
-            set d [expr {$walked + $t}]
-            lappend candidates [list [expr {abs(2 * $d - $total)}] $x $y $d]
-        }
-        incr walked $length
-    }
-    set tried 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate cost x y d
-        if {[blocked $x $y]} continue
-        set place [eco_antenna::free_place $x $y $master 2 50]
-        if {$place ne ""} {
-            return [list $place $d [expr {$total - $d}]]
-        }
-        if {[incr tried] >= 40} break
-    }
-    return ""
-}
-
 # The far half of a net's loads from its driver: split across the longer
 # side of their spread at the median, and the side whose centre lies
 # farther from the driver
@@ -388,9 +199,6 @@ proc repeaters::hang {inst loads clock} {
     if {$clock} {
         $net setSigType CLOCK
     }
-    # Its route may follow the guides of the net its loads leave
-    # (flow/guides.tcl)
-    guides::split_from $net [[lindex $loads 0] getNet]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
@@ -421,7 +229,6 @@ proc repeaters::run {limit target twin_room twin_reach report} {
     set pins [dict keys $found]
     set by_net [dict create]
     set worst [dict create]
-    set worst_pin [dict create]
     set left_macro 0
     foreach pin $pins {
         set iterm [slew_sizing::iterm $pin]
@@ -444,7 +251,6 @@ proc repeaters::run {limit target twin_room twin_reach report} {
         set slew [dict get $found $pin]
         if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
             dict set worst $name $slew
-            dict set worst_pin $name $pin
         }
     }
     # Nets with a pin over the twins' room: a twin's input net must not be
@@ -465,8 +271,6 @@ proc repeaters::run {limit target twin_room twin_reach report} {
     set left_room 0
     set left_sized 0
     set left_place 0
-    set along 0
-    set wire_driven 0
     set spaced {}
     dict for {name over} $by_net {
         set over [lsort -unique $over]
@@ -490,7 +294,6 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             # 10 ps: clkbuf_5_7_0's 0.753 ns in run r50 reads 0.75)
             if {[dict get $worst $name] < $limit} {
                 incr left_clock
-                utl::info FLW 978 [format "ECO: no twin for %s: its worst pin reads %.2f ns, under the limit" [$driver getName] [dict get $worst $name]]
                 continue
             }
             # Not on the register tree's upper levels, whose buffers each
@@ -548,7 +351,6 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             set place [eco_antenna::free_place [lindex $nearest 1] [lindex $nearest 2] $master 4 200]
             if {$place eq ""} {
                 incr left_place
-                utl::info FLW 978 "ECO: no twin for [$driver getName]: no free place within 4 rows and 200 sites of its far loads"
                 continue
             }
             # The input net grows by at most twin_reach um of wire
@@ -589,52 +391,16 @@ proc repeaters::run {limit target twin_room twin_reach report} {
                 [ord::dbu_to_microns [expr {abs([lindex $place 0] - [lindex [$driver getLocation] 0]) + abs([lindex $place 1] - [lindex [$driver getLocation] 1])}]]]
             continue
         }
-        # The sizing after this round takes it, unless the wire and not
-        # the driver makes the slew (flow/slew_sizing.tcl)
         if {[slew_sizing::larger $master] ne ""} {
-            if {![slew_sizing::wire_dominated [dict get $worst_pin $name] [dict get $worst $name]]} {
-                incr left_sized
-                continue
-            }
-            incr wire_driven
+            # The sizing after this round takes it
+            incr left_sized
+            continue
         }
         lassign [location $output] dx dy
         lassign [centre $over] cx cy
         if {abs($cx - $dx) + abs($cy - $dy) > [ord::microns_to_dbu 100]} {
             set repeater_master [$db findMaster $buffer]
-            # Halfway along the net's route, towards the pin over the
-            # target nearest the centre of those pins; the pins' bounding
-            # box when the net has no route there
-            set nearest ""
-            foreach iterm $over {
-                lassign [location $iterm] x y
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance $x $y]
-                }
-            }
-            set routed [along_route $net $dx $dy [lindex $nearest 1] [lindex $nearest 2] $repeater_master]
-            if {$routed ne ""} {
-                lassign $routed place near far
-                incr along
-                utl::info FLW 976 [format "ECO: %s's route runs %.0f um to the repeater's place and %.0f um on" \
-                    $name [ord::dbu_to_microns $near] [ord::dbu_to_microns $far]]
-            } else {
-                set place [halfway $dx $dy $cx $cy $repeater_master]
-                if {$place ne ""} {
-                    set near [expr {abs([lindex $place 0] - $dx) + abs([lindex $place 1] - $dy)}]
-                    set far [expr {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy)}]
-                }
-            }
-            # A place that splits the distance (along the route, or in the
-            # box) no better than 3:1 is refused: run r52's reduced outline
-            # had eco_repeater_24 750 um from its driver and 32 um from its
-            # load, and the driver's new route read 3.82 ns
-            if {$place ne "" && ($near > 3 * $far || $far > 3 * $near)} {
-                utl::info FLW 977 [format "ECO: no repeater on %s: its place would split the wire %.0f to %.0f um" \
-                    $name [ord::dbu_to_microns $near] [ord::dbu_to_microns $far]]
-                set place ""
-            }
+            set place [halfway $dx $dy $cx $cy $repeater_master]
         } else {
             # Pins within 100 um of their driver, which is then a weak
             # cell at its only size (a222oi_1 in the merge nodes), go
@@ -674,14 +440,11 @@ proc repeaters::run {limit target twin_room twin_reach report} {
             set rule [$block findNonDefaultRule clock_spacing]
         }
         foreach net $spaced {
-            # A net already spaced is not routed again: run r52's reduced
-            # last round rerouted clknet_1_0_0_core_clk a second time
-            if {[$net getNonDefaultRule] eq $rule} continue
             $net setNonDefaultRule $rule
             lappend touched $net
             utl::info FLW 995 "ECO: [$net getName] routed again at twice the spacing"
         }
     }
-    utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_clock clock nets under the limit, $left_upper upper nets of the register tree, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro; $along repeaters placed along their net's route; $wire_driven nets whose driver could be sized taken as wire-dominated"
+    utl::info FLW 994 "ECO: [llength $pins] pins over [format %.2f $target] ns on [dict size $by_net] nets; $repeated repeaters, $twinned clock twins; left: $left_sized for the sizing, $left_clock clock nets under the limit, $left_upper upper nets of the register tree, $left_gate behind clock gates, $left_room twins without room on their input net, $left_place without a free place, $left_macro at a port or macro"
     return [lsort -unique $touched]
 }

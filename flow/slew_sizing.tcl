@@ -15,10 +15,9 @@
 # it.
 #
 # Not sized: clock nets (the tree's buffers are sized by the tree stage,
-# and a new size moves the clock's arrival), macros' pins, drivers
+# and a new size moves the clock's arrival), macros' pins, and drivers
 # already at their cell's largest drive strength (repeaters at buf_16 on
-# wires of 1 mm and more), and drivers of a wire-dominated slew (see
-# wire_dominated); those are counted in the log.
+# wires of 1 mm and more); those are counted in the log.
 
 namespace eval slew_sizing {
     # Cells that the flow does not use
@@ -61,40 +60,6 @@ proc slew_sizing::slews {target limit file} {
     }
     close $report
     return $found
-}
-
-# The worst slew at any loaded corner on the output pins that drive the
-# net of a pin named as in sta's report; "" when the net has no driving
-# cell pin
-proc slew_sizing::driver_slew {pin} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-        return ""
-    }
-    set worst ""
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $driver $property]
-            if {$worst eq "" || $slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    return $worst
-}
-
-# Whether a net's slew miss is the wire's and not its driver's: the slew at
-# the driver's output is under half the worst slew on the net. One more
-# drive strength then hardly moves the far pins, and the net loses its
-# wire and is routed again: in run r57's base the timing round sized
-# bank 6's write-data driver place10790 from buf_12 to buf_16 for din0[11]
-# at the far end of 958 um of met1 (under 0.27 ns at the driver's output,
-# 0.89 ns at the macro pin at sign-off), and the new route read 0.89 ns
-# where the old one read 0.64 ns in run r54. Such a net takes a repeater
-# (flow/repeaters.tcl).
-proc slew_sizing::wire_dominated {pin worst} {
-    set at_driver [driver_slew $pin]
-    return [expr {$at_driver ne "" && $at_driver < 0.5 * $worst}]
 }
 
 proc slew_sizing::violators {target limit file} {
@@ -150,13 +115,11 @@ proc slew_sizing::driver {pin} {
 proc slew_sizing::run {sdc_limit target passes report} {
     set sized [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        set found_slews [slews $target $sdc_limit $report]
-        set pins [lsort [dict keys $found_slews]]
+        set pins [violators $target $sdc_limit $report]
         set drivers [dict create]
         set clock 0
         set macro 0
         set largest 0
-        set wire 0
         foreach pin $pins {
             set found [driver $pin]
             if {$found eq ""} {
@@ -164,22 +127,14 @@ proc slew_sizing::run {sdc_limit target passes report} {
                 continue
             }
             lassign $found net inst
-            # The net's worst pin over the target, for the wire test
-            set slew [dict get $found_slews $pin]
-            if {![dict exists $drivers [$inst getName]] || [lindex [dict get $drivers [$inst getName]] 3] < $slew} {
-                dict set drivers [$inst getName] [list $net $inst $pin $slew]
-            }
+            dict set drivers [$inst getName] [list $net $inst]
         }
         set count 0
         dict for {name found} $drivers {
-            lassign $found net inst pin slew
+            lassign $found net inst
             set master [$inst getMaster]
             if {[$net getSigType] eq "CLOCK"} {
                 incr clock
-                continue
-            }
-            if {[wire_dominated $pin $slew]} {
-                incr wire
                 continue
             }
             if {[$master getType] ne "CORE"} {
@@ -195,8 +150,8 @@ proc slew_sizing::run {sdc_limit target passes report} {
             dict set sized $name [$next getName]
             incr count
         }
-        utl::info FLW 980 [format "slew sizing pass %d: %d pins over %.2f ns, %d drivers sized up; left: %d on clock nets, %d at a port or macro, %d at their largest size, %d wire-dominated" \
-            $pass [llength $pins] $target $count $clock $macro $largest $wire]
+        utl::info FLW 980 [format "slew sizing pass %d: %d pins over %.2f ns, %d drivers sized up; left: %d on clock nets, %d at a port or macro, %d at their largest size" \
+            $pass [llength $pins] $target $count $clock $macro $largest]
         if {$count == 0} break
     }
     set left [llength [violators $sdc_limit $sdc_limit $report]]
