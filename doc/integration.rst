@@ -300,9 +300,12 @@ Specification, section Clock trees).
 Resets
 ======
 
-``core_rst_n`` and ``dl_rst_n`` are active low, asserted asynchronously and
-released through reset synchronizers inside the block, so the top needs no
-timing relation between a reset pin and either clock. Their minimum length
+``core_rst_n`` is active low, asserted asynchronously and released through
+reset synchronizers inside the block, so the top needs no timing relation
+between it and either clock. ``dl_rst_n`` is active low and sampled by a
+two-flop synchronizer in ``dl_clk`` with no asynchronous clear, so it acts
+only at ``dl_clk`` edges and needs that clock running, for at least eight
+edges while it is low. Their minimum length
 and their effect are given in the Fieldfare-HPF Interface Specification,
 section Resets. Inside the block each reset pin reaches its synchronizers
 within one ``core_clk`` period. In scan shift ``test_mode`` bypasses the

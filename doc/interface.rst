@@ -135,8 +135,8 @@ Throttle
 
 ``cl_throttle[p]`` is high while the core is in reset, while port p is
 disabled, and while the occupancy of region p is at or above
-``WATERMARK[p]``. The register is updated at every edge from the occupancy
-after the previous edge, so it follows the occupancy within two edges.
+``WATERMARK[p]``. The register follows the occupancy within three edges:
+a word sampled at edge n counts in the throttle sampled at edge n+3.
 A watermark of 0 throttles always, and one above 256 never throttles.
 
 Serializer port
@@ -180,7 +180,9 @@ frame, or the end of the frame when no cluster is left.
 * A page starts with its stop bit set when its frame has closed and all of
   the frame's clusters not yet sent fit in one payload (2,031 or fewer).
   For this decision a frame counts as closed from the fourth edge after
-  the edge E at which its trigger took effect.
+  the edge E at which its trigger took effect. Here a page starts at the
+  edge after which its first header word is driven, one edge before
+  ``ser_start`` is sampled high.
   It carries them, then padding.
 * Otherwise the page starts without the stop bit and fills its payload with
   clusters of the frame as they come. If the frame ends before the payload
@@ -215,7 +217,8 @@ Header
      - orbit at which the frame was opened
    * - 2
      - 31:16
-     - page count: 0 for the first page of the frame, then 1, 2 and so on
+     - page count: 0 for the first page of the frame, then 1, 2 and so on,
+       wrapping from 65,535 to 0
    * - 2
      - 15:12
      - zero
@@ -247,8 +250,10 @@ Header
      - 31:0
      - zero
 
-The flags of word 3 are those collected up to the page's first header word.
-A stop page is sent only after its frame has closed, so its flags are final
+Word 3 of a page reports the drops of words sampled at least four edges
+before the page starts, the triggers merged at an edge E up to the page
+start, and the downlink reset as the core saw it by then. Later ones show
+on the frame's later pages. A stop page is sent only after its frame has closed, so its flags are final
 for the frame. The frame opened by the core reset reports orbit 0 and bunch
 crossing 0. The link ID is the value in force at the page's first header
 word.
@@ -295,7 +300,8 @@ Throughput
 
 A payload slot is a core cycle inside a page, after its header and before
 its first padding word or its trailer. When every enabled port is
-backlogged, every payload slot carries a cluster, so the merge tree
+backlogged and no disabled port still holds clusters of the current
+frame, every payload slot carries a cluster, so the merge tree
 sustains one cluster per cycle. Backlogged means that the port's region
 holds a cluster of the current frame at every cycle. A port whose time bins
 lag behind the others' is drained at up to one word a cycle but refilled at
@@ -379,16 +385,17 @@ Frames
 ------
 
 A frame is open from the core reset or from the trigger that opened it
-until the next trigger. A trigger sampled at a ``dl_clk`` edge at time t
+until the next trigger. The frame opened by the core reset opens when
+``core_rst_n`` rises. A trigger sampled at a ``dl_clk`` edge at time t
 takes effect at one core edge E, the same edge for all 16 ports, with
 t < E <= t + 250 ns. Clusters sampled before E belong to the closing frame
 and those sampled at E or later to the new one.
 
 Up to four frames can be held at once: the open frame and up to three
-closed frames whose stop pages have not finished. A frame is released when
-its stop page's trailer has left. A trigger that finds four frames held is
-merged: the open frame stays open and its merged-trigger flag is set. A
-trigger that reaches the core at the edge at which a frame is released is
+closed frames whose stop pages have not finished. A frame is released at
+the edge at which its stop page's trailer is sampled on ``ser_data``. A
+trigger that finds four frames held is merged: the open frame stays open
+and its merged-trigger flag is set. A trigger whose edge E is that edge is
 still merged. At
 the nominal spacing of one orbit (3,564 crossings) no trigger is merged at
 any load.
@@ -433,7 +440,9 @@ Resets
 
 Both resets are active low and must be held low for at least eight
 ``dl_clk`` periods (199.6 ns). Either can be asserted at any time,
-alone or together with the other.
+alone or together with the other. The downlink reset acts only at
+``dl_clk`` edges, so ``dl_clk`` must run for at least eight edges while
+``dl_rst_n`` is low.
 
 Core reset
 ----------

@@ -328,12 +328,13 @@ through the FIFO. Counting them in ``core_clk`` after the FIFO would make
 the crossing number wrong by one whenever the FIFO's one-cycle jitter
 changes with the clock phase.
 
-The FIFO holds eight events in flip-flops written in ``dl_clk``. Its Gray
-pointers cross through two-flop synchronizers, and the read side takes a
-word only when the synchronized write pointer shows it. At most one event
-is written every two ``dl_clk`` cycles (a configuration write takes two
-words) and the core reads one a cycle at twice the rate, so the FIFO cannot
-overflow.
+The FIFO holds eight events in flip-flops written in ``dl_clk``. Only its
+write pointer crosses, in Gray code through a two-flop synchronizer, and
+the read side takes a word only when the synchronized write pointer shows
+it. An event can be written at every ``dl_clk`` edge (triggers on
+consecutive edges), and the core reads one event every core cycle, twice
+the fastest write rate, so no more than three of the eight entries are ever
+in use. The FIFO has no read pointer in ``dl_clk`` and no full check.
 
 Clocks, resets and modes
 ========================
@@ -373,10 +374,6 @@ downlink reset. Every crossing and asynchronous input is bounded by
      - ``dl_clk``
      - ``core_clk``
      - two-flop synchronizer
-   * - FIFO read pointer (Gray)
-     - ``core_clk``
-     - ``dl_clk``
-     - two-flop synchronizer
    * - FIFO words
      - ``dl_clk``
      - ``core_clk``
@@ -401,7 +398,7 @@ synchronizer in ``dl_clk``. The downlink reset is synchronized on both
 edges and clears only the decoder and the FIFO's write request, at edges,
 so the FIFO's write side never changes between edges. Each reset's minimum
 length is eight ``dl_clk`` cycles, which covers both synchronizers and the
-FIFO's pointer synchronizers.
+FIFO's write-pointer synchronizer.
 
 The modes are ``func`` and ``shift``. Full scan uses 16 chains, 15 in
 ``core_clk`` and one in ``dl_clk``, so no chain crosses clocks. ``scan_en``
