@@ -826,6 +826,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,949 (signoff, with diodes)
      - 522,666 (signoff)
+   * - r58
+     - base
+     - trial (cut off): ECO stage of commit 9f46162 (r57's change, no sizing of a wire-dominated slew, clock nets on the incremental route's guides) on r54's routed database; last round taken with 2 slew pins on the flow's extraction; machine replaced before sign-off; taken back in 3789d33
+     - +0.385 (flow's extraction)
+     - 0
+     - +0.048
+     - 243 (allowed)
+     -
+     -
+     -
+   * - r58
+     - reduced
+     - the same trial; first round closed, cut off in its timing round
+     -
+     -
+     -
+     - 392 (allowed)
+     -
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -850,6 +870,9 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r55-repeaters-along-route.diff``; merged in commit ``235d447`` and
 taken back with r57's change in ``aa690ed``), ``r56-eco-kept-guides.rst``,
 ``r57-eco-kept-guides-rc.rst`` (with its change as ``r57-eco-kept-guides.diff``
-and the picture ``r57-reduced-routed.png``). Run r53, a trial of the repeaters round on
+and the picture ``r57-reduced-routed.png``), ``r58-eco-wire-dominated.rst``
+(with its change as ``r58-eco-wire-dominated.diff``). The three kept
+diffs each apply with ``git apply`` to commit ``3d5f78f``, whose ``flow/``
+the head keeps, and are outside the build and CI. Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no
 record beyond what r55's record says of it.

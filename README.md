@@ -8,11 +8,11 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO stage hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), the ECO stage sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46), and it now runs in three rounds on extracted parasitics: repeaters and clock twins where sizing cannot mend a slew miss, the timing round, and a last repeaters round that make takes only when it is no worse (runs r50 to r52).
 
-**The base outline is signed off: SIGNOFF PASS, 28 passed**, in run r54, one `make signoff` of commit `3d5f78f` from a clean clone (synthesis, both outlines, ECO stages, `signoff run --record`, own checks and hand-off views). It meets setup at +0.422 ns and hold at +0.046 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r54 is SIGNOFF OPEN, 28 passed, open on electrical only: 58 slew pins at ss, 16 at tt and 7 at ff (run r52, on r41's route: 43, 10, 2); the worst, 2.187 ns, is on an SRAM read-data net that the ECO stage's first round routed again at 2,741 um for 520 um between its pins though none of its cells changed. A trial that puts the repeaters along their net's route (run r55) left 36 pins after the timing round against 58, but make's rule refused it at setup +0.046 ns. Trials r56 and r57 found that those detours belong to nets that an ECO round does touch (antenna diodes, a resized driver), which its incremental global route gives new guides, and routed such nets on their old guides where those have the lower RC: in r57 the reduced outline's sign-off read 32, 12 and 0 slew pins at ss, tt and ff (SIGNOFF OPEN), but the base then failed sign-off on two slew pins (bank 6's `din0[11]` at 0.890 ns, `eco_twin_4/A` at 0.7505 ns), so the change is kept beside its record and the flow is `3d5f78f`'s. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+**The base outline is signed off: SIGNOFF PASS, 28 passed**, in run r54, one `make signoff` of commit `3d5f78f` from a clean clone (synthesis, both outlines, ECO stages, `signoff run --record`, own checks and hand-off views). It meets setup at +0.422 ns and hold at +0.046 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r54 is SIGNOFF OPEN, 28 passed, open on electrical only: 58 slew pins at ss, 16 at tt and 7 at ff; the worst, 2.187 ns, is on an SRAM read-data net that took antenna diodes in the ECO stage's first round, whose incremental global route then gave it 2,741 um of wire for 520 um between its pins. The flow, RTL and constraints at the head of the repository are `3d5f78f`'s, so run r54 is the head's `make signoff` for both outlines. Changes to the ECO stage that were tried on r54's routed databases and not taken are kept as diffs beside their run records (r55, r57, r58); each applies with `git apply` to `3d5f78f`, and none is in the build or CI. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
-Both columns are run r54's, `make signoff` of commit `3d5f78f` from a clean clone with `SIGNOFF_ARGS=--record` (each outline's `signoff run` in the make), unless a cell names another run. The flow, RTL and constraints at the head of the repository are those of `3d5f78f`: the ECO stage was changed in commits `235d447` and `c8a4d53` for trials r56 and r57 and taken back to `3d5f78f`'s in commit `aa690ed`, and the other commits after `3d5f78f` change documents, run records and `signoff/pending` only. Sign-off was run at `c8a4d53` in trial r57 (both outlines, below), not at the head.
+Both columns are run r54's, `make signoff` of commit `3d5f78f` from a clean clone with `SIGNOFF_ARGS=--record` (each outline's `signoff run` in the make), unless a cell names another run. The head's `flow/`, `rtl/`, `constraints/`, `scripts/`, `tb/` and `Makefile` are identical to `3d5f78f`'s (`git diff 3d5f78f HEAD` on them is empty).
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen at commit `ac055d8`, the last commit that changed 
 
 Open, with figures, causes and the attempts made in `signoff/pending`:
 
-- Slew in the reduced outline (r54: 58 pins at ss, 16 at tt, 7 at ff; r52 on r41's route: 43, 10, 2): the worst on nets that an ECO round routed again after adding antenna diodes or resizing their driver, which its incremental global route gave new, longer guides (`bank_read_data[136]`: 575 um routed, then 2,741 um, 2.187 ns); then clock nets that take no twin (`clknet_6_41` behind a balance cell, the macro tree's `clknet_1_0_0_core_clk`). Repeaters along their net's route (trial r55) left 36 pins against 58; with old guides kept where their RC is lower and make's setup room at 20 ps (trials r56, r57) the reduced outline's sign-off read 32, 12 and 0 pins, worst 1.269 ns on a net that the hub's congestion around level-2 node 3's link detours already in the router's database, but the base failed on two pins, one of them a wire-dominated slew at bank 6's `din0[11]` that the timing round sized and routed again. Next: no sizing for a wire-dominated slew, a repeater at a worse split where the wire runs over a macro, room in the hub around level-2 node 3's link.
+- Slew in the reduced outline (r54: 58 pins at ss, 16 at tt, 7 at ff): the worst on nets that an ECO round routed again after adding antenna diodes or resizing their driver, which its incremental global route gave new, longer guides (`bank_read_data[136]`: 575 um routed, then 2,741 um, 2.187 ns); then clock nets that take no twin (`clknet_6_41` behind a balance cell, the macro tree's `clknet_1_0_0_core_clk`). The best reduced sign-off so far, 32, 12 and 0 pins, came with a change that failed the base's sign-off (trial r57); its successor (trial r58) was cut off before sign-off with 2 slew pins in the base on the flow's extraction. Next: find those two pins, and room in the hub around level-2 node 3's link, whose congestion detours nets already in the router's database.
 - The own clock-tree check: skew 0.732 and 0.275 ns in the base, 0.938 and 0.335 ns in the reduced outline (r54), against 0.5 and 0.2 ns; clock-pin slew met in the base (0.718 ns at ss), 1.072 ns on 32 pins in the reduced outline. r46 had 1.110 and 0.411 ns in the base.
 - Region densities and utilization: the west strip built at 72.7% (base) and 72.8% (reduced) and the hub at 70.4% and 71.2%, against 70%; utilization 42.3% (target 40%) and 49.5% (target 47%) (r54).
 - The integration notes carry figures of runs r52 and r33, each marked, and have not been measured again on run r54; the hand-off views, run r54's, are listed in the Fieldfare-HPF Hand-off Manifest.
