@@ -31,7 +31,8 @@ Clocks and resets
      - Core reset, active low, asserted asynchronously.
    * - ``dl_rst_n``
      - in
-     - Downlink reset, active low, asynchronous.
+     - Downlink reset, active low, asynchronous to both clocks and acting
+       at ``dl_clk`` edges only (see Resets).
 
 In scan shift both clocks run at 25 MHz (40 ns).
 
