@@ -846,6 +846,26 @@ the global router's total; DRC counts the detailed router's violations.
      -
      -
      -
+   * - r59
+     - base
+     - make signoff of commit 3789d33 (the head's flow, equal to 3d5f78f's) from a clean clone on a replaced machine: SIGNOFF PASS, 28 passed; own checks as r54
+     - +0.417
+     - 0
+     - +0.045
+     - 243 (allowed)
+     - 0
+     - 42,027 (signoff, with diodes)
+     - 519,097 (signoff)
+   * - r59
+     - reduced
+     - the same make; in the ECO stage's timing round when recorded
+     -
+     -
+     -
+     - 392 (allowed)
+     - 0
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -871,7 +891,8 @@ Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 taken back with r57's change in ``aa690ed``), ``r56-eco-kept-guides.rst``,
 ``r57-eco-kept-guides-rc.rst`` (with its change as ``r57-eco-kept-guides.diff``
 and the picture ``r57-reduced-routed.png``), ``r58-eco-wire-dominated.rst``
-(with its change as ``r58-eco-wire-dominated.diff``). The three kept
+(with its change as ``r58-eco-wire-dominated.diff``),
+``r59-make-signoff.rst`` (picture ``r59-base-routed.png``). The three kept
 diffs each apply with ``git apply`` to commit ``3d5f78f``, whose ``flow/``
 the head keeps, and are outside the build and CI. Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no

@@ -8,7 +8,7 @@ Fieldfare-HPF is the heartbeat packet former of a TPC front-end link ASIC. It ta
 
 The flow's estimates before detailed routing take each corner's wire and cut resistances from the extraction rules that sign-off uses (run r38), the port buffers stand at their pins (run r39), the ECO stage hangs a register left alone on a far leaf net of the register tree on the nearest leaf net (run r41), the flow's session keeps the shift mode's hold check on the downlink reset (run r44), the ECO stage sizes the drivers of slew misses up on the extracted wires and puts diodes on the antenna nets that its route leaves (run r46), and it now runs in three rounds on extracted parasitics: repeaters and clock twins where sizing cannot mend a slew miss, the timing round, and a last repeaters round that make takes only when it is no worse (runs r50 to r52).
 
-**The base outline is signed off: SIGNOFF PASS, 28 passed**, in run r54, one `make signoff` of commit `3d5f78f` from a clean clone (synthesis, both outlines, ECO stages, `signoff run --record`, own checks and hand-off views). It meets setup at +0.422 ns and hold at +0.046 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r54 is SIGNOFF OPEN, 28 passed, open on electrical only: 58 slew pins at ss, 16 at tt and 7 at ff; the worst, 2.187 ns, is on an SRAM read-data net that took antenna diodes in the ECO stage's first round, whose incremental global route then gave it 2,741 um of wire for 520 um between its pins. The flow, RTL and constraints at the head of the repository are `3d5f78f`'s, so run r54 is the head's `make signoff` for both outlines. Changes to the ECO stage that were tried on r54's routed databases and not taken are kept as diffs beside their run records (r55, r57, r58); each applies with `git apply` to `3d5f78f`, and none is in the build or CI. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
+**The base outline is signed off: SIGNOFF PASS, 28 passed**, in run r54, one `make signoff` of commit `3d5f78f` from a clean clone (synthesis, both outlines, ECO stages, `signoff run --record`, own checks and hand-off views). It meets setup at +0.422 ns and hold at +0.046 ns and has no slew, capacitance or antenna miss at any corner. The project's own checks still miss two of the specification's targets on it: the register tree's skew (0.732 ns at ss against 0.5, 0.275 ns at ff against 0.2) and the region densities and utilization window (west strip 72.7% and hub 70.4% built against 70%, utilization 42.3% against 40% +- 2). The reduced outline of run r54 is SIGNOFF OPEN, 28 passed, open on electrical only: 58 slew pins at ss, 16 at tt and 7 at ff; the worst, 2.187 ns, is on an SRAM read-data net that took antenna diodes in the ECO stage's first round, whose incremental global route then gave it 2,741 um of wire for 520 um between its pins. The flow, RTL and constraints at the head of the repository are `3d5f78f`'s, so run r54 is the head's `make signoff` for both outlines; run r59, the same make of commit `3789d33` (the head's flow) from a clean clone on a replaced machine, gave the base's SIGNOFF PASS again (28 passed, setup +0.417 ns, hold +0.045 ns, own checks as r54's), and its reduced outline was still in the ECO stage when it was recorded. Changes to the ECO stage that were tried on r54's routed databases and not taken are kept as diffs beside their run records (r55, r57, r58); each applies with `git apply` to `3d5f78f`, and none is in the build or CI. Every open item is in `signoff/pending` with its figure, cause and attempts, and `runs/README.rst` has the run table and a record of each run.
 
 ## Targets
 
