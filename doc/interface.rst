@@ -386,9 +386,10 @@ Frames
 ------
 
 A frame is open from the core reset or from the trigger that opened it
-until the next trigger. The frame opened by the core reset opens when
-``core_rst_n`` rises. A trigger sampled at a ``dl_clk`` edge at time t
-takes effect at one core edge E, the same edge for all 16 ports, with
+until the next trigger. The frame opened by the core reset opens at the
+third core edge after ``core_rst_n`` rises, the first at which a cluster
+is accepted. A trigger sampled at a ``dl_clk`` edge at time t takes
+effect at one core edge E, the same edge for all 16 ports, with
 t < E <= t + 250 ns. Clusters sampled before E belong to the closing frame
 and those sampled at E or later to the new one.
 
@@ -397,9 +398,8 @@ closed frames whose stop pages have not finished. A frame is released at
 the edge at which its stop page's trailer is sampled on ``ser_data``. A
 trigger that finds four frames held is merged: the open frame stays open
 and its merged-trigger flag is set. A trigger whose edge E is that edge is
-still merged. At
-the nominal spacing of one orbit (3,564 crossings) no trigger is merged at
-any load.
+still merged. At the nominal spacing of one orbit (3,564 crossings) no
+trigger is merged at any load.
 
 Configuration registers
 -----------------------
