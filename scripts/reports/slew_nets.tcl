@@ -11,24 +11,7 @@ REPORT_ODB="$1" REPORT_SPEF="$2" REPORT_SDC="$3" exec openroad -exit -no_init -n
 # pin over the limit but no wire, or a pin that the database does not
 # know, fails the report.
 
-set root [file normalize [file join [file dirname [info script]] ../..]]
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram $root/build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-set sdc [expr {$::env(REPORT_SDC) eq "" ? "$root/constraints/func.sdc" : $::env(REPORT_SDC)}]
-foreach file [list $::env(REPORT_ODB) $::env(REPORT_SPEF) $sdc $sram] {
-    if {$file eq "" || ![file readable $file]} {
-        puts "FAIL  missing input '$file'"
-        exit 1
-    }
-}
-
-read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $sram
-read_db $::env(REPORT_ODB)
-set ::env(SIGNOFF_ROLE) slow
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $::env(REPORT_SPEF)
+source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 
 # The database's pin for a name in sta's report; hierarchical names are
