@@ -858,14 +858,14 @@ the global router's total; DRC counts the detailed router's violations.
      - 519,097 (signoff)
    * - r59
      - reduced
-     - the same make; in the ECO stage's timing round when recorded
-     -
-     -
-     -
+     - the same make, its ECO stage run again after the session that ran it ended: SIGNOFF FAIL, 27 passed; failed antenna (net12350, left by a timing round that the 3,600 s limit stopped in its antenna pass), open electrical (65 / 18 / 10 slew pins)
+     - +0.106
+     - 0
+     - +0.055
      - 392 (allowed)
      - 0
-     -
-     -
+     - 41,864 (signoff, with diodes)
+     - 521,827 (signoff)
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -892,7 +892,8 @@ taken back with r57's change in ``aa690ed``), ``r56-eco-kept-guides.rst``,
 ``r57-eco-kept-guides-rc.rst`` (with its change as ``r57-eco-kept-guides.diff``
 and the picture ``r57-reduced-routed.png``), ``r58-eco-wire-dominated.rst``
 (with its change as ``r58-eco-wire-dominated.diff``),
-``r59-make-signoff.rst`` (picture ``r59-base-routed.png``). The three kept
+``r59-make-signoff.rst`` (pictures ``r59-base-routed.png`` and
+``r59-reduced-routed.png``, and the probe ``r59-incremental-route-probe.tcl``). The three kept
 diffs each apply with ``git apply`` to commit ``3d5f78f``, whose ``flow/``
 the head keeps, and are outside the build and CI. Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no
