@@ -1004,10 +1004,14 @@ legalized with every other cell locked, and only their nets are routed
 again, at most three passes (``flow/eco_antenna.tcl``; the route stage's
 ``repair_antennas`` wrapper is not used there, since it also repairs slew
 and timing on global-route parasitics). Each pass that closes writes the
-database, and a round stopped by the time limit after it wrote its
-database counts as closed. On run r41's reduced layout one pass took the
+database. On run r41's reduced layout one pass took the
 round's 5 antenna nets to 0, and sign-off found none, against 7 in run
-r44 (run r46). The finishing steps take
+r44 (run r46). A round closes only when its session ends on its own,
+its antenna passes run to their end, and OpenROAD's antenna check of the
+database that it leaves finds no net that the same check of its input
+passed (``flow/eco_antenna_verdict.tcl``); a round that the time limit
+stops does not close, whatever it wrote before, and the database before
+it stands. The finishing steps take
 the timing round's database only when its extracted figures are no worse than
 the router's: as many slew pins or fewer, total setup slack no lower, and
 worst setup and hold each within 10 ps of the router's or met with room

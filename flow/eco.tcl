@@ -32,6 +32,10 @@ read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
+# The input's antenna check, against which the round's database is judged
+# (flow/eco_antenna_verdict.tcl)
+set input_antenna [check_antennas -report_file $::env(ECO_OUT).antenna_input.rpt]
+
 # Fill cells come back after the changes
 remove_fillers
 set block [ord::get_db_block]
@@ -310,15 +314,15 @@ set antenna_nets [check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
 filler_placement $fillers
 global_connect
 
-# Each database goes in under its final name at once, and the first one
-# marks the round as closed (flow.mk): a time limit that stops the antenna
-# passes below leaves the last database written
-proc write_round {} {
+# Each database goes in under its final name at once, with the antenna
+# check that was run on it (check_antennas returns its net count)
+proc write_round {antenna_nets} {
     write_db $::env(ECO_OUT).part
     file rename -force $::env(ECO_OUT).part $::env(ECO_OUT)
-    close [open $::env(ECO_OUT).closed w]
+    file copy -force $::env(ECO_OUT).antenna.rpt $::env(ECO_OUT).antenna_written.rpt
+    set ::written_antenna $antenna_nets
 }
-write_round
+write_round $antenna_nets
 
 # Antenna nets after the round's route get a diode at each violating pin
 # and a route of those nets only (flow/eco_antenna.tcl), at most three
@@ -349,7 +353,7 @@ while {$antenna_nets > 0 && $pass < 3} {
         set antenna_nets $left
         filler_placement $fillers
         global_connect
-        write_round
+        write_round $left
     } message]
     if {$failed} {
         if {[info exists ::env(ECO_SHIFT)]} {
@@ -359,6 +363,14 @@ while {$antenna_nets > 0 && $pass < 3} {
         break
     }
 }
+
+# The antenna counts of the input and of the database that stands, for the
+# verdict once the session has ended on its own (flow/eco_round.sh): a
+# session that the time limit stops writes none, and its round is not taken
+set summary [open $::env(ECO_OUT).antenna w]
+puts $summary "input $input_antenna"
+puts $summary "written $written_antenna"
+close $summary
 
 # Not repair_antennas: in this session it is the route stage's wrapper
 # (flow/global_route.tcl), which repairs slew and timing again on

@@ -101,12 +101,12 @@ pins:
 # round ended with 609 shorts).
 # A session is stopped after ECO_LIMIT seconds: the base's round took 8
 # minutes in run r30, and the reduced outline's round in run r30 was still
-# routing its second attempt after 42 minutes. A round that wrote its
-# database before the limit stopped its antenna passes counts as closed
-# with that database: run r46's reduced round was stopped at 45 minutes in
-# its diodes' route, after its main route had closed. A session that stops
-# on pins without an access point is followed by another with their cells
-# moved, at most three sessions a round.
+# routing its second attempt after 42 minutes. A round closes only when a
+# session ends on its own, with its antenna passes run to their end, and
+# the antenna check of the database that it leaves finds no net that its
+# input's check passed (flow/eco_round.sh); otherwise the round's input
+# stands. A session that stops on pins without an access point is followed
+# by another with their cells moved, at most three sessions a round.
 ECO_LIMIT = 3600
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/fieldfare_hpf/$(VARIANT)
 ECO_DONE = $(FLOW_RESULTS)/5_5_eco.done
@@ -120,7 +120,7 @@ NO_WORSE = { exit !(($$5 >= $$1 - 0.01 || $$5 >= 0.05) && ($$7 >= $$3 - 0.01 || 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_round.sh flow/eco_antenna_verdict.tcl flow/repeaters.tcl flow/slew_sizing.tcl flow/eco_antenna.tcl flow/free_sites.tcl flow/extract.tcl flow/layer_rc.tcl flow/removal.tcl flow/timing_summary.tcl flow/corners.tcl constraints/func.sdc
 	r=$(FLOW_RESULTS); \
 	EXTRACT_IN=$$r/5_3_fillcell.odb EXTRACT_SPEF=$$r/5_4_eco $(EXTRACT) > $(ECO_LOGS)/5_4_extract.log 2>&1 || exit 1; \
 	rm -f $$r/5_5_eco.choice $$r/5_4_repeat_*.spef $$r/5_6_repeat_*.spef $$r/5_6_repeat.odb; \
