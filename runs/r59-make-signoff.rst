@@ -126,10 +126,11 @@ The ECO stage of the second attempt:
                             the first pass (2 antenna nets left by OpenROAD's
                             check) was taken
    timing round             67 drivers sized (58 pins left over 0.75 ns in its
-                            session); its session (03:24 to 04:24) was stopped by
-                            the limit while routing its antenna pass's diodes (4
-                            antenna nets found), and the database written after
-                            the main route was taken
+                            session); antenna 4 -> 1 -> 1 nets in two passes
+                            (net12350 left); its session (03:24 to 04:24) was
+                            stopped by the limit while routing its third pass's
+                            diodes, and the database written after the second
+                            pass was taken
    make's choice            taken: 0.106 0.000 0.060 65 against the router's
                             0.110 0.000 0.032 111 (r54: 0.105 0.000 0.056 58)
    last repeaters round     not taken: -3.230 -231.044 0.058 49
