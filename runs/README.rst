@@ -866,6 +866,26 @@ the global router's total; DRC counts the detailed router's violations.
      - 0
      - 41,864 (signoff, with diodes)
      - 521,827 (signoff)
+   * - r60
+     - base
+     - make signoff of commit 122d6ba (an ECO round closes only when its session ends on its own and adds no antenna net) from a clean clone: SIGNOFF PASS, 28 passed; every sign-off figure r59's
+     - +0.417
+     - 0
+     - +0.045
+     -
+     - 0
+     - 42,027 (signoff, with diodes)
+     - 519,097 (signoff)
+   * - r60
+     - reduced
+     - the same make; first ECO round stopped by the limit and not taken; in its timing round when recorded, no sign-off
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records: ``r01-area-script.rst``, ``r02-speed-script.rst``,
 ``r03-depth-8.rst``, ``r04-depth-4.rst``, ``r05-outline-derived.rst``,
@@ -893,8 +913,10 @@ taken back with r57's change in ``aa690ed``), ``r56-eco-kept-guides.rst``,
 and the picture ``r57-reduced-routed.png``), ``r58-eco-wire-dominated.rst``
 (with its change as ``r58-eco-wire-dominated.diff``),
 ``r59-make-signoff.rst`` (pictures ``r59-base-routed.png`` and
-``r59-reduced-routed.png``, and the probe ``r59-incremental-route-probe.tcl``). The three kept
-diffs each apply with ``git apply`` to commit ``3d5f78f``, whose ``flow/``
-the head keeps, and are outside the build and CI. Run r53, a trial of the repeaters round on
+``r59-reduced-routed.png``, and the probe ``r59-incremental-route-probe.tcl``),
+``r60-make-signoff.rst`` (with ``r60-antenna-rule-replay.sh``). The three kept
+diffs each apply with ``git apply`` to commit ``3d5f78f`` (r55's also to the
+head, whose flow differs from ``3d5f78f``'s only in the ECO round's closing
+rule of commit ``122d6ba``), and are outside the build and CI. Run r53, a trial of the repeaters round on
 r41's reduced outline, was cut off with the machine that ran it and left no
 record beyond what r55's record says of it.
